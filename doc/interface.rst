@@ -1,0 +1,474 @@
+..
+   ==========================================================================
+   interface.rst : Rimu-BPD ports, registers and transfer rules
+   ==========================================================================
+
+===================================
+Rimu-BPD Interface Specification
+===================================
+
+Rimu-BPD is specified here as it is seen at its ports and through its
+registers. Every rule that a testbench needs is stated once. Where two
+requests can meet on one address or resource, the outcome is given.
+
+1. Clocks and resets
+====================
+
+The block has three clocks, all asynchronous to each other. They are listed
+in the following table.
+
+=========  ===========  ==================================================
+Clock      Frequency    Domain
+=========  ===========  ==================================================
+clk        1.1 GHz      decoding, configuration master, memory BIST
+ring_clk   100 MHz      configuration ring node
+tck        25 MHz       IEEE 1149.1 TAP
+=========  ===========  ==================================================
+
+In scan shift, ``clk`` and ``ring_clk`` both run at 100 MHz and ``tck`` is
+held low.
+
+Each clock has an active-low reset that is asserted asynchronously at the pin
+and released synchronously inside the block. The reset rules are given in the
+following table.
+
+==========  ==========================  ==========================================
+Reset       Minimum asserted length     Effect of this reset alone
+==========  ==========================  ==========================================
+rst_n       64 clk cycles and           All ``clk`` logic and every engine return
+            4 ring_clk cycles, both     to their reset state. Configuration
+            clocks running              registers, status and the configured bit
+                                        are cleared; macro contents are kept but
+                                        are no longer trusted. ``syn_ready`` falls
+                                        in the same cycle as ``rst_n`` (it is gated
+                                        by the pin). A window that was being
+                                        received is discarded. ``corr_valid`` is low
+                                        from the first clk edge in reset. A ring
+                                        request in flight is completed without being
+                                        applied (``RING_LOST`` is set after reset).
+ring_rst_n  4 ring_clk cycles and       The ring node drops any frame in progress
+            8 clk cycles                and forwards nothing while in reset.
+                                        ``ring_out_valid`` is low from the first
+                                        ring_clk edge in reset. A request already
+                                        handed to the core completes in the core;
+                                        its response frame is lost.
+trst_n      2 tck cycles                The TAP enters Test-Logic-Reset and selects
+                                        IDCODE. A BIST run already started goes on
+                                        in the clk domain and its result stays
+                                        readable.
+==========  ==========================  ==========================================
+
+The core reset needs the ``ring_clk`` cycles so that the ring side has seen
+the reset before the core leaves it (section 4.3). After ``rst_n`` rises,
+``syn_ready`` stays low for the release delay of the reset synchronizer and
+pipeline (``RELEASE_DELAY`` clk cycles, given in the specification); a word
+offered in the first cycle in which ``syn_ready`` is high again is taken
+normally. A ring frame that starts in the first ring_clk cycle after
+``ring_rst_n`` rises is decoded normally, and a TAP instruction can be loaded
+from the first tck cycle after ``trst_n`` rises.
+
+``test_mode`` is static. With ``test_mode`` high the reset synchronizers are
+bypassed so that resets are controlled from the pins during scan.
+
+2. Ports
+========
+
+2.1 Top level, rimu_bpd
+-----------------------
+
+The ports of ``rimu_bpd`` are listed by interface in the following table.
+
+================  =====  ======  =========  ======================================
+Port              Dir    Width   Clock      Description
+================  =====  ======  =========  ======================================
+clk               in     1       --         core clock
+rst_n             in     1       async      core reset, active low
+syn_valid         in     1       clk        syndrome word valid
+syn_ready         out    1       clk        syndrome word accepted when both high
+syn_data          in     64      clk        syndrome word
+syn_last          in     1       clk        last word of a window
+corr_valid        out    1       clk        correction word valid
+corr_data         out    32      clk        correction word
+corr_last         out    1       clk        last correction word of a window
+corr_ok           out    1       clk        correction is syndrome-consistent
+ring_clk          in     1       --         ring clock
+ring_rst_n        in     1       async      ring reset, active low
+ring_in_valid     in     1       ring_clk   ring byte valid, from the previous node
+ring_in_data      in     8       ring_clk   ring byte
+ring_out_valid    out    1       ring_clk   ring byte valid, to the next node
+ring_out_data     out    8       ring_clk   ring byte
+tck               in     1       --         test clock
+tms               in     1       tck        test mode select
+tdi               in     1       tck        test data in
+tdo               out    1       tck        test data out, changes on the falling edge
+trst_n            in     1       async      TAP reset, active low
+test_mode         in     1       static     scan test mode
+scan_en           in     1       clk        scan shift enable
+scan_in           in     24      clk        scan chain inputs
+scan_out          out    24      clk        scan chain outputs
+================  =====  ======  =========  ======================================
+
+Syndromes enter on the west edge and corrections leave on the east edge.
+Ring, TAP, scan, ``test_mode`` and the reset pins sit on the south edge, with
+``clk`` at the centre of the south edge. ``tdo`` is driven at all times (it
+is not a tri-state output).
+
+2.2 Engine partition, rimu_engine
+---------------------------------
+
+The engine is one hardened partition placed eight times (``u_engine_0`` to
+``u_engine_7``). Every input and output except ``clk``, ``scan_en``,
+``test_mode``, ``scan_in`` and ``scan_out`` is registered inside the engine
+at its boundary. Its ports are listed in the following table.
+
+==============  =====  ======  ==============================================
+Port            Dir    Width   Description
+==============  =====  ======  ==============================================
+clk             in     1       core clock
+rst_n           in     1       synchronous reset, active low, from the top's
+                               reset pipeline
+slot_start      in     1       one-cycle pulse, slot cycle 0 of a new window
+rep_valid       in     1       replayed measured block valid
+rep_index       in     5       measured block number m
+rep_data        in     32      measured block m (bit i is check 32m + i)
+cfg_sel         in     1       this engine is addressed
+cfg_we          in     1       configuration write
+cfg_re          in     1       configuration read
+cfg_addr        in     9       engine-local word address
+cfg_wdata       in     32      write data
+bist_mode       in     1       macro inputs come from the BIST bus
+bist_we         in     1       BIST write at bist_waddr
+bist_re         in     1       BIST read at bist_raddr, compared
+bist_waddr      in     8       BIST write address
+bist_raddr      in     8       BIST read address
+bist_wdata      in     1       BIST write background (every bit)
+bist_rexp       in     1       expected background of the BIST read
+bist_clear      in     1       clear the sticky fail bits
+stream_go       in     1       one-cycle pulse: stream the correction
+res_valid       out    1       result valid, one cycle, slot cycle 2,192
+res_ok          out    1       set syndrome satisfied and no overrun
+res_weight      out    11      weight of the hard decision
+res_unsat       out    11      unsatisfied checks of the set
+cand_valid      out    1       stream word or read data valid
+cand_last       out    1       last stream word
+cand_data       out    32      stream word, or configuration read data
+scan_en         in     1       scan shift enable (not registered)
+test_mode       in     1       scan test mode (not registered)
+scan_in         in     3       scan chain inputs (not registered)
+scan_out        out    3       scan chain outputs
+==============  =====  ======  ==============================================
+
+All engine ports sit on the north edge of the engine.
+
+The timing at the engine ports is fixed, and equal for the eight engines. In
+the following rules cycle T is the cycle in which ``slot_start`` is high at
+the engine's port:
+
+- measured block m is presented with ``rep_valid`` high in cycle ``T + 4m``
+  (m = 0 to 31), one cycle per block;
+- ``res_valid`` is high in cycle ``T + 2192 + 2`` (slot cycle 2192 inside the
+  engine, plus the input and output boundary registers);
+- a ``stream_go`` pulse in cycle G gives correction word c on ``cand_*`` in
+  cycle ``G + 4 + c`` (c = 0 to 31), ``cand_last`` with word 31;
+- a ``cfg_re`` in cycle C gives the read data on ``cand_data`` with
+  ``cand_valid`` high in cycle ``C + 6``, for a register or a schedule word;
+- ``cand_*`` is zero in every other cycle, so that the top can OR the
+  engines' buses;
+- ``stream_go`` and ``cfg_re`` never come closer than 40 cycles to each other,
+  and never within a window's decode (the top's rule).
+
+3. Syndrome and correction streams
+==================================
+
+3.1 Syndrome window
+-------------------
+
+A window is ``WINDOW.LENGTH`` words of 64 bits (1 to 16). Bit ``b`` of word
+``w`` is measured check ``64w + b``. Checks beyond ``64 * LENGTH`` are zero.
+A word is taken at a rising edge of ``clk`` where ``syn_valid`` and
+``syn_ready`` are both high. ``syn_valid`` may fall between words (gaps), and
+``syn_data`` and ``syn_last`` are held while ``syn_valid`` is high and
+``syn_ready`` is low.
+
+``syn_ready`` is high only while all of the following hold:
+
+- ``rst_n`` is high and ``RELEASE_DELAY`` has passed;
+- ``CONTROL.ENABLE`` and ``CONTROL.CONFIGURED`` are set and no BIST is running;
+- the window buffer is free (the replay of the previous window has ended);
+- when the next word would be the last word of the window (word count equal
+  to ``LENGTH - 1``), the slot timer allows the slot to start
+  ``SLOT_DELAY`` cycles after this word, that is at least 2,200 cycles after
+  the previous slot start.
+
+A slot starts exactly ``SLOT_DELAY`` cycles after the cycle that takes the
+window's last word. The value of ``SLOT_DELAY`` is fixed by the RTL and given
+in the specification.
+
+Framing. The word with ``syn_last`` high must be word ``LENGTH - 1``. A
+window whose ``syn_last`` comes early (on word ``k < LENGTH - 1``) or late
+(not on word ``LENGTH - 1``) is discarded, and ``STATUS.FRAME_ERR`` is set.
+After a late window, words are discarded up to and including the next word
+with ``syn_last`` high. A window cut by a core reset is discarded in the same
+way: after reset, words are discarded up to and including the first word
+with ``syn_last`` high, and ``FRAME_ERR`` is set if any word was discarded
+this way. No slot starts for a discarded window.
+
+3.2 Correction stream
+---------------------
+
+For each decoded window the block sends 32 words on 32 consecutive cycles
+with ``corr_valid`` high. Word ``c`` (``c`` = 0 to 31) holds the correction
+of variables ``32c`` to ``32c + 31``, bit ``i`` for variable ``32c + i``.
+Words for block columns at or beyond the winning engine's ``CODE.NCOLS`` are
+zero. ``corr_last`` is high on word 31. ``corr_ok`` is constant over the 32
+words and high when the chosen candidate is consistent with its set
+syndrome. There is no back-pressure: the receiver samples the words on the
+cycles on which ``corr_valid`` is high.
+
+The latency from the clock edge that takes a window's last syndrome word to
+the cycle in which ``corr_last`` is high is fixed (``DECODE_LATENCY``, at
+most 2,300 cycles) for every window, whatever the gaps between windows.
+
+Selection. An engine's candidate is consistent when its residual set
+syndrome is zero and it did not overrun. Among consistent candidates the one
+of least weight wins, ties to the lower engine number. With none consistent,
+the candidate with the fewest unsatisfied checks wins, ties to the lower
+engine number, and ``corr_ok`` is low.
+
+4. Configuration ring
+=====================
+
+4.1 Frames
+----------
+
+The ring carries frames of 8 bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high. Frames are separated by at least one cycle with
+``ring_in_valid`` low. A byte that arrives with ``ring_in_valid`` high leaves
+on ``ring_out_data`` one ``ring_clk`` cycle later, changed only as stated
+below. The byte layout is given in the following table.
+
+======  ==============================================================
+Byte    Content
+======  ==============================================================
+0       [7:4] command, [3:0] hop count
+1       address [15:8]
+2       address [7:0]
+3 to 6  data [31:24], [23:16], [15:8], [7:0]
+7       status, written by the addressed node
+======  ==============================================================
+
+A node whose received hop count is not zero forwards the frame with the hop
+count decremented by one. A node that receives hop count zero is addressed:
+it forwards byte 0 with hop count 15 (so that no later node takes the frame)
+and writes the status byte. The commands are given in the following table.
+
+=========  =====  ===========================================================
+Command    Code   Action of the addressed node
+=========  =====  ===========================================================
+NOP        0      none; status 0x00
+WRITE      1      write data to address; status TAKEN (0x01) or REFUSED (0x02)
+READ       2      read address into the node's read buffer; TAKEN or REFUSED
+FETCH      3      data bytes replaced by the read buffer; status DATA (0x04)
+                  when the last read has completed, BUSY (0x08) before that,
+                  EMPTY (0x10) when no read was taken since reset
+=========  =====  ===========================================================
+
+Other command codes are forwarded untouched with status 0x80 (unknown).
+
+4.2 Refusal and outcome
+-----------------------
+
+A WRITE or READ frame is REFUSED, and not handed to the core, when the core
+is in reset (as seen through the node's synchronizer) or the handshake to
+the core is busy with an earlier request. A TAKEN request is carried out in
+the clk domain. An engine-memory or engine-register access, or a write to a
+top register that is only writable in idle, made while the block is not idle
+is not carried out: ``STATUS.CFG_REFUSED`` is set, and a refused read
+returns 0xDEADDEAD.
+
+4.3 Handshake to the core
+-------------------------
+
+The node passes a request to ``clk`` by a four-phase request/acknowledge
+handshake with two-flop synchronizers on both sides. After either reset the
+ring side raises no request until it has seen the acknowledge low. The core
+side, in the first cycle after its reset ends, marks a request that is
+already high as lost: it acknowledges it without carrying it out and sets
+``STATUS.RING_LOST``.
+
+5. Registers
+============
+
+5.1 Address map
+---------------
+
+Addresses are 16-bit word addresses with 32-bit data. The map is given in the
+following table.
+
+===============  ==================================================
+Address          Target
+===============  ==================================================
+0x0000-0x00FF    top registers (section 5.2)
+0x1000 + 0x200e  engine e (e = 0 to 7), engine-local address 0x000-0x1FF
+0x3000-0x31FF    all engines (write only; a read returns 0xDEADDEAD)
+===============  ==================================================
+
+Within an engine, local addresses 0x000 to 0x0FF are the words of the
+schedule macro (0 to 127 the edge schedule, 128 to 255 the syndrome
+transform) and 0x100 to 0x1FF the engine registers (section 5.3). Unused
+addresses read as zero and ignore writes.
+
+5.2 Top registers
+-----------------
+
+The top registers are given in the following table.
+
+=======  ==========  ====  =====================================================
+Address  Name        Rw    Fields
+=======  ==========  ====  =====================================================
+0x00     ID          r     0x52494D55
+0x01     CONTROL     rw    [0] ENABLE, [1] CONFIGURED, [8] CLEAR (write 1:
+                           clear the sticky STATUS bits; reads 0)
+0x02     WINDOW      rw    [4:0] LENGTH, 1 to 16 (reset 16); idle only
+0x03     STATUS      r     [0] IDLE, [1] BIST_BUSY, [2] FRAME_ERR, [3] CFG_REFUSED,
+                           [4] RING_LOST, [5] ENABLE_REFUSED, [6] BIST_REFUSED,
+                           [15:8] OVERRUN per engine (sticky, from the engines)
+0x04     WINDOWS     r     windows decoded since reset (32-bit, wraps)
+=======  ==========  ====  =====================================================
+
+Setting ENABLE while CONFIGURED is clear is refused: ENABLE stays clear and
+``ENABLE_REFUSED`` is set. Clearing ENABLE takes effect at the next slot
+boundary after the window in flight has sent its last correction word. The
+block is idle when ENABLE is clear and its clearing has taken effect, no
+window is in the buffer or in flight, and no BIST is running. Writing
+LENGTH outside 1 to 16 leaves it unchanged and sets ``CFG_REFUSED``.
+
+5.3 Engine registers
+--------------------
+
+The engine registers are given in the following table. All are accessible
+in idle only.
+
+=======  ==========  ====  =====================================================
+Local    Name        Rw    Fields
+=======  ==========  ====  =====================================================
+0x100    CODE        rw    [5:0] NCOLS (1 to 32), [15:8] NENTRIES (1 to 128)
+0x101    NORM        rw    [3:0] ALPHA, [7:4] BETA (alpha = ALPHA/16,
+                           beta = BETA/16)
+0x102    ESTATUS     r     [0] OVERRUN (sticky), [1] CFG_ERR (sticky),
+                           [15:8] BIST_FAIL per macro (sticky)
+0x103    ECLEAR      w     write 1 to bit 0: clear OVERRUN and CFG_ERR
+0x104    ITIME       r     [7:0] longest iteration of the last window, in cycles
+                           (255 when longer), [19:8] decode cycles of the last
+                           window (``w_last + 1 - 128``, see the decoding
+                           specification, section 3)
+=======  ==========  ====  =====================================================
+
+BIST_FAIL bit order: bits 8 to 11 the posterior macros 0 to 3, bits 12 to 14
+the message macros 0 to 2, bit 15 the schedule macro.
+
+6. Memory word formats
+======================
+
+6.1 Edge schedule word (schedule words 0 to 127)
+------------------------------------------------
+
+Entry ``e`` of the schedule is word ``e``; entries ``0`` to ``NENTRIES - 1``
+are used. Consecutive entries with the same ROW form a layer, closed by
+LAYER_END. The fields are given in the following table.
+
+=======  ==========  ==================================================
+Bits     Field       Meaning
+=======  ==========  ==================================================
+4:0      COL         block column c
+9:5      SHIFT       circulant shift s
+10       LAYER_END   last entry of its layer
+11       FIRST       first entry of column c in an iteration
+12       REPEAT      second entry of a weight-2 circulant: same column
+                     as the entry before it, in the same layer
+19:13    PRIOR       prior magnitude of column c (on FIRST entries)
+24:20    ROW         set block row r of the layer
+31:25    --          zero
+=======  ==========  ==================================================
+
+Entry (r, c, s) connects check ``32r + i`` to variable ``32c + ((i + s) mod
+32)`` for ``i`` = 0 to 31. A layer holds at most DMAX = 16 entries. A
+schedule that breaks a rule of the specification's schedule rules (a layer
+over DMAX, a REPEAT that does not follow an entry of its column) sets
+``ESTATUS.CFG_ERR`` at decode time, and that engine's results are reported as
+not consistent.
+
+6.2 Syndrome transform word (schedule words 128 to 255)
+-------------------------------------------------------
+
+Word ``128 + 4m + j`` (``j`` = 0 to 3) is the ``j``-th transform entry of
+measured block ``m``. The fields are given in the following table.
+
+=======  ==========  ==================================================
+Bits     Field       Meaning
+=======  ==========  ==================================================
+4:0      ROW         set block row R
+9:5      ROT         rotation q
+10       VALID       entry is used
+31:11    --          zero
+=======  ==========  ==================================================
+
+The set syndrome of block row R is the XOR, over valid entries (m, R, q), of
+measured block m rotated by q: bit ``i`` of set row R takes measured check
+``32m + ((i + q) mod 32)``.
+
+7. Test access
+==============
+
+7.1 TAP instructions
+--------------------
+
+The instruction register has 4 bits and captures 0b0101. The instructions
+are given in the following table.
+
+===========  ======  =======  =================================================
+Name         Code    DR bits  Data register
+===========  ======  =======  =================================================
+IDCODE       0x1     32       0x1B0D5A3F (captured); selected after reset
+MBIST_CTRL   0x2     4        [0] START, [1] USE_PROGRAM; update with START
+                              set starts a run; captures [0] BUSY, [1] DONE,
+                              [2] FAIL (any macro), [3] REFUSED
+MBIST_PROG   0x3     97       March program (section 7.2); captures the
+                              program register
+STATUS       0x4     96       [63:0] fail bit of engine e, macro k at bit
+                              8e + k (macro order as BIST_FAIL), [64] DONE,
+                              [65] BUSY, [66] REFUSED, [79:67] zero,
+                              [95:80] clk cycles of the last run from START to
+                              DONE; capture only
+SCAN_SETUP   0x5     1        [0] SERIAL: chain k > 0 is fed from chain k - 1's
+                              output instead of scan_in[k], so that the 24
+                              chains form one chain from scan_in[0] to
+                              scan_out[23]
+BYPASS       0xF     1        bypass; every other code also selects BYPASS
+===========  ======  =======  =================================================
+
+Data registers shift least significant bit first. A START is refused
+(REFUSED set, no run) when the block is not idle. A new instruction loaded
+while a BIST run is going on does not stop the run.
+
+7.2 March programs
+------------------
+
+A program is up to 8 elements of 12 bits, element 0 in bits 11:0, followed
+by a 1-bit VALID flag (bit 96) that must be set for the program to be used.
+An element is ``[0]`` used, ``[1]`` descending, ``[3:2]`` number of
+operations minus one, and operations 0 to 3 in bits ``[5:4]``, ``[7:6]``,
+``[9:8]``, ``[11:10]``, each ``[0]`` write (1) or read (0) and ``[1]`` the
+data value. Element addresses run over 0 to 255; a collar ignores addresses
+beyond its own depth. The default program is March C-:
+up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
+
+During every March write, the two-port collars also read the address that
+was completed just before in the same element and compare it with that
+address's final value in the element, so that both ports of every two-port
+macro are in use in the same cycle.
+
+A run clears every fail bit, tests every macro of every engine at once, and
+ends with DONE set and the per-macro fail bits in STATUS. A run clears
+``CONTROL.CONFIGURED`` and ``CONTROL.ENABLE``, because it overwrites the
+memories, and holds ``syn_ready`` and ``corr_valid`` low while it runs.
