@@ -331,8 +331,8 @@ Address  Name        Rw    Fields
                            clear the sticky STATUS bits; reads 0)
 0x02     WINDOW      rw    [4:0] LENGTH, 1 to 16 (reset 16); idle only
 0x03     STATUS      r     [0] IDLE, [1] BIST_BUSY, [2] FRAME_ERR, [3] CFG_REFUSED,
-                           [4] RING_LOST, [5] ENABLE_REFUSED, [6] BIST_REFUSED,
-                           [15:8] OVERRUN per engine (sticky, from the engines)
+                           [4] RING_LOST, [5] ENABLE_REFUSED, [6] BIST_REFUSED;
+                           an engine's overrun is in its ESTATUS
 0x04     WINDOWS     r     windows decoded since reset (32-bit, wraps)
 =======  ==========  ====  =====================================================
 
