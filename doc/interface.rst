@@ -61,7 +61,8 @@ trst_n      2 tck cycles                The TAP enters Test-Logic-Reset and sele
 The core reset needs the ``ring_clk`` cycles so that the ring side has seen
 the reset before the core leaves it (section 4.3). After ``rst_n`` rises,
 ``syn_ready`` stays low for the release delay of the reset synchronizer and
-pipeline (``RELEASE_DELAY`` clk cycles, given in the specification); a word
+pipeline (``RELEASE_DELAY`` clk cycles, given in the Rimu-BPD Specification,
+section 6.3); a word
 offered in the first cycle in which ``syn_ready`` is high again is taken
 normally. A ring frame that starts in the first ring_clk cycle after
 ``ring_rst_n`` rises is decoded normally, and a TAP instruction can be loaded
@@ -202,7 +203,7 @@ A word is taken at a rising edge of ``clk`` where ``syn_valid`` and
 
 A slot starts exactly ``SLOT_DELAY`` cycles after the cycle that takes the
 window's last word. The value of ``SLOT_DELAY`` is fixed by the RTL and given
-in the specification.
+in the Rimu-BPD Specification, section 6.3.
 
 Framing. The word with ``syn_last`` high must be word ``LENGTH - 1``. A
 window whose ``syn_last`` comes early (on word ``k < LENGTH - 1``) or late
@@ -305,13 +306,13 @@ already high as lost: it acknowledges it without carrying it out and sets
 Addresses are 16-bit word addresses with 32-bit data. The map is given in the
 following table.
 
-===============  ==================================================
-Address          Target
-===============  ==================================================
-0x0000-0x00FF    top registers (section 5.2)
-0x1000 + 0x200e  engine e (e = 0 to 7), engine-local address 0x000-0x1FF
-0x3000-0x31FF    all engines (write only; a read returns 0xDEADDEAD)
-===============  ==================================================
+==================  ==================================================
+Address             Target
+==================  ==================================================
+0x0000-0x00FF       top registers (section 5.2)
+0x1000 + 0x200 x e  engine e (e = 0 to 7), engine-local address 0x000-0x1FF
+0x3000-0x31FF       all engines (write only; a read returns 0xDEADDEAD)
+==================  ==================================================
 
 Within an engine, local addresses 0x000 to 0x0FF are the words of the
 schedule macro (0 to 127 the edge schedule, 128 to 255 the syndrome
@@ -360,8 +361,8 @@ Local    Name        Rw    Fields
 0x103    ECLEAR      w     write 1 to bit 0: clear OVERRUN and CFG_ERR
 0x104    ITIME       r     [7:0] longest iteration of the last window, in cycles
                            (255 when longer), [19:8] decode cycles of the last
-                           window (``w_last + 1 - 128``, see the decoding
-                           specification, section 3)
+                           window (``w_last + 1 - 128``, see Rimu-BPD
+                           Decoding Arithmetic and Timing, section 3)
 =======  ==========  ====  =====================================================
 
 BIST_FAIL bit order: bits 8 to 11 the posterior macros 0 to 3, bits 12 to 14
@@ -393,8 +394,9 @@ Bits     Field       Meaning
 
 Entry (r, c, s) connects check ``32r + i`` to variable ``32c + ((i + s) mod
 32)`` for ``i`` = 0 to 31. A layer holds at most DMAX = 16 entries. A
-schedule that breaks a rule of the specification's schedule rules (a layer
-over DMAX, a REPEAT that does not follow an entry of its column) sets
+schedule that breaks a rule of the schedule rules in the Rimu-BPD
+Specification, section 2.4 (a layer over DMAX, a REPEAT that does not follow
+an entry of its column) sets
 ``ESTATUS.CFG_ERR`` at decode time, and that engine's results are reported as
 not consistent.
 
