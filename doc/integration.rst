@@ -129,7 +129,7 @@ valid/ready interface, with ``syn_last`` on the last word. It may pause
 between words, and must hold the word and ``syn_last`` while ``syn_valid`` is
 high and ``syn_ready`` low. ``syn_ready`` stays low until the block can start
 a slot for the window, so a window sent early is held off rather than lost,
-and the block takes one window every 2,200 cycles at most. A window with a
+and the block takes at most one window in 2,200 cycles. A window with a
 wrong length is discarded and flagged in ``STATUS.FRAME_ERR``.
 
 4.2 Fixed-cycle sampling of corrections
@@ -182,10 +182,10 @@ of every returned frame.
 
 A configuration is written while the block is idle, in this order:
 
-1. ``WINDOW`` with the window length;
-2. for each engine, ``CODE``, ``NORM`` and the 256 words of its schedule
-   macro, which also clears words left by a BIST run;
-3. ``CONTROL`` with ``CONFIGURED`` and then ``ENABLE`` set.
+1. ``WINDOW`` with the window length.
+2. For each engine, ``CODE``, ``NORM`` and the 256 words of its schedule
+   macro, which also clears words left by a BIST run.
+3. ``CONTROL`` with ``CONFIGURED`` set, then with ``ENABLE`` set as well.
 
 That is 1 + 8 x 258 = 2,065 writes before ``CONTROL``. A frame takes 8
 ``ring_clk`` cycles and at least one idle cycle, so a configuration takes at

@@ -14,8 +14,8 @@ windows arrive from the syndrome aggregator, and the chosen correction leaves
 toward the Pauli-frame logic, which samples it on a fixed cycle.
 
 The block contains eight identical decoding engines and the top logic that
-feeds and collects them. Every engine runs layered normalized min-sum with
-damping on its own generator set of the code, on the same window and in
+feeds and collects them. Each engine runs layered normalized min-sum with
+damping on a generator set of the code, on the same window and in
 lockstep. The top picks the syndrome-consistent candidate of least weight.
 The block is built in ASAP7 as one engine partition placed eight times plus
 the top, with 64 SRAM macros.
@@ -42,7 +42,7 @@ Figure                         Value
 Core clock                     1.1 GHz at SS, 0.63 V, 100 C (909 ps)
 Window slot                    2,200 cycles, one window accepted a slot
 Decode latency                 fixed, at most 2,300 cycles
-Iterations                     12 in every window, at most 160 cycles each
+Iterations                     12 a window, at most 160 cycles each
 Engines                        8, one generator set each
 Lanes an engine (LANES)        32
 Layer limit (DMAX)             16 schedule entries
@@ -60,7 +60,7 @@ size estimate, not by fewer lanes.
 1.2 Targets
 -----------
 
-The targets that every level must meet at sign-off, in every mode, are given
+The targets that each level must meet at sign-off, in all modes, are given
 in the following table.
 
 =================================  ===========================================
@@ -124,41 +124,45 @@ combinations are chosen by the schedule compiler of the reference model.
 
 A layer holds the entries of one set block row. A measured row of a
 hypergraph-product code has weight 7 or 8, and a set row that is the sum of
-two measured rows with no common column has up to 16 circulants. A weight-2
-circulant, which a shared column with different shifts produces, still takes
-two entries, and equal shifts cancel. DMAX is therefore 16. The smallest case
-is a code of 25 block columns and 12 block rows of weight 7 (800 variables,
-384 checks, 84 circulants), one of whose generator sets replaces a row by its
-sum with a row that shares no column. That set has a 14-entry layer and 91
-circulants, and an 8-entry limit would reject it.
+two measured rows with no common column has up to 16 circulants. Where the
+two rows share a column with different shifts, the sum holds a weight-2
+circulant of two entries, and equal shifts cancel, so a sum never has more
+entries than its two rows together. DMAX is therefore 16. A code of 25 block
+columns and 12 block rows of weight 7 (800 variables, 384 checks, 84
+circulants) shows the need. One of its generator sets replaces a row by its
+sum with a row that shares no column, which gives a 14-entry layer and 91
+circulants, and a limit of 8 entries would reject it.
 
 2.4 Schedule rules
 ------------------
 
 The schedule compiler writes the edge schedule and the syndrome transform in
-the word formats of the Rimu-BPD Interface Specification, section 6. Every
+the word formats of the Rimu-BPD Interface Specification, section 6. A
 schedule keeps the following rules:
 
-1. a layer is a run of consecutive entries of one ROW, its last entry has
+1. A layer is a run of consecutive entries of one ROW, its last entry has
    LAYER_END set, the last used entry ends a layer, and each set block row
-   forms exactly one layer;
-2. a layer holds at most DMAX entries;
-3. a column appears at most once in a layer, or twice as a weight-2
+   forms one layer.
+2. A layer holds at most DMAX entries.
+3. A column appears at most once in a layer, or twice as a weight-2
    circulant, in which case the two entries are adjacent and the second has
-   REPEAT set;
-4. the entry with FIRST set is the first entry of its column in the
-   iteration, and carries the column's PRIOR;
-5. the twelve iterations meet the cycle budget of section 6.2 under the
-   timing rule of Rimu-BPD Decoding Arithmetic and Timing, section 3;
-6. a measured block has at most 4 valid transform entries;
-7. every block column below NCOLS appears in the schedule, so that every
-   correction word below NCOLS comes from a written posterior.
+   REPEAT set.
+4. The entry with FIRST set is the first entry of its column in the
+   iteration, and carries the column's PRIOR.
+5. The twelve iterations meet the cycle budget of section 6.2 under the
+   timing rule of Rimu-BPD Decoding Arithmetic and Timing, section 3.
+6. A measured block has at most 4 valid transform entries.
+7. Each block column below NCOLS appears in the schedule, so that all
+   correction words below NCOLS come from written posteriors.
 
 The engine checks two of these rules at decode time, a layer of more than
 DMAX entries and a REPEAT entry that does not follow an entry of its column,
-and sets ``ESTATUS.CFG_ERR`` when either is broken. The compiler keeps the
-other rules and rejects a code that cannot meet them. The engine's results for
-a schedule that breaks them are not specified.
+and sets ``ESTATUS.CFG_ERR`` when either is broken. A decode whose last write
+comes after cycle 2,047 overruns, with the outcome that Rimu-BPD Decoding
+Arithmetic and Timing, section 3, gives, and an iteration over 160 cycles
+within that bound only shows in ``ITIME``. The compiler keeps the other rules
+and rejects a code that cannot meet them. The results of a schedule that
+breaks one of them are not specified.
 
 
 3. Top level
@@ -172,7 +176,7 @@ table.
 Unit                   Function
 =====================  ======================================================
 Syndrome fan-out       Holds one window (1,024 flops) at the west end, checks
-                       its framing and replays it to every engine as 32
+                       its framing and replays it to all engines as 32
                        blocks of 32 bits, one block every 4 cycles, over an
                        equal-depth pipeline.
 Selector               A compare-select chain along the spine with one
@@ -181,7 +185,7 @@ Selector               A compare-select chain along the spine with one
                        section 3.2. The start command reaches each column
                        early by that column's number of stages, so the words
                        leave on the same cycle whichever engine won. They are
-                       collected on one 34-bit bus that every stage ORs and
+                       collected on one 34-bit bus that each stage ORs and
                        registers.
 Ring node              One register stage of the configuration ring on
                        ``ring_clk``, with a four-phase handshake into ``clk``.
@@ -192,11 +196,11 @@ Control and status     Enable, the idle state at a slot boundary, and the
                        sticky status bits.
 TAP                    IEEE 1149.1 TAP on ``tck`` with memory BIST control,
                        program, status and scan setup.
-BIST controller        March C- or a loaded program, broadcast to every
-                       collar of every engine at core speed.
+BIST controller        March C- or a loaded program, broadcast to the
+                       collars of all engines at core speed.
 Reset synchronizers    One for each clock domain, and an equal-depth pipeline
                        that gives the engines a synchronous core reset, so
-                       that every engine leaves reset on the same cycle.
+                       that all engines leave reset on the same cycle.
 =====================  ======================================================
 
 
@@ -230,7 +234,7 @@ Hard-decision unit     Reads the final posteriors, forms the residual
                        syndrome, the unsatisfied-check count and the weight,
                        and streams the correction words when chosen.
 Message FIFO           Holds the variable-to-check message and the old
-                       message of every entry between phase A and phase B
+                       message of each entry between phase A and phase B
                        (section 5.3).
 SRAM wrappers          One for each macro, with a BIST mux on every input and
                        a collar that compares reads and keeps a sticky fail
@@ -274,10 +278,10 @@ Schedule (one port)    transform in cycles 0 to 127,   configuration in idle,
 =====================  ==============================  =========================
 
 In iteration 0 a column's first visit takes its prior from the schedule word
-and every old message counts as zero, so no clearing pass is needed before a
-window. The stream of window n ends before window n + 1 first reads a
-posterior, and the posterior bank of window n + 1 is the other one, so the
-stream and the next decode never meet on a word.
+and all old messages count as zero, so no clearing pass is needed before a
+window. Within the latency budget of section 6.2 the stream of window n ends
+before window n + 1 first reads a posterior, and window n + 1 uses the other
+bank, so the stream and the next decode do not meet on a port or a word.
 
 The kit's models of the two-port macros do not have the ports of their LEF
 views, so the project writes behavioural models of all three macros. A
@@ -292,8 +296,8 @@ Phase B needs each entry's variable-to-check message Q and its old message
 R_old for damping, while phase A keeps the message macros' read port busy.
 Each FIFO entry therefore holds 8 + 6 bits in each of 32 lanes. The FIFO has
 20 entries (section 5.3) and is a latch array of 20 x 32 x 14 = 8,960 latch
-bits. A single write-data register of 448 flops feeds every entry, and each
-entry's latches are opened by its own clock gate. As flops, the array alone
+bits. A single write-data register of 448 flops feeds all entries, and the
+latches of each entry are opened by a clock gate of their own. As flops, the array alone
 would exceed the engine's ceiling of 7,500 flops.
 
 An entry is not read in the cycle in which it is written. Cycle-based and
@@ -314,7 +318,7 @@ message and updates the lanes. Phase B of the previous layer runs at the same
 time. It forms the new messages with normalization and damping, the new
 posteriors, shifts them back and writes them. The arithmetic is given in
 Rimu-BPD Decoding Arithmetic and Timing, section 2, and the issue cycle of
-every entry by the timing rule of its section 3. The RTL follows that rule
+each entry by the timing rule of its section 3. The RTL follows that rule
 cycle for cycle, and the testbench compares the engines' ``ITIME`` registers
 with the reference model.
 
@@ -368,7 +372,7 @@ slots, counting the entry being pushed. The sum is::
 
     d[L] + 6 - p
 
-for every x from ``B[L]`` on, and less before it. The posterior read is
+for any x from ``B[L]`` on, and less before it. The posterior read is
 registered after the macro and the forward shifter follows, so p is at least
 2 and the FIFO needs at most DMAX + 4 = 20 entries, whatever the further
 depth of phase A.
@@ -380,7 +384,7 @@ depth of phase A.
 6.1 Slot
 --------
 
-Every engine follows the same fixed timeline from the start of its slot. Its
+All engines follow the same fixed timeline from the start of the slot. Its
 phases are given in the following table.
 
 =================  ============================================================
@@ -411,8 +415,9 @@ The slot of 2,200 cycles carries 128 cycles of transform, 1,920 cycles of
 decoding and 144 cycles of hard decision, which leaves 8 cycles. Twelve
 iterations of 160 cycles are 1,920 cycles, counted from cycle 128 to the last
 posterior write, which lands at cycle 2,047 at the latest. The first entry
-issues at cycle 132, four cycles into that count, so the twelve iterations together may take at most 1,916 cycles and at
-least one of them must end below 160. An iteration of NENTRIES entries takes
+issues at cycle 132, four cycles into that count, so the twelve iterations
+together may take at most 1,916 cycles and at least one of them must end
+below 160. An iteration of NENTRIES entries takes
 at least NENTRIES cycles, which leaves 32 cycles of stalls and bubbles an
 iteration for a set of 128 entries.
 
@@ -462,13 +467,14 @@ column on the west edge with their pins facing east, and the lanes run as bit
 slices north to south beside them, so that the shifters' cross-lane wires are
 vertical. The three message macros form a column on the east edge facing
 west. The schedule macro stands near the sequencer with its pins toward it.
-Every engine port is on the north edge. Signals and power use M1 to M6.
+All engine ports are on the north edge. Signals and power use M1 to M6.
 
 The side follows from the area estimate in the following table. The logic
 cell area is the average implied by the first size estimate, an engine of
 122 um with 26,000 cells and 7,150 flops (0.112 um2 a logic cell). The read
 mux of the 20-entry FIFO adds about 8 cells a bit over that of an 8-entry
-FIFO.
+FIFO. Taps and end cells at the kit's tap distance of 25 um come to about 8
+a row over 494 rows.
 
 =====================================  =========  ==============  ============
 Item                                   Count      Unit area um2   Area um2
@@ -488,7 +494,7 @@ At 46% the core is 8,183.5 / 0.46 = 17,790 um2, a square of 133.4 um. The
 flop count is the earlier 7,150 less the 3,584 flops of an 8-entry FIFO plus
 the 448-flop write register. The posterior column is 112 um high, so a square
 leaves room for its halos, and the aspect ratio stays within 1.5. Trial
-synthesis replaces every count in this table.
+synthesis replaces the counts in this table.
 
 8.2 Top
 -------
@@ -505,8 +511,9 @@ a spine s of at most 12 um, the die is::
 
     W = w_west + 4a + 3c + w_east,  H = h_south + 2a + s + h_north,  W = 2H.
 
-The following table gives the die for a = 133 um (estimate). The flow reads
-the engine's size from its LEF view, so the die follows trial synthesis.
+The following table gives the die for a = 133 um (estimate). The top
+floorplan takes the engine's size from its LEF view, so the die follows trial
+synthesis.
 
 ===================================  ===========
 Item                                 um
@@ -568,7 +575,7 @@ only. Crossings between the clocks use the four-phase handshake of the ring,
 the handshake of the BIST start and status, and the reset synchronizers, and
 each path between clocks is bounded to one ``clk`` period. ``clk`` enters at
 the centre of the south edge, and its tree at the top balances the engine
-pins against each engine's own insertion delay.
+pins against the insertion delay inside each engine.
 
 9.2 Modes
 ---------
@@ -586,7 +593,7 @@ mbist      909 ps     10 ns       0          0          BIST muxes and collars a
                                                         core speed
 =========  =========  ==========  =========  =========  ==============================
 
-``tck`` is timed at 40 ns in every mode and held low in shift. With
+``tck`` is timed at 40 ns in all modes and held low in shift. With
 ``test_mode`` high the reset synchronizers are bypassed.
 
 9.3 Timing budgets
@@ -624,11 +631,11 @@ address logic or the shifter, across an engine whose paths are set by wire.
 10.1 Memory BIST
 ----------------
 
-The BIST controller drives address, operation and background to every collar
-of every engine at once, one operation a cycle at core speed. A collar
+The BIST controller drives address, operation and background to the collars
+of all engines at once, one operation a cycle at core speed. A collar
 ignores addresses beyond its macro's depth. During every March write the
 two-port collars also read the address completed just before and compare it,
-so both ports of every two-port macro work in the same cycle. Each collar
+so both ports of each two-port macro work in the same cycle. Each collar
 keeps a sticky fail bit, and the 64 fail bits report pass or fail for each
 engine and macro. The scheme is the serially loaded March controller and the
 parallel test of identical blocks with per-block diagnosis used in built-in
@@ -685,8 +692,8 @@ A mesh on M8 and M9 is fed from bumps on a 50 um grid, with VDD and VSS
 alternating in a checkerboard, so that each rail has one bump every 5,000
 um2. On a die of 608 x 304 um that is a grid of 12 x 6 bumps, 36 for each rail
 (estimate). Each bump is modelled as source points on the straps under its
-pad. The mesh connects down through M7 to the M6 straps of every engine,
-whose own grid runs on M1 to M6.
+pad. The mesh connects down through M7 to the M6 straps of each engine,
+whose grid runs on M1 to M6.
 
 11.3 IR split
 -------------
@@ -703,6 +710,6 @@ Top, bumps to engine pins    2.0%       12.6 mV
 Total                        2.4%       15.1 mV
 ===========================  =========  ========
 
-The top takes the larger share because the current of every engine crosses
+The top takes the larger share because the current of all engines crosses
 the top's mesh from bumps that the checkerboard spaces 100 um apart on each
-rail along a row, while an engine's own grid spans only its 133 um.
+rail along a row, while the grid of an engine spans only its 133 um.
