@@ -1,0 +1,43 @@
+// ============================================================================
+// rimu_engine_fifo.sv : latch-array message FIFO of the layer in flight
+// ============================================================================
+
+module rimu_engine_fifo #(
+  parameter  int DEPTH = 20,
+  parameter  int WIDTH = 460,
+  localparam int PBITS = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             scan_en,
+
+  input  logic             write_enable,
+  input  logic [PBITS-1:0] write_slot,
+  input  logic [WIDTH-1:0] write_data,
+
+  input  logic [PBITS-1:0] read_slot,
+  output logic [WIDTH-1:0] read_data
+);
+
+  // write_enable comes one cycle ahead of write_data: the slot's gate opens
+  // its latches in the high phase of the next cycle, while write_data holds
+  // the value of that cycle's register. A slot is never read at the edge
+  // that opens it.
+  logic [DEPTH-1:0]  gated_clk;
+  logic [WIDTH-1:0]  storage [DEPTH];
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    rimu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_enable && (write_slot == PBITS'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk[slot])
+    );
+
+    always_latch
+      if (gated_clk[slot])
+        storage[slot] = write_data;
+  end
+
+  assign read_data = storage[read_slot];
+
+endmodule

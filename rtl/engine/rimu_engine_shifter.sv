@@ -1,0 +1,66 @@
+// ============================================================================
+// rimu_engine_shifter.sv : two-stage cyclic shifter of lane elements
+// ============================================================================
+
+module rimu_engine_shifter #(
+  parameter  int ELEMENTS = 32,
+  parameter  int WIDTH    = 8,
+  parameter  bit REVERSE  = 1'b0,
+  localparam int SBITS    = $clog2(ELEMENTS)
+) (
+  input  logic                           clk,
+
+  input  logic                           enable_first,
+  input  logic [SBITS-3:0]               coarse_shift,
+  input  logic [ELEMENTS-1:0][WIDTH-1:0] data_in,
+
+  input  logic                           enable_second,
+  input  logic [1:0]                     fine_shift,
+  output logic [ELEMENTS-1:0][WIDTH-1:0] data_out
+);
+
+  // Forward: element i takes input (i + s) mod ELEMENTS.
+  // Reverse: element i takes input (i - s) mod ELEMENTS.
+  // The first stage moves by 4 * coarse_shift, the second by fine_shift.
+  localparam int COARSE = ELEMENTS / 4;
+
+  // ==========================================================================
+  // Stage 1
+  // ==========================================================================
+
+  logic [ELEMENTS-1:0][WIDTH-1:0] first_next;
+  logic [ELEMENTS-1:0][WIDTH-1:0] first_q;
+
+  always_comb begin
+    first_next = '0;
+    for (int i = 0; i < ELEMENTS; i++)
+      for (int step = 0; step < COARSE; step++)
+        if (coarse_shift == (SBITS-2)'(step))
+          first_next[i] = data_in[REVERSE ? (i + ELEMENTS - 4*step) % ELEMENTS
+                                          : (i + 4*step) % ELEMENTS];
+  end
+
+  always_ff @(posedge clk)
+    if (enable_first)
+      first_q <= first_next;
+
+  // ==========================================================================
+  // Stage 2
+  // ==========================================================================
+
+  logic [ELEMENTS-1:0][WIDTH-1:0] second_next;
+
+  always_comb begin
+    second_next = '0;
+    for (int i = 0; i < ELEMENTS; i++)
+      for (int step = 0; step < 4; step++)
+        if (fine_shift == 2'(step))
+          second_next[i] = first_q[REVERSE ? (i + ELEMENTS - step) % ELEMENTS
+                                           : (i + step) % ELEMENTS];
+  end
+
+  always_ff @(posedge clk)
+    if (enable_second)
+      data_out <= second_next;
+
+endmodule
