@@ -1,0 +1,40 @@
+# ==========================================================================
+# tools.mk : team tool commands behind generic make variables
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Programs
+# --------------------------------------------------------------------------
+SYNTH        ?= gatesyn
+PNR          ?= laypnr
+SIM          ?= poppy
+EQUIV        ?= eqcheck
+VIEWER       ?= openroad
+
+# --------------------------------------------------------------------------
+# Command lines
+# --------------------------------------------------------------------------
+# Synthesis runs tools/synth.tcl with its settings in the environment.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# A layout stage is one Tcl script, run to its end with a fixed thread count.
+PNR_THREADS  ?= 8
+PNR_RUN       = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# Pictures come from the open tool, which can read a DEF and draw it.
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# --------------------------------------------------------------------------
+# Versions
+# --------------------------------------------------------------------------
+# Each stage stamp holds these, so a tool update redoes the stages it runs.
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -1)
+
+# --------------------------------------------------------------------------
+# Messages
+# --------------------------------------------------------------------------
+# Synthesis reports a constraint that it cannot apply as a warning only.
+SYNTH_SDC_FAULTS := SDC-0[0-9][0-9]
+SYNTH_SUMMARY    := FLOW-04[0-2]
