@@ -1,0 +1,128 @@
+# ==========================================================================
+#  rimu_bpd.mk : top-level stages, synthesis to placement
+# ==========================================================================
+
+include tools/top.mk
+
+TOP     := rimu_bpd
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_SDC := constraints/$(TOP).sdc
+
+# The RTL list is the design description's, in its order.
+TOP_JSON := designs/$(TOP).json
+TOP_RTL  := $(foreach pattern,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_JSON)),$(sort $(wildcard $(pattern))))
+
+TOP_FLOW := flow/lib/flow.tcl flow/$(TOP)/setup.tcl
+
+# Asynchronous-reset and falling-edge flops stay usable here: the TAP and
+# the reset synchronizers need them and are kept out of the scan chains.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+
+TOP_THREADS ?= 4
+$(TOP_DIR)/%: PNR_THREADS := $(TOP_THREADS)
+
+# --------------------------------------------------------------------------
+#  Engine views
+# --------------------------------------------------------------------------
+# Until the routed engine has its own views, the top is planned against an
+# abstract and a timing model written from the placed engine. Its size and
+# pins are fixed by the engine's floorplan, so only the timing is early.
+TOP_ENGINE_VIEWS ?= $(TOP_DIR)/engine_views
+TOP_ENGINE_LEF   := $(TOP_ENGINE_VIEWS)/rimu_engine.lef
+TOP_ENGINE_LIB   := $(TOP_ENGINE_VIEWS)/rimu_engine_slow.lib
+
+$(TOP_DIR)/engine_views/rimu_engine.lef $(TOP_DIR)/engine_views/rimu_engine_slow.lib &: \
+        $(BUILD)/rimu_engine/3_place.odb flow/$(TOP)/engine_views.tcl $(TOP_FLOW)
+	@mkdir -p $(TOP_DIR)/engine_views $(TOP_DIR)/logs
+	DESIGN=rimu_engine BUILD_DIR=$(BUILD)/rimu_engine SDC_FILE=constraints/rimu_engine.sdc \
+	    RIMU_MODE=func VIEWS_DIR=$(TOP_DIR)/engine_views \
+	    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	    LIB_FILES='$(SS_LIBS)' RC_FILE=$(RC_FILE) \
+	    $(PNR_RUN) flow/$(TOP)/engine_views.tcl > $(TOP_DIR)/logs/engine_views.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/logs/engine_views.log; exit 1; }
+
+# --------------------------------------------------------------------------
+#  Environment of every stage
+# --------------------------------------------------------------------------
+TOP_ENV = \
+    DESIGN=$(TOP) \
+    BUILD_DIR=$(TOP_DIR) \
+    REPORT_DIR=$(TOP_DIR)/reports \
+    SDC_FILE=$(TOP_SDC) \
+    RIMU_MODE=func \
+    SDC_HELPER_DIR=/opt/signoff \
+    TECH_LEF='$(TECH_LEF)' \
+    CELL_LEFS='$(CELL_LEFS)' \
+    MACRO_LEFS='$(TOP_ENGINE_LEF)' \
+    LIB_FILES='$(call cell_libs,SS) $(TOP_ENGINE_LIB)' \
+    RC_FILE=$(RC_FILE) \
+    TRACKS_FILE=$(TRACKS_FILE)
+
+# $(call top_stage,SCRIPT,LOG,EXTRA_ENV)
+define top_stage
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_ENV) $(3) $(PNR_RUN) flow/$(TOP)/$(1) > $(TOP_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
+	@tail -12 $(TOP_DIR)/logs/$(2).log
+endef
+
+# --------------------------------------------------------------------------
+#  1. Synthesis
+# --------------------------------------------------------------------------
+# The engine is hardened apart, so synthesis keeps it as a black box.
+$(TOP_DIR)/1_synth.key: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/top.mk FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(SYNTH_VERSION) $(call cell_libs,SS) $(TOP_DONT_USE) $(SYNTH_EFFORT))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.key
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_ENV) LIB_FILES='$(call cell_libs,SS)' NETLIST=$@ RTL_FILES='$(TOP_RTL)' RTL_INCLUDE='' \
+	    DONT_USE='$(TOP_DONT_USE)' THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(TOP_SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+	@if grep -E '$(SYNTH_SDC_FAULTS)' $(TOP_DIR)/logs/1_synth.log; then \
+	    echo "synthesis: the constraints did not apply cleanly"; rm -f $@; exit 1; fi
+	@grep -E '$(SYNTH_SUMMARY)' $(TOP_DIR)/logs/1_synth.log || true
+
+# --------------------------------------------------------------------------
+#  2. Floorplan and power grid
+# --------------------------------------------------------------------------
+$(TOP_DIR)/2_1_floorplan.key: $(TOP_DIR)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) $(TOP_SDC) $(TOP_FLOW) \
+        flow/$(TOP)/floorplan.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(call cell_libs,SS) $(CELL_LEFS))
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.key
+	$(call top_stage,floorplan.tcl,2_1_floorplan)
+
+$(TOP_DIR)/2_2_pdn.key: $(TOP_DIR)/2_1_floorplan.odb $(TOP_FLOW) flow/$(TOP)/pdn.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_2_pdn.key
+	$(call top_stage,pdn.tcl,2_2_pdn)
+
+# --------------------------------------------------------------------------
+#  3. Placement
+# --------------------------------------------------------------------------
+$(TOP_DIR)/3_1_gplace.key: $(TOP_DIR)/2_2_pdn.odb $(TOP_FLOW) flow/$(TOP)/place.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(TOP_DIR)/3_1_gplace.odb: $(TOP_DIR)/3_1_gplace.key
+	$(call top_stage,place.tcl,3_1_gplace,PLACE_STEP=global)
+
+$(TOP_DIR)/3_place.key: $(TOP_DIR)/3_1_gplace.odb $(TOP_FLOW) flow/$(TOP)/place.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/3_place.key
+	$(call top_stage,place.tcl,3_place,PLACE_STEP=detail)
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/lib/picture.tcl
+	$(TOP_ENV) MACRO_LEFS='$(TOP_ENGINE_LEF)' DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
+	    > $(TOP_DIR)/logs/3_place_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/3_place_picture.log; exit 1; }
+
+# --------------------------------------------------------------------------
+#  Targets
+# --------------------------------------------------------------------------
+.PHONY: synth-top floorplan-top place-top
+
+synth-top: $(TOP_DIR)/1_synth.v
+floorplan-top: $(TOP_DIR)/2_2_pdn.odb
+place-top: $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png

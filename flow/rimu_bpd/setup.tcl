@@ -1,0 +1,236 @@
+# ==========================================================================
+#  setup.tcl : top-level layout settings
+# ==========================================================================
+
+source flow/lib/flow.tcl
+
+set design rimu_bpd
+
+# --------------------------------------------------------------------------
+#  Floorplan
+# --------------------------------------------------------------------------
+# Eight hardened engines in two rows of four. The bands and channels are
+# the least widths of the specification's die derivation; the die grows
+# its west or south band to stay at 2:1.
+set engine_master  rimu_engine
+set engine_count   8
+set engine_columns 4
+set die_aspect     2.0
+
+set channel_width  12.0
+set spine_height   12.0
+set south_band_min 20.0
+set north_band_min 6.0
+set west_band_min  24.0
+set east_band_min  16.0
+set core_margin    1.08
+
+set site_width     0.054
+set row_height     0.270
+
+# Engine origins sit on a common multiple of the M5 track pitch and the
+# site width, so that every copy's north-edge pins land on top tracks.
+set engine_x_grid  0.432
+
+# The south row faces north; the north row is mirrored about the x axis so
+# that both rows put their port edge on the spine.
+set engine_orientation {0 R0 1 MX}
+
+# The engine's number comes from its instance name, u_engine_E as the
+# interface names it, or the generate form g_engine[E].u_engine.
+proc engine_number {inst} {
+    if {![regexp {(?:^|\.)u_engine_(\d+)$|g_engine\\?\[(\d+)\\?\]\.u_engine$} [$inst getName] -> plain generated]} {
+        error "floorplan: [$inst getName] is not an engine's name"
+    }
+    expr {$plain ne "" ? $plain : $generated}
+}
+
+# Every engine is fixed, legal and turned as its row needs.
+proc check_engines {} {
+    upvar #0 engine_orientation orientation engine_columns columns
+    flow::check_macros {}
+    foreach inst [flow::macros rimu_engine] {
+        set number [engine_number $inst]
+        set planned [dict get $orientation [expr {$number / $columns}]]
+        if {[$inst getOrient] ne $planned} {
+            error "floorplan: [$inst getName] is [$inst getOrient], $planned planned"
+        }
+    }
+}
+
+# Four rows of keep-out round each engine for pin escapes. A row piece
+# shorter than a tap span is dropped, so the 12 um channels between engine
+# columns take no cells.
+set engine_halo    1.08
+set row_min_width  14.0
+
+# --------------------------------------------------------------------------
+#  Pins
+# --------------------------------------------------------------------------
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set syndrome_pins   {syn_valid syn_ready syn_data* syn_last}
+set correction_pins {corr_valid corr_data* corr_last corr_ok}
+set south_pins      {rst_n ring_* tck tms tdi tdo trst_n test_mode scan_*}
+set pin_window      24.0
+
+# Syndromes enter on the west edge and corrections leave on the east edge,
+# both level with the spine; everything else but clk takes the south edge.
+# Placement sets the pins again, so the constraints are set at each stage.
+proc ports_matching {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend found [$bterm getName]
+                break
+            }
+        }
+    }
+    if {![llength $found]} {
+        error "pins: no port matches $patterns"
+    }
+    return $found
+}
+
+proc constrain_pins {} {
+    upvar #0 syndrome_pins syndrome correction_pins correction south_pins south pin_window window
+    set grouped [concat clk [ports_matching $syndrome] [ports_matching $correction] [ports_matching $south]]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
+            error "pins: [$bterm getName] belongs to no edge"
+        }
+    }
+    set south_top  {}
+    set north_base {}
+    foreach inst [flow::macros rimu_engine] {
+        set box [$inst getBBox]
+        if {[engine_number $inst] < 4} {
+            lappend south_top [ord::dbu_to_microns [$box yMax]]
+        } else {
+            lappend north_base [ord::dbu_to_microns [$box yMin]]
+        }
+    }
+    set spine_centre [expr {([tcl::mathfunc::max {*}$south_top] + [tcl::mathfunc::min {*}$north_base]) / 2}]
+    set low  [expr {$spine_centre - $window / 2}]
+    set high [expr {$spine_centre + $window / 2}]
+    set_io_pin_constraint -pin_names [ports_matching $syndrome] -region left:$low-$high
+    set_io_pin_constraint -pin_names [ports_matching $correction] -region right:$low-$high
+    set_io_pin_constraint -pin_names [ports_matching $south] -region bottom:*
+}
+
+# --------------------------------------------------------------------------
+#  Constraints
+# --------------------------------------------------------------------------
+# The three reset pins are asynchronous and bounded by set_max_delay, so
+# they are the only inputs that may lack an input delay. Every endpoint
+# and every other port must be timed.
+set asynchronous_inputs {rst_n ring_rst_n trst_n}
+
+proc check_constrained {} {
+    upvar #0 asynchronous_inputs asynchronous
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+            -loops -multiple_clock
+    }
+    set faults {}
+    set heading ""
+    foreach line [split $text "\n"] {
+        if {![regexp {\S} $line]} {
+            continue
+        }
+        if {[regexp {^Warning: There (is|are) \d+ input ports? missing set_input_delay} $line]} {
+            set heading inputs
+            continue
+        }
+        if {[regexp {^\S} $line]} {
+            set heading other
+        }
+        if {$heading eq "inputs" && [string trim $line] in $asynchronous} {
+            continue
+        }
+        lappend faults $line
+    }
+    if {[llength $faults]} {
+        error "constraints: check_setup is not clean:\n[join [lrange $faults 0 40] \n]"
+    }
+    puts "check: every endpoint constrained, asynchronous inputs $asynchronous bounded"
+}
+
+# --------------------------------------------------------------------------
+#  Routing layers
+# --------------------------------------------------------------------------
+set min_signal_layer M2
+set max_signal_layer M7
+
+# --------------------------------------------------------------------------
+#  Taps and power
+# --------------------------------------------------------------------------
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set supply_nets  {VDD VSS}
+
+# Before legalization the cells are off their rails, so the grid is
+# checked on its own and each supply pin for its net.
+proc check_supplies_unplaced {} {
+    upvar #0 supply_nets nets
+    set faults 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} &&
+                ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ni $nets)} {
+                puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+                incr faults
+            }
+        }
+    }
+    if {$faults} {
+        error "supplies: $faults supply pins unconnected"
+    }
+    foreach net $nets {
+        check_power_grid -net $net -floorplanning
+    }
+    puts "check: supply pins on [join $nets { and }], grids connected"
+}
+
+# Bumps on a 50 um checkerboard, VDD where column plus row is even. Each
+# pad covers 16 um of the M9 and M8 straps under it.
+set bump_pitch  50.0
+set bump_offset 25.0
+set bump_pad    16.0
+
+# --------------------------------------------------------------------------
+#  Placement
+# --------------------------------------------------------------------------
+set place_density 0.55
+
+# --------------------------------------------------------------------------
+#  Power grid
+# --------------------------------------------------------------------------
+# Rails and M5/M6 straps feed the cells in the bands and the spine. M7
+# crosses the engines and drops onto their M6 straps; M8 and M9 form the
+# mesh under the bumps. Widths and pitches are derived in the power grid
+# script.
+set m5_width   0.12
+set m5_spacing 0.072
+set m5_pitch   5.4
+set m5_offset  0.3
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set m6_offset  0.513
+set m7_width   0.544
+set m7_spacing 4.456
+set m7_pitch   10.0
+set m8_width   1.6
+set m8_spacing 3.4
+set m8_pitch   10.0
+set m9_width   1.6
+set m9_spacing 3.4
+set m9_pitch   10.0
+
+# Via cut pitches that keep the stacked power vias within the kit's
+# spacing rules.
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
