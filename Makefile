@@ -1,0 +1,67 @@
+# ==========================================================================
+# Makefile : Rimu-BPD implementation flow
+# ==========================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
+KIT_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
+
+TECH_LEF    := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS   := $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RC_FILE     := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_FILE := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+MACROS      := fakeregfile_64x64 fakeregfile_128x64 fakeram7_256x32
+MACRO_LEFS  := $(MACROS:%=$(KIT_LEF_DIR)/%.lef)
+MACRO_LIBS  := $(MACROS:%=$(KIT_LIB_DIR)/%.lib)
+
+# Cell libraries of one corner (SS, TT or FF) in all three thresholds. The
+# macros have one typical view, which serves every corner.
+cell_libs = $(foreach vt,RVT LVT SLVT, \
+              $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS := $(call cell_libs,SS) $(MACRO_LIBS)
+FF_LIBS := $(call cell_libs,FF) $(MACRO_LIBS)
+
+# Cells kept out of synthesis. The small xp cells crowd the pins, DFFHQx4
+# and the falling-edge and asynchronous flops have no scan twin, scan flops
+# come in after the floorplan, and clock gates only as instantiated.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG*
+
+# --------------------------------------------------------------------------
+# Content keys
+# --------------------------------------------------------------------------
+# A stage depends on its key file, which is rewritten only when the content
+# of the stage's inputs or its settings change. Dates alone redo nothing.
+# $(call write_key,FILES,SETTINGS)
+define write_key
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------------------
+# Blocks
+# --------------------------------------------------------------------------
+include tools/tools.mk
+include $(sort $(wildcard flow/*.mk))
+
+.PHONY: clean-%
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,338 @@
+# ==========================================================================
+# flow.tcl : shared procedures of the layout flow
+# ==========================================================================
+
+namespace eval flow {}
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+proc flow::read_kit {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
+}
+
+# Reading the constraints is checked: any warning that the file gives, such
+# as a name that matches nothing, stops the stage.
+proc flow::read_constraints {sdc} {
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$failed} {
+        error "constraints: $sdc does not read: $message"
+    }
+    set faults [lsearch -all -inline -regexp [split $log "\n"] {(?i)warning|error}]
+    if {[llength $faults]} {
+        error "constraints: $sdc gives [llength $faults] warnings:\n[join $faults \n]"
+    }
+    source $::env(RC_FILE)
+}
+
+proc flow::load_stage {stage} {
+    flow::read_kit
+    read_db $::env(BUILD_DIR)/$stage.odb
+    flow::read_constraints $::env(SDC_FILE)
+}
+
+proc flow::save_stage {stage} {
+    write_db $::env(BUILD_DIR)/$stage.odb
+}
+
+# --------------------------------------------------------------------------
+# Geometry
+# --------------------------------------------------------------------------
+proc flow::snap {value grid} {
+    expr {round(double($value) / $grid) * $grid}
+}
+
+proc flow::snap_down {value grid} {
+    expr {floor(double($value) / $grid + 1e-9) * $grid}
+}
+
+proc flow::macros {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Instances of a master, checked against the count and name pattern that
+# the floorplan expects.
+proc flow::expect_macros {master count pattern} {
+    set found [flow::macros $master]
+    if {[llength $found] != $count} {
+        error "floorplan: [llength $found] instances of $master, $count expected"
+    }
+    foreach inst $found {
+        if {![string match $pattern [$inst getName]]} {
+            error "floorplan: [$inst getName] of $master does not match $pattern"
+        }
+    }
+    return $found
+}
+
+proc flow::cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+# ASAP7 has a scan twin for each rising-edge flop with QN: DFFHQNxN becomes
+# SDFHxN of the same threshold. SE takes scan_en. Until the chains are
+# stitched, SI takes the flop's own QN, which loads it about as a chain
+# ordered by placement will.
+proc flow::scan_master {name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> size vt]} {
+        return SDFHx${size}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+# The scan twin has two pins more, so the flop is replaced by a new
+# instance under the same name rather than swapped in place.
+proc flow::replace_flop {inst master enable} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" && $pin eq "QN"} {
+            set net [odb::dbNet_create $block ${name}_qn]
+        }
+        if {$net eq "NULL"} {
+            error "scan: $name has no net on $pin"
+        }
+        dict set nets $pin $net
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+        [$flop findITerm $pin] connect $net
+    }
+    [$flop findITerm SE] connect $enable
+    [$flop findITerm SI] connect [dict get $nets QN]
+}
+
+proc flow::swap_scan_flops {scan_enable} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [$block findNet $scan_enable]
+    if {$enable eq "NULL"} {
+        error "scan: no net $scan_enable"
+    }
+
+    set swapped 0
+    set refused {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match DFF* $name] && ![string match SDF* $name]} {
+            continue
+        }
+        set scan [flow::scan_master $name]
+        if {$scan eq ""} {
+            if {![string match SDF* $name]} {
+                lappend refused "[$inst getName] ($name)"
+            }
+            continue
+        }
+        flow::replace_flop $inst [$db findMaster $scan] $enable
+        incr swapped
+    }
+    if {[llength $refused]} {
+        error "scan: flops without a scan twin: [join [lrange $refused 0 9] {, }]"
+    }
+    puts "scan: $swapped flops swapped to scan flops"
+    return $swapped
+}
+
+# --------------------------------------------------------------------------
+# Census
+# --------------------------------------------------------------------------
+# Counts of the standard cells by kind and threshold. Taps, fill and
+# macros are counted apart.
+proc flow::census {} {
+    set counts [dict create cells 0 flops 0 latches 0 clock_gates 0 taps 0 macros 0 \
+                    RVT 0 LVT 0 SLVT 0 cell_area 0.0 macro_area 0.0 tap_area 0.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set area [flow::cell_area $inst]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+            continue
+        }
+        if {[string match TAPCELL* $name]} {
+            dict incr counts taps
+            dict set counts tap_area [expr {[dict get $counts tap_area] + $area}]
+            continue
+        }
+        if {[string match FILLER* $name] || [string match DECAP* $name]} {
+            continue
+        }
+        dict incr counts cells
+        dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+        switch -glob -- $name {
+            DFF* - SDF* { dict incr counts flops }
+            DHL* - DLL* { dict incr counts latches }
+            ICG*        { dict incr counts clock_gates }
+        }
+        switch -glob -- $name {
+            *_ASAP7_75t_SL { dict incr counts SLVT }
+            *_ASAP7_75t_L  { dict incr counts LVT }
+            *_ASAP7_75t_R  { dict incr counts RVT }
+        }
+    }
+    set cells [dict get $counts cells]
+    dict set counts slvt_pct [expr {$cells ? 100.0 * [dict get $counts SLVT] / $cells : 0.0}]
+    return $counts
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+proc flow::core_area {} {
+    set core [[ord::get_db_block] getCoreArea]
+    expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}
+}
+
+proc flow::report_stage {stage} {
+    set dir $::env(REPORT_DIR)
+    set counts [flow::census]
+    set core [flow::core_area]
+    set used [expr {[dict get $counts cell_area] + [dict get $counts macro_area] + [dict get $counts tap_area]}]
+    dict set counts core_area $core
+    dict set counts utilization_pct [expr {100.0 * $used / $core}]
+
+    set timed [expr {[llength [all_clocks]] > 0}]
+    if {$timed} {
+        dict set counts setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]
+        dict set counts setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]
+        dict set counts hold_wns_ps  [sta::format_time [sta::worst_slack_cmd min] 1]
+        report_checks -path_delay max -group_path_count 20 -format end > $dir/${stage}_setup_ends.rpt
+        report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/${stage}_setup_paths.rpt
+        report_checks -path_delay min -group_path_count 10 -digits 1 > $dir/${stage}_hold_paths.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.rpt
+    }
+
+    set out [open $dir/$stage.metrics w]
+    dict for {key value} $counts {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} {
+            set value [format %.2f $value]
+        }
+        puts $out [format "%-18s %s" $key $value]
+    }
+    close $out
+    puts "---- $stage"
+    puts [flow::read_file $dir/$stage.metrics]
+    return $counts
+}
+
+proc flow::read_file {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    return $text
+}
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+# Each check raises an error, which ends the stage with a non-zero status.
+
+# Every data endpoint and output port is timed.
+proc flow::check_constrained {} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
+            -no_output_delay -loops -multiple_clock
+    }
+    set faults [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+    if {[llength $faults]} {
+        error "constraints: check_setup is not clean:\n[join [lrange $faults 0 40] \n]"
+    }
+    puts "check: every endpoint constrained"
+}
+
+# Every macro is fixed inside the core, on the manufacturing grid, with
+# the orientation that faces its pins as planned, and overlaps no other.
+proc flow::check_macros {orientations} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set master [[$inst getMaster] getName]
+        if {[dict exists $orientations $master] &&
+            [$inst getOrient] ne [dict get $orientations $master]} {
+            lappend faults "$name is [$inst getOrient], [dict get $orientations $master] planned"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    if {[llength $faults]} {
+        error "macros:\n[join $faults \n]"
+    }
+    puts "check: [expr {[llength $boxes] / 2}] macros legal"
+}
+
+# Every supply pin of every instance is on its net, and each net's grid is
+# one connected piece. Once the cells are legal in their rows, the grid must
+# also reach every cell; before that only the grid itself is checked.
+proc flow::check_supplies {nets {stage placed}} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ni $nets} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "supplies: [llength $faults] pins unconnected:\n[join [lrange $faults 0 20] \n]"
+    }
+    foreach net $nets {
+        if {$stage eq "placed"} {
+            check_power_grid -net $net
+        } else {
+            check_power_grid -net $net -floorplanning
+        }
+    }
+    puts "check: supplies [join $nets { and }] connected"
+}

@@ -1,0 +1,114 @@
+# ==========================================================================
+# rimu_engine.mk : engine partition stages, synthesis to placement
+# ==========================================================================
+
+ENGINE     := rimu_engine
+ENGINE_DIR := $(BUILD)/$(ENGINE)
+ENGINE_SDC := constraints/$(ENGINE).sdc
+
+# The RTL list is the design description's, whose entries may be patterns.
+ENGINE_JSON  := designs/$(ENGINE).json
+json_list     = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2))
+ENGINE_RTL   := $(foreach pattern,$(call json_list,$(ENGINE_JSON),files),$(sort $(wildcard $(pattern))))
+ENGINE_INC   := $(call json_list,$(ENGINE_JSON),inc)
+# The macros' models are for simulation; synthesis takes their Liberty.
+ENGINE_SYNTH_RTL := $(filter-out macros/%,$(ENGINE_RTL))
+
+ENGINE_FLOW := flow/lib/flow.tcl flow/$(ENGINE)/setup.tcl
+
+SYNTH_EFFORT  ?= medium
+SYNTH_THREADS ?= 8
+
+# --------------------------------------------------------------------------
+# Environment of every stage
+# --------------------------------------------------------------------------
+ENGINE_ENV = \
+    DESIGN=$(ENGINE) \
+    BUILD_DIR=$(ENGINE_DIR) \
+    REPORT_DIR=$(ENGINE_DIR)/reports \
+    SDC_FILE=$(ENGINE_SDC) \
+    RIMU_MODE=func \
+    SDC_HELPER_DIR=/opt/signoff \
+    TECH_LEF='$(TECH_LEF)' \
+    CELL_LEFS='$(CELL_LEFS)' \
+    MACRO_LEFS='$(MACRO_LEFS)' \
+    LIB_FILES='$(SS_LIBS)' \
+    RC_FILE=$(RC_FILE) \
+    TRACKS_FILE=$(TRACKS_FILE)
+
+# $(call engine_stage,SCRIPT,LOG,EXTRA_ENV)
+define engine_stage
+	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
+	@echo "$(ENGINE) $(2): $(ENGINE_DIR)/logs/$(2).log"
+	@$(ENGINE_ENV) $(3) $(PNR_RUN) flow/$(ENGINE)/$(1) > $(ENGINE_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -30 $(ENGINE_DIR)/logs/$(2).log; exit 1; }
+	@tail -12 $(ENGINE_DIR)/logs/$(2).log
+endef
+
+# --------------------------------------------------------------------------
+# 1. Synthesis
+# --------------------------------------------------------------------------
+$(ENGINE_DIR)/1_synth.key: $(ENGINE_SYNTH_RTL) $(ENGINE_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(SYNTH_VERSION) $(SS_LIBS) $(DONT_USE) $(SYNTH_EFFORT) $(ENGINE_INC))
+
+# A constraint that synthesis cannot apply is only a warning there, so the
+# log is searched for it.
+$(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/1_synth.key
+	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
+	@echo "$(ENGINE) 1_synth: $(ENGINE_DIR)/logs/1_synth.log"
+	@$(ENGINE_ENV) NETLIST=$@ RTL_FILES='$(ENGINE_SYNTH_RTL)' RTL_INCLUDE='$(ENGINE_INC)' \
+	    DONT_USE='$(DONT_USE)' THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_RUN) > $(ENGINE_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(ENGINE_DIR)/logs/1_synth.log; exit 1; }
+	@if grep -E '$(SYNTH_SDC_FAULTS)' $(ENGINE_DIR)/logs/1_synth.log; then \
+	    echo "synthesis: the constraints did not apply cleanly"; rm -f $@; exit 1; fi
+	@grep -E '$(SYNTH_SUMMARY)' $(ENGINE_DIR)/logs/1_synth.log || true
+
+# --------------------------------------------------------------------------
+# 2. Floorplan and power grid
+# --------------------------------------------------------------------------
+$(ENGINE_DIR)/2_1_floorplan.key: $(ENGINE_DIR)/1_synth.v $(ENGINE_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/floorplan.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(SS_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(ENGINE_DIR)/2_1_floorplan.odb: $(ENGINE_DIR)/2_1_floorplan.key
+	$(call engine_stage,floorplan.tcl,2_1_floorplan)
+
+$(ENGINE_DIR)/2_2_pdn.key: $(ENGINE_DIR)/2_1_floorplan.odb $(ENGINE_FLOW) flow/$(ENGINE)/pdn.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/2_2_pdn.key
+	$(call engine_stage,pdn.tcl,2_2_pdn)
+
+# --------------------------------------------------------------------------
+# 3. Placement
+# --------------------------------------------------------------------------
+$(ENGINE_DIR)/3_1_gplace.key: $(ENGINE_DIR)/2_2_pdn.odb $(ENGINE_FLOW) flow/$(ENGINE)/place.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(ENGINE_DIR)/3_1_gplace.odb: $(ENGINE_DIR)/3_1_gplace.key
+	$(call engine_stage,place.tcl,3_1_gplace,PLACE_STEP=global)
+
+$(ENGINE_DIR)/3_place.key: $(ENGINE_DIR)/3_1_gplace.odb $(ENGINE_FLOW) flow/$(ENGINE)/place.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.def &: $(ENGINE_DIR)/3_place.key
+	$(call engine_stage,place.tcl,3_place,PLACE_STEP=detail)
+
+$(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/3_place.def flow/lib/picture.tcl
+	@echo "$(ENGINE) picture: $@"
+	@$(ENGINE_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl > $(ENGINE_DIR)/logs/3_place_picture.log 2>&1 \
+	    || { tail -20 $(ENGINE_DIR)/logs/3_place_picture.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+.PHONY: synth-engine floorplan-engine place-engine ci-engine
+
+synth-engine: $(ENGINE_DIR)/1_synth.v
+floorplan-engine: $(ENGINE_DIR)/2_2_pdn.odb
+place-engine: $(ENGINE_DIR)/3_place.def $(ENGINE_DIR)/3_place.png
+
+# The flow through global placement, which stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+ci-engine: $(ENGINE_DIR)/3_1_gplace.odb

@@ -1,0 +1,47 @@
+# ==========================================================================
+# place.tcl : engine global and detailed placement
+# ==========================================================================
+
+source flow/rimu_engine/setup.tcl
+
+if {$::env(PLACE_STEP) eq "global"} {
+
+    # ----------------------------------------------------------------------
+    # Global placement
+    # ----------------------------------------------------------------------
+    # A first pass with the pins left free lets the pins follow the cells;
+    # the timed pass then places the cells against the fixed pins.
+    flow::load_stage 2_2_pdn
+
+    global_placement -skip_io -density $place_density
+    place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -corner_avoidance 2
+    global_placement -timing_driven -density $place_density
+
+    estimate_parasitics -placement
+    flow::check_constrained
+    flow::check_macros $macro_orientation
+    flow::check_supplies $supply_nets floorplan
+
+    flow::report_stage 3_1_gplace
+    flow::save_stage 3_1_gplace
+
+} else {
+
+    # ----------------------------------------------------------------------
+    # Repair and detailed placement
+    # ----------------------------------------------------------------------
+    flow::load_stage 3_1_gplace
+    estimate_parasitics -placement
+
+    repair_design
+    detailed_placement
+    improve_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    estimate_parasitics -placement
+    flow::check_supplies $supply_nets
+    flow::report_stage 3_place
+    flow::save_stage 3_place
+    write_def $::env(BUILD_DIR)/3_place.def
+}
