@@ -104,35 +104,45 @@ module rimu_mbist (
     logic [1:0]  operation;
     logic [4:0]  drain_count;
 
+    logic [11:0] next_fields;
+    logic        next_final;
     logic [11:0] fields;
-    logic        used;
+    logic        final_value;
     logic        descending;
     logic [1:0]  last_operation;
     logic [1:0]  code;
-    logic        final_value;
     logic        first_address;
     logic        last_address;
     logic [7:0]  previous_address;
 
-    assign fields           = program_copy[12*element +: 12];
-    assign used             = fields[0];
+    assign next_fields = program_copy[12*element +: 12];
+
+    // Value of the element's last write, which every address holds once
+    // the element has passed it
+    always_comb begin
+        next_final = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+            if (i <= int'(next_fields[3:2]) && next_fields[4 + 2*i]) begin
+                next_final = next_fields[5 + 2*i];
+            end
+        end
+    end
+
+    // The element's fields are registered on entry, so the walk itself
+    // uses no program multiplexer.
+    always_ff @(posedge clk) begin
+        if (state == R_ELEMENT) begin
+            fields      <= next_fields;
+            final_value <= next_final;
+        end
+    end
+
     assign descending       = fields[1];
     assign last_operation   = fields[3:2];
     assign code             = fields[4 + 2*operation +: 2];
     assign first_address    = (address == (descending ? 8'hFF : 8'h00));
     assign last_address     = (address == (descending ? 8'h00 : 8'hFF));
     assign previous_address = descending ? address + 8'd1 : address - 8'd1;
-
-    // Value of the element's last write, which every address holds once
-    // the element has passed it
-    always_comb begin
-        final_value = 1'b0;
-        for (int i = 0; i < 4; i++) begin
-            if (i <= int'(last_operation) && fields[4 + 2*i]) begin
-                final_value = fields[5 + 2*i];
-            end
-        end
-    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -164,9 +174,9 @@ module rimu_mbist (
                     state <= R_ELEMENT;
                 end
                 R_ELEMENT: begin
-                    address   <= descending ? 8'hFF : 8'h00;
+                    address   <= next_fields[1] ? 8'hFF : 8'h00;
                     operation <= '0;
-                    if (used) begin
+                    if (next_fields[0]) begin
                         state <= R_MARCH;
                     end else if (element == 3'd7) begin
                         state <= R_DRAIN;

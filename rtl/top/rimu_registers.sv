@@ -42,6 +42,7 @@ module rimu_registers (
     logic        enable_refused;
     logic        bist_refused_flag;
     logic [31:0] windows;
+    logic        windows_low_full;
 
     // ----------------------------------------------------------------------
     // CONTROL and WINDOW writes
@@ -128,11 +129,18 @@ module rimu_registers (
         end
     end
 
+    // The count is split in halves, with the low half's all-ones state kept
+    // in a register, so no 32-bit carry chain is needed.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            windows <= '0;
+            windows          <= '0;
+            windows_low_full <= 1'b0;
         end else if (window_sent) begin
-            windows <= windows + 32'd1;
+            windows[15:0]    <= windows[15:0] + 16'd1;
+            windows_low_full <= (windows[15:0] == 16'hFFFE);
+            if (windows_low_full) begin
+                windows[31:16] <= windows[31:16] + 16'd1;
+            end
         end
     end
 
