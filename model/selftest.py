@@ -262,6 +262,32 @@ def check_selection(table, winner, corr_ok):
     return []
 
 
+def check_speed(configs, windows, length, limit):
+    start = time.perf_counter()
+    decoder.decode_block(configs, windows[:1], length)
+    seconds = time.perf_counter() - start
+    return [] if seconds < limit else [f"one window took {seconds:.2f} s"]
+
+
+def check_shapes(built):
+    # The properties that each case exists to exercise.
+    problems = []
+    surface, hgp, cols13, rowsum, stall = (built[name] for name in CASE_NAMES)
+    if not any(len(p) == 2 for row in surface.checks for p in row.values()):
+        problems.append("surface has no weight-2 circulant")
+    if (hgp.ncols, hgp.nrows) != (32, 32) or max(s.entries() for s in hgp.sets) != 128:
+        problems.append("hgp is not at 32 x 32 blocks with a largest set of 128 entries")
+    if cols13.ncols != 13:
+        problems.append("cols13 has not 13 block columns")
+    if ((rowsum.ncols, rowsum.nrows, rowsum.circulants()) != (25, 12, 84)
+            or any(len(row) != 7 for row in rowsum.checks)
+            or (rowsum.sets[1].entries(), max(rowsum.sets[1].layer_sizes())) != (91, 14)):
+        problems.append("rowsum is not 25 x 12 of weight 7 with a 91-entry set 1 of a 14-entry layer")
+    if any(s.entries() != 128 for s in stall.sets[1:]):
+        problems.append("stall sets 1 to 7 do not hold 128 entries")
+    return problems
+
+
 def read_memh(path, digits):
     values = []
     for line in path.read_text().splitlines():
@@ -437,6 +463,9 @@ def main():
     for name, code in built.items():
         runner.expect_pass(f"css {name}", check_css(code))
         runner.expect_pass(f"row space {name}", check_row_space(code))
+    runner.expect_pass("case shapes", check_shapes(built))
+    runner.expect_fail("case shapes, cols13 and rowsum swapped",
+                       check_shapes({**built, "cols13": built["rowsum"], "rowsum": built["cols13"]}))
     broken = copy.copy(built["cols13"])
     broken.checks_dual = [dict(row) for row in broken.checks_dual]
     column = next(iter(broken.checks_dual[0]))
@@ -549,11 +578,9 @@ def main():
 
     # Speed
     files, length, configs, windows = configs_of_case(CASES_DIR / "hgp")
-    start = time.perf_counter()
-    decoder.decode_block(configs, windows[:1], length)
-    seconds = time.perf_counter() - start
-    runner.expect_pass(f"one hgp window on eight engines in {seconds:.2f} s",
-                       [] if seconds < WINDOW_SECONDS else [f"{seconds:.2f} s"])
+    runner.expect_pass(f"one hgp window on eight engines within {WINDOW_SECONDS} s",
+                       check_speed(configs, windows, length, WINDOW_SECONDS))
+    runner.expect_fail("speed, limit of 1 ms", check_speed(configs, windows, length, 0.001))
 
     print(f"{runner.passed} passed, {len(runner.failed)} failed")
     return 1 if runner.failed else 0
