@@ -204,10 +204,8 @@ class SetBuilder:
         # shared circulant cancels where one can.
         sizes = []
         for q in range(Z):
-            trial = list(self.terms)
-            trial[target] = self._added(target, source, q)
-            size = len(row_entries(GeneratorSet(self.code, [trial[target]]).rows[0]))
-            sizes.append((size, q))
+            row = GeneratorSet(self.code, [self._added(target, source, q)]).rows[0]
+            sizes.append((len(row_entries(row)), q))
         sizes.sort()
         return sizes
 
@@ -308,7 +306,7 @@ def surface_code():
         for r in range(code.nrows):
             builder.rotate(r, builder.rng.randrange(Z))
 
-    return build_sets(code, seed=101, additions=[0, 3, 4, 2, 5, 3, 6, 4], special=adjacent_sums)
+    return build_sets(code, seed=101, additions=[0, 0, 4, 2, 5, 3, 6, 4], special=adjacent_sums)
 
 
 def hgp_base(name):

@@ -215,6 +215,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the decoder test cases.")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--trace", type=int, metavar="ENGINE", default=None,
+                        help="also list the issue cycle of every entry of this engine")
     arguments = parser.parse_args()
 
     for case in CASES:
@@ -223,7 +225,23 @@ def main():
         case.code = codes.CODES[case.name]()
         outcome = write_case(case, arguments.out / case.name)
         print(summary(case, *outcome))
+        if arguments.trace is not None:
+            print(trace(outcome[0][arguments.trace]))
     return 0
+
+
+def trace(compiled):
+    timing = compiled.timing()
+    count = len(compiled.entries)
+    lines = ["iteration  entry  col  shift  row  flags  issue"]
+    for n, cycle in enumerate(timing.issue):
+        entry = compiled.entries[n % count]
+        flags = "".join(flag if on else "." for flag, on in
+                        (("F", entry.first), ("R", entry.repeat), ("E", entry.layer_end)))
+        lines.append(f"{n // count:9d}  {n % count:5d}  {entry.col:3d}  {entry.shift:5d}  "
+                     f"{entry.row:3d}  {flags:>5}  {cycle:5d}")
+    lines.append(f"w_last {timing.w_last}")
+    return "\n".join(lines)
 
 
 if __name__ == "__main__":
