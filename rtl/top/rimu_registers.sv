@@ -42,7 +42,7 @@ module rimu_registers (
     logic        enable_refused;
     logic        bist_refused_flag;
     logic [31:0] windows;
-    logic        windows_low_full;
+    logic [3:1]  lower_full;
 
     // ----------------------------------------------------------------------
     // CONTROL and WINDOW writes
@@ -129,17 +129,21 @@ module rimu_registers (
         end
     end
 
-    // The count is split in halves, with the low half's all-ones state kept
-    // in a register, so no 32-bit carry chain is needed.
+    // The count steps byte by byte. lower_full[k] holds that every byte
+    // below byte k is all ones, so no carry runs through more than 8 bits.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            windows          <= '0;
-            windows_low_full <= 1'b0;
+            windows    <= '0;
+            lower_full <= '0;
         end else if (window_sent) begin
-            windows[15:0]    <= windows[15:0] + 16'd1;
-            windows_low_full <= (windows[15:0] == 16'hFFFE);
-            if (windows_low_full) begin
-                windows[31:16] <= windows[31:16] + 16'd1;
+            windows[7:0]  <= windows[7:0] + 8'd1;
+            lower_full[1] <= (windows[7:0] == 8'hFE);
+            lower_full[2] <= (windows[7:0] == 8'hFE) & (windows[15:8] == 8'hFF);
+            lower_full[3] <= (windows[7:0] == 8'hFE) & (windows[23:8] == 16'hFFFF);
+            for (int k = 1; k < 4; k++) begin
+                if (lower_full[k]) begin
+                    windows[8*k +: 8] <= windows[8*k +: 8] + 8'd1;
+                end
             end
         end
     end

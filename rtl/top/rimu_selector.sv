@@ -84,17 +84,23 @@ module rimu_selector (
     assign chain_rank[0]  = pair_rank[0];
 
     for (genvar column = 1; column < 4; column++) begin : g_chain
+        logic        stage_valid;
+        logic [14:0] stage_rank;
+
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                chain_valid[column] <= 1'b0;
+                stage_valid <= 1'b0;
             end else begin
-                chain_valid[column] <= chain_valid[column-1];
+                stage_valid <= chain_valid[column-1];
             end
         end
 
         always_ff @(posedge clk) begin
-            chain_rank[column] <= best_of(chain_rank[column-1], pair_rank[column]);
+            stage_rank <= best_of(chain_rank[column-1], pair_rank[column]);
         end
+
+        assign chain_valid[column] = stage_valid;
+        assign chain_rank[column]  = stage_rank;
     end
 
     always_ff @(posedge clk) begin
@@ -115,20 +121,23 @@ module rimu_selector (
     logic [3:0]      go_valid;
     logic [3:0][2:0] go_engine;
 
-    assign go_valid[3]  = chain_valid[3];
-    assign go_engine[3] = chain_rank[3][2:0];
+    logic [2:0]      west_valid;
+    logic [2:0][2:0] west_engine;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            go_valid[2:0] <= '0;
+            west_valid <= '0;
         end else begin
-            go_valid[2:0] <= go_valid[3:1];
+            west_valid <= go_valid[3:1];
         end
     end
 
     always_ff @(posedge clk) begin
-        go_engine[2:0] <= go_engine[3:1];
+        west_engine <= go_engine[3:1];
     end
+
+    assign go_valid  = {chain_valid[3], west_valid};
+    assign go_engine = {chain_rank[3][2:0], west_engine};
 
     for (genvar column = 0; column < 4; column++) begin : g_go
         localparam int SOUTH = column;

@@ -98,8 +98,7 @@ module rimu_syndrome_fanout #(
             slot_timer  <= TIMER_FULL;
             buffer_busy <= 1'b0;
         end else begin
-            ready       <= accept_next &
-                           (discarding_next | (~buffer_busy_next & (~final_next | slot_open_next)));
+            ready       <= accept_next & ~buffer_busy_next & (~final_next | slot_open_next);
             word_count  <= word_count_next;
             discarding  <= discarding_next;
             buffer_busy <= buffer_busy_next;
