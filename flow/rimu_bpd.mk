@@ -126,3 +126,14 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/lib/picture.tcl
 synth-top: $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_2_pdn.odb
 place-top: $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png
+
+# --------------------------------------------------------------------------
+#  Bump feed points for sign-off
+# --------------------------------------------------------------------------
+# Written from the power grid into the committed sign-off file, whenever the
+# die changes with the engine's size.
+signoff/rimu_bpd_bumps.toml: $(TOP_DIR)/2_2_pdn.odb flow/$(TOP)/bumps.tcl $(TOP_FLOW)
+	$(call top_stage,bumps.tcl,bumps,BUMPS_FILE=$@)
+
+.PHONY: bumps-top
+bumps-top: signoff/rimu_bpd_bumps.toml

@@ -48,6 +48,10 @@ source $::env(TRACKS_FILE)
 # Engine e stands in column e mod 4 from the west and row e div 4 from the
 # south. Both rows are on the row grid, and the spine between them keeps
 # its full height.
+# The column pitch is rounded down to the engine grid, so that no channel
+# grows past its width.
+set column_pitch [flow::snap_down [expr {$engine_width + $channel_width}] $engine_x_grid]
+set west_x [flow::snap_down $west_band $engine_x_grid]
 set row_y [list \
     [flow::snap_down $south_band $row_height] \
     [expr {[flow::snap_down $south_band $row_height] + [flow::snap [expr {$engine_height + $spine_height}] $row_height]}]]
@@ -55,7 +59,7 @@ foreach inst $engines {
     set number [engine_number $inst]
     set column [expr {$number % $engine_columns}]
     set row    [expr {$number / $engine_columns}]
-    set x [flow::snap_down [expr {$west_band + $column * ($engine_width + $channel_width)}] $engine_x_grid]
+    set x [expr {$west_x + $column * $column_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $row]] \
         -orientation [dict get $engine_orientation $row] -exact
     $inst setPlacementStatus FIRM
@@ -65,9 +69,10 @@ check_engines
 # --------------------------------------------------------------------------
 #  Scan flops
 # --------------------------------------------------------------------------
-# Every rising-edge flop takes its scan twin. The TAP's flops, which fall
-# on tck's falling edge or clear asynchronously on trst_n, and the reset
-# synchronizers' flops stay as they are, and are counted here.
+# Every rising-edge flop takes its scan twin, but for the TAP's, which are
+# clocked by tck, fall on its falling edge or clear on trst_n, and the
+# reset synchronizers', which clear asynchronously. Those are counted.
+#
 # The scan twin has two more pins, so each flop is rebuilt under its own
 # name with its clock, data and output nets.
 set block [ord::get_db_block]
@@ -80,7 +85,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set scan [flow::scan_master $name]
-    if {$scan eq ""} {
+    if {$scan eq "" || [clock_port $inst] in $unscanned_clocks} {
         dict incr kept $name
         continue
     }

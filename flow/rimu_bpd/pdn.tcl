@@ -32,15 +32,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 and M9 run in VDD and VSS pairs at a 10 um pitch, so every 16 um pad
 # covers two straps of each net. The VDD strap of a pair is centred 2.5 um
 # before a bump's centre line and the VSS strap 2.5 um after it. Offsets
-# count from the core's corner.
-proc pair_offset {width pitch} {
+# count from the core's corner to the first strap's centre line.
+proc pair_offset {pitch} {
     upvar #0 bump_offset bump_offset core_margin core_margin
-    set edge [expr {$bump_offset - 2.5 - $width / 2.0 - $core_margin}]
-    expr {fmod(fmod($edge, $pitch) + $pitch, $pitch)}
+    set centre [expr {$bump_offset - 2.5 - $core_margin}]
+    expr {fmod(fmod($centre, $pitch) + $pitch, $pitch)}
 }
-set m8_offset [pair_offset $m8_width $m8_pitch]
-set m9_offset [pair_offset $m9_width $m9_pitch]
-set m7_offset [pair_offset $m7_width $m7_pitch]
+set m8_offset [pair_offset $m8_pitch]
+set m9_offset [pair_offset $m9_pitch]
+set m7_offset [pair_offset $m7_pitch]
 
 # --------------------------------------------------------------------------
 #  Core grid

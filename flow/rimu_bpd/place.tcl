@@ -13,9 +13,9 @@ if {$::env(PLACE_STEP) eq "global"} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
     global_placement -skip_io -density $place_density
-    constrain_pins
     place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -corner_avoidance 2
     global_placement -timing_driven -density $place_density
+    source flow/rimu_bpd/scan_chains.tcl
 
     estimate_parasitics -placement
     check_constrained

@@ -71,12 +71,18 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set syndrome_pins   {syn_valid syn_ready syn_data* syn_last}
 set correction_pins {corr_valid corr_data* corr_last corr_ok}
-set south_pins      {rst_n ring_* tck tms tdi tdo trst_n test_mode scan_*}
+set south_pins      {ring_* tck tms tdi tdo trst_n test_mode scan_*}
 set pin_window      24.0
+
+# rst_n reaches the whole core within one clk period, syn_ready on the
+# west edge and the selector on the east edge alike, so it enters beside
+# clk at the centre of the south edge.
+set reset_pin        rst_n
+set reset_pin_window 40.0
 
 # Syndromes enter on the west edge and corrections leave on the east edge,
 # both level with the spine; everything else but clk takes the south edge.
-# Placement sets the pins again, so the constraints are set at each stage.
+# The constraints stay in the database for the placement stage.
 proc ports_matching {patterns} {
     set found {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -94,8 +100,9 @@ proc ports_matching {patterns} {
 }
 
 proc constrain_pins {} {
-    upvar #0 syndrome_pins syndrome correction_pins correction south_pins south pin_window window
-    set grouped [concat clk [ports_matching $syndrome] [ports_matching $correction] [ports_matching $south]]
+    upvar #0 syndrome_pins syndrome correction_pins correction south_pins south pin_window window \
+        reset_pin reset reset_pin_window reset_window
+    set grouped [concat clk $reset [ports_matching $syndrome] [ports_matching $correction] [ports_matching $south]]
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
             error "pins: [$bterm getName] belongs to no edge"
@@ -117,6 +124,48 @@ proc constrain_pins {} {
     set_io_pin_constraint -pin_names [ports_matching $syndrome] -region left:$low-$high
     set_io_pin_constraint -pin_names [ports_matching $correction] -region right:$low-$high
     set_io_pin_constraint -pin_names [ports_matching $south] -region bottom:*
+    set centre [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 2}]
+    set_io_pin_constraint -pin_names [ports_matching $reset] \
+        -region bottom:[expr {$centre - $reset_window / 2}]-[expr {$centre + $reset_window / 2}]
+}
+
+# --------------------------------------------------------------------------
+#  Scan
+# --------------------------------------------------------------------------
+# Top chain 3e + k is a segment of top flops followed by engine e's chain
+# k. tck stays low in shift, so the TAP's registers keep out of the chains.
+set scan_chains_per_engine 3
+set unscanned_clocks {tck}
+set lockup_master DLLx1_ASAP7_75t_R
+
+# The clock port that reaches a register, through buffers, inverters and
+# clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 # --------------------------------------------------------------------------
