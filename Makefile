@@ -34,12 +34,17 @@ cell_libs = $(foreach vt,RVT LVT SLVT, \
               $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
               $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SS_LIBS := $(call cell_libs,SS) $(MACRO_LIBS)
+TT_LIBS := $(call cell_libs,TT) $(MACRO_LIBS)
 FF_LIBS := $(call cell_libs,FF) $(MACRO_LIBS)
 
 # Cells kept out of synthesis. The small xp cells crowd the pins, DFFHQx4
 # and the falling-edge and asynchronous flops have no scan twin, scan flops
 # come in after the floorplan, and clock gates only as instantiated.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* ICG*
+
+# Layout repairs keep to the same cells, but may size the scan flops that
+# replace the plain ones.
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 
 # --------------------------------------------------------------------------
 # Content keys

@@ -15,8 +15,10 @@ ENGINE_INC   := $(call json_list,$(ENGINE_JSON),inc)
 ENGINE_SYNTH_RTL := $(filter-out macros/%,$(ENGINE_RTL))
 
 ENGINE_FLOW := flow/lib/flow.tcl flow/$(ENGINE)/setup.tcl
+ENGINE_LAYOUT_SETTINGS = $(PNR_VERSION) $(SS_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_DONT_USE)
 
-SYNTH_EFFORT  ?= medium
+# High effort took the placed engine from -90 to -17 ps of slack.
+SYNTH_EFFORT  ?= high
 SYNTH_THREADS ?= 8
 
 # --------------------------------------------------------------------------
@@ -33,6 +35,7 @@ ENGINE_ENV = \
     CELL_LEFS='$(CELL_LEFS)' \
     MACRO_LEFS='$(MACRO_LEFS)' \
     LIB_FILES='$(SS_LIBS)' \
+    DONT_USE='$(LAYOUT_DONT_USE)' \
     RC_FILE=$(RC_FILE) \
     TRACKS_FILE=$(TRACKS_FILE)
 
@@ -68,13 +71,13 @@ $(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/1_synth.key
 # 2. Floorplan and power grid
 # --------------------------------------------------------------------------
 $(ENGINE_DIR)/2_1_floorplan.key: $(ENGINE_DIR)/1_synth.v $(ENGINE_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/floorplan.tcl FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(SS_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/2_1_floorplan.odb: $(ENGINE_DIR)/2_1_floorplan.key
 	$(call engine_stage,floorplan.tcl,2_1_floorplan)
 
 $(ENGINE_DIR)/2_2_pdn.key: $(ENGINE_DIR)/2_1_floorplan.odb $(ENGINE_FLOW) flow/$(ENGINE)/pdn.tcl FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/2_2_pdn.key
 	$(call engine_stage,pdn.tcl,2_2_pdn)
@@ -83,13 +86,13 @@ $(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/2_2_pdn.key
 # 3. Placement
 # --------------------------------------------------------------------------
 $(ENGINE_DIR)/3_1_gplace.key: $(ENGINE_DIR)/2_2_pdn.odb $(ENGINE_FLOW) flow/$(ENGINE)/place.tcl FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/3_1_gplace.odb: $(ENGINE_DIR)/3_1_gplace.key
 	$(call engine_stage,place.tcl,3_1_gplace,PLACE_STEP=global)
 
 $(ENGINE_DIR)/3_place.key: $(ENGINE_DIR)/3_1_gplace.odb $(ENGINE_FLOW) flow/$(ENGINE)/place.tcl FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.def &: $(ENGINE_DIR)/3_place.key
 	$(call engine_stage,place.tcl,3_place,PLACE_STEP=detail)
@@ -99,14 +102,20 @@ $(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/3_place.def flow/lib/picture.tcl
 	@$(ENGINE_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl > $(ENGINE_DIR)/logs/3_place_picture.log 2>&1 \
 	    || { tail -20 $(ENGINE_DIR)/logs/3_place_picture.log; exit 1; }
 
+# Static drop of the placed engine at the typical corner, an estimate until
+# the routed design runs the workload.
+$(ENGINE_DIR)/reports/3_place_ir.rpt: $(ENGINE_DIR)/3_place.odb $(ENGINE_FLOW) flow/$(ENGINE)/ir.tcl
+	$(call engine_stage,ir.tcl,3_place_ir,LIB_FILES='$(TT_LIBS)')
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
-.PHONY: synth-engine floorplan-engine place-engine ci-engine
+.PHONY: synth-engine floorplan-engine place-engine ir-engine ci-engine
 
 synth-engine: $(ENGINE_DIR)/1_synth.v
 floorplan-engine: $(ENGINE_DIR)/2_2_pdn.odb
 place-engine: $(ENGINE_DIR)/3_place.def $(ENGINE_DIR)/3_place.png
+ir-engine: $(ENGINE_DIR)/reports/3_place_ir.rpt
 
 # The flow through global placement, which stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an

@@ -15,6 +15,9 @@ proc flow::read_kit {} {
     foreach lib $::env(LIB_FILES) {
         read_liberty $lib
     }
+    if {[info exists ::env(DONT_USE)]} {
+        set_dont_use $::env(DONT_USE)
+    }
 }
 
 # Reading the constraints is checked: any warning that the file gives, such

@@ -67,3 +67,15 @@ set m6_width   0.288
 set m6_spacing 0.096
 set m6_pitch   5.4
 set m6_offset  0.513
+
+# --------------------------------------------------------------------------
+# IR estimate
+# --------------------------------------------------------------------------
+# At the typical corner, as sign-off judges the drop, with the specification's
+# macro power estimates.
+set ir_activity 0.2
+set ir_supply [dict create VDD 0.7 VSS 0.0]
+set ir_macro_power [dict create \
+    $post_master  1.0e-3 \
+    $msg_master   1.4e-3 \
+    $sched_master 0.6e-3]
