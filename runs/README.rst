@@ -1,0 +1,49 @@
+..
+   ==========================================================================
+   README.rst : table of implementation runs
+   ==========================================================================
+
+==================
+Rimu-BPD Run Table
+==================
+
+Every run of the implementation flow that decided something is listed here,
+with its record beside this file. Figures are at SS (0.63 V, 100 C) with
+5% OCV, 27 ps of setup and 8 ps of hold uncertainty, and ideal clocks before
+the clock tree. Paths through the macros rest on typical-only models derated
+by 10%, so they are estimates.
+
+1. Runs
+=======
+
+The runs are given in the following table. Area is the standard-cell area
+(LEF outlines, without taps and macros) over the core area. Overflow and DRC
+count come from global and detailed routing, which no run has reached yet.
+
+=====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
+Run    RTL        Settings                          Stage        WNS ps   TNS ps    Hold    Overflow  DRC    Area um2
+=====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
+r1     0a5d42e    synthesis medium, repairs free    placement    -76.9    -1,617.3  +4.9    --        --     9,129.9 / 24,439.0
+r1b    0a5d42e    synthesis medium, cells as synth  placement    -90.3    -4,442.0  -1.9    --        --     9,269.3 / 24,439.0
+r2a    0a5d42e    synthesis medium, leakage 0.01    placement    -62.9    -1,240.3  -4.2    --        --     9,204.1 / 24,269.9
+r2b    0a5d42e    synthesis high, leakage 0.01      placement    -81.4    -2,802.4  +14.6   --        --     9,120.5 / 24,143.0
+r2     0a5d42e    synthesis high                    placement    -17.1    -209.1    +9.2    --        --     9,174.0 / 24,185.3
+r3     0a5d42e    planted faults, r2 databases      global pl.   --       --        --      --        --     --
+r4     0a5d42e    r2 placement, typical corner      IR estimate  --       --        --      --        --     --
+r5     0a5d42e    r2 placement DEF                  early s/o    --       --        --      --        --     --
+=====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
+
+2. Records
+==========
+
+The record of each run is listed in the following table.
+
+=====  ================================  ==============================================
+Run    Record                            Decided
+=====  ================================  ==============================================
+r1     ``rimu_engine_r1_first_place``    layout repairs keep to synthesis's cells
+r2     ``rimu_engine_r2_synth_effort``   synthesis at high effort, leakage price as is
+r3     ``rimu_engine_r3_checks``         the placement checks fail on planted faults
+r4     ``rimu_engine_r4_ir``             strap pitch kept at 5.4 um
+r5     ``rimu_engine_r5_early``          port table missing from the sign-off setup
+=====  ================================  ==============================================
