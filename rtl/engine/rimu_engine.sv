@@ -47,7 +47,7 @@ module rimu_engine #(
 
   localparam int FIFO_DEPTH = 20;
   localparam int WORD_BITS  = 14;
-  localparam int FIFO_WIDTH = LANES * WORD_BITS + 12;
+  localparam int FIFO_WIDTH = LANES * WORD_BITS + 11;
 
   // ==========================================================================
   // Input registers
@@ -127,6 +127,7 @@ module rimu_engine #(
   logic [7:0]  nentries;
   logic [3:0]  alpha;
   logic [3:0]  beta;
+  logic [4:0]  keep;
   logic        status_overrun;
   logic        status_error;
   logic        itime_load;
@@ -151,6 +152,7 @@ module rimu_engine #(
     .nentries           (nentries),
     .alpha              (alpha),
     .beta               (beta),
+    .keep               (keep),
     .status_overrun     (status_overrun),
     .status_error       (status_error),
     .itime_load         (itime_load),
@@ -170,7 +172,6 @@ module rimu_engine #(
 
   logic        transform_read;
   logic [7:0]  transform_address;
-  logic        load_check;
   logic [4:0]  check_row;
   logic [31:0] syndrome_row;
 
@@ -184,7 +185,6 @@ module rimu_engine #(
     .transform_read    (transform_read),
     .transform_address (transform_address),
     .transform_word    (schedule_data[10:0]),
-    .load_row          (load_check),
     .row               (check_row),
     .syndrome_row      (syndrome_row)
   );
@@ -199,19 +199,18 @@ module rimu_engine #(
   logic        issue_read;
   logic [5:0]  issue_address;
   logic        message_read;
+  logic        message_zero;
   logic [6:0]  message_read_address;
-  logic        forward_first;
   logic [2:0]  forward_coarse;
-  logic        forward_second;
   logic [1:0]  forward_fine;
-  logic        use_prior;
-  logic [6:0]  prior;
-  logic        zero_message;
+  logic        prior_fill;
+  logic [7:0]  prior_value;
   logic        fifo_write;
   logic [4:0]  fifo_write_slot;
   logic        accumulate;
   logic [3:0]  position;
-  logic [11:0] fifo_control;
+  logic        fifo_close;
+  logic [10:0] fifo_control;
   logic        decision;
   logic        decision_close;
   logic        decision_weight;
@@ -239,18 +238,16 @@ module rimu_engine #(
     .posterior_read    (issue_read),
     .posterior_address (issue_address),
     .message_read      (message_read),
+    .message_zero      (message_zero),
     .message_address   (message_read_address),
-    .shift_first       (forward_first),
     .coarse_shift      (forward_coarse),
-    .shift_second      (forward_second),
     .fine_shift        (forward_fine),
-    .load_check        (load_check),
-    .use_prior         (use_prior),
-    .prior             (prior),
-    .zero_message      (zero_message),
+    .prior_fill        (prior_fill),
+    .prior_value       (prior_value),
     .check_row         (check_row),
     .fifo_write        (fifo_write),
     .fifo_slot         (fifo_write_slot),
+    .fifo_close        (fifo_close),
     .accumulate        (accumulate),
     .position          (position),
     .fifo_control      (fifo_control),
@@ -272,21 +269,17 @@ module rimu_engine #(
   // Write-back control
   // ==========================================================================
 
-  logic [11:0] stored_control;
-  logic [4:0]  fifo_read_slot;
+  logic [10:0] stored_control;
+  logic [19:0] fifo_read_select;
   logic        copy;
   logic        update;
   logic [3:0]  update_position;
-  logic        damp;
   logic        damp_partner;
   logic        finish_partner;
   logic        message_write;
   logic [6:0]  message_write_address;
-  logic        reverse_first;
   logic [2:0]  reverse_coarse;
-  logic        reverse_second;
   logic [1:0]  reverse_fine;
-  logic        posterior_load;
   logic        posterior_write;
   logic        posterior_merge;
   logic [5:0]  posterior_write_address;
@@ -298,21 +291,20 @@ module rimu_engine #(
     .nentries          (nentries),
     .bank              (bank),
     .layer_closed      (layer_closed),
+    .fifo_write        (fifo_write),
+    .fifo_slot         (fifo_write_slot),
+    .fifo_close        (fifo_close),
     .fifo_control      (stored_control),
-    .read_slot         (fifo_read_slot),
+    .read_select       (fifo_read_select),
     .copy              (copy),
     .update            (update),
     .update_position   (update_position),
-    .damp              (damp),
     .damp_partner      (damp_partner),
     .finish_partner    (finish_partner),
     .message_write     (message_write),
     .message_address   (message_write_address),
-    .shift_first       (reverse_first),
     .coarse_shift      (reverse_coarse),
-    .shift_second      (reverse_second),
     .fine_shift        (reverse_fine),
-    .posterior_load    (posterior_load),
     .posterior_write   (posterior_write),
     .posterior_merge   (posterior_merge),
     .posterior_address (posterior_write_address)
@@ -340,8 +332,8 @@ module rimu_engine #(
     .rst_n         (engine_rst_n),
     .read_enable   (posterior_read),
     .read_address  (posterior_read_address),
+    .read_zero     (1'b0),
     .read_data     (posterior_data[0]),
-    .write_load    (posterior_load),
     .write_enable  (posterior_write),
     .write_address (posterior_write_address),
     .write_data    (merged[7:0]),
@@ -362,8 +354,8 @@ module rimu_engine #(
     .rst_n         (engine_rst_n),
     .read_enable   (posterior_read),
     .read_address  (posterior_read_address),
+    .read_zero     (1'b0),
     .read_data     (posterior_data[1]),
-    .write_load    (posterior_load),
     .write_enable  (posterior_write),
     .write_address (posterior_write_address),
     .write_data    (merged[15:8]),
@@ -384,8 +376,8 @@ module rimu_engine #(
     .rst_n         (engine_rst_n),
     .read_enable   (posterior_read),
     .read_address  (posterior_read_address),
+    .read_zero     (1'b0),
     .read_data     (posterior_data[2]),
-    .write_load    (posterior_load),
     .write_enable  (posterior_write),
     .write_address (posterior_write_address),
     .write_data    (merged[23:16]),
@@ -406,8 +398,8 @@ module rimu_engine #(
     .rst_n         (engine_rst_n),
     .read_enable   (posterior_read),
     .read_address  (posterior_read_address),
+    .read_zero     (1'b0),
     .read_data     (posterior_data[3]),
-    .write_load    (posterior_load),
     .write_enable  (posterior_write),
     .write_address (posterior_write_address),
     .write_data    (merged[31:24]),
@@ -437,11 +429,11 @@ module rimu_engine #(
 
   rimu_engine_shifter #(.ELEMENTS(LANES), .WIDTH(8), .REVERSE(1'b0)) u_forward (
     .clk           (clk),
-    .enable_first  (forward_first),
     .coarse_shift  (forward_coarse),
     .data_in       (posterior_word),
-    .enable_second (forward_second),
     .fine_shift    (forward_fine),
+    .fill          (prior_fill),
+    .fill_value    (prior_value),
     .data_out      (forward_out)
   );
 
@@ -451,28 +443,27 @@ module rimu_engine #(
 
   // Lane i holds bits 6i to 6i + 5 of the 192-bit word across the three
   logic [2:0][63:0]      message_data;
-  logic [2:0][63:0]      message_written;
   logic [LANES-1:0][5:0] new_message;
   logic [2:0][63:0]      message_update;
   logic [LANES-1:0][5:0] old_message;
-  logic [LANES-1:0][5:0] stored_message;
   logic [2:0]            message_fail;
 
   assign message_update = new_message;
   assign old_message    = message_data;
-  assign stored_message = message_written;
 
+  // The message write register is not read back
+  /* verilator lint_off PINCONNECTEMPTY */
   rimu_mem_2p #(.DEPTH(128)) u_msg_0 (
     .clk           (clk),
     .rst_n         (engine_rst_n),
     .read_enable   (message_read),
     .read_address  (message_read_address),
+    .read_zero     (message_zero),
     .read_data     (message_data[0]),
-    .write_load    (message_write),
     .write_enable  (message_write),
     .write_address (message_write_address),
     .write_data    (message_update[0]),
-    .write_data_q  (message_written[0]),
+    .write_data_q  (),
     .bist_mode     (bist_mode_q),
     .bist_we       (bist_we_q),
     .bist_re       (bist_re_q),
@@ -489,12 +480,12 @@ module rimu_engine #(
     .rst_n         (engine_rst_n),
     .read_enable   (message_read),
     .read_address  (message_read_address),
+    .read_zero     (message_zero),
     .read_data     (message_data[1]),
-    .write_load    (message_write),
     .write_enable  (message_write),
     .write_address (message_write_address),
     .write_data    (message_update[1]),
-    .write_data_q  (message_written[1]),
+    .write_data_q  (),
     .bist_mode     (bist_mode_q),
     .bist_we       (bist_we_q),
     .bist_re       (bist_re_q),
@@ -511,12 +502,12 @@ module rimu_engine #(
     .rst_n         (engine_rst_n),
     .read_enable   (message_read),
     .read_address  (message_read_address),
+    .read_zero     (message_zero),
     .read_data     (message_data[2]),
-    .write_load    (message_write),
     .write_enable  (message_write),
     .write_address (message_write_address),
     .write_data    (message_update[2]),
-    .write_data_q  (message_written[2]),
+    .write_data_q  (),
     .bist_mode     (bist_mode_q),
     .bist_we       (bist_we_q),
     .bist_re       (bist_re_q),
@@ -527,6 +518,7 @@ module rimu_engine #(
     .bist_clear    (bist_clear_q),
     .bist_fail     (message_fail[2])
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ==========================================================================
   // Schedule memory
@@ -568,11 +560,7 @@ module rimu_engine #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     rimu_engine_lane u_lane (
       .clk             (clk),
-      .load_check      (load_check),
       .posterior       (forward_out[i]),
-      .use_prior       (use_prior),
-      .prior           (prior),
-      .zero_message    (zero_message),
       .old_message     (old_message[i]),
       .check_word      (check_word[i]),
       .accumulate      (accumulate),
@@ -580,14 +568,12 @@ module rimu_engine #(
       .syndrome        (syndrome_row[i]),
       .copy            (copy),
       .alpha           (alpha),
-      .update          (update),
       .stored_word     (stored_word[i]),
       .update_position (update_position),
-      .damp            (damp),
       .damp_partner    (damp_partner),
       .beta            (beta),
+      .keep            (keep),
       .new_message     (new_message[i]),
-      .new_message_q   (stored_message[i]),
       .finish_partner  (finish_partner),
       .posterior_out   (lane_posterior[i])
     );
@@ -601,7 +587,7 @@ module rimu_engine #(
     .write_enable (fifo_write),
     .write_slot   (fifo_write_slot),
     .write_data   ({fifo_control, check_word}),
-    .read_slot    (fifo_read_slot),
+    .read_select  (fifo_read_select),
     .read_data    (fifo_read_data)
   );
 
@@ -615,11 +601,11 @@ module rimu_engine #(
 
   rimu_engine_shifter #(.ELEMENTS(LANES), .WIDTH(8), .REVERSE(1'b1)) u_reverse (
     .clk           (clk),
-    .enable_first  (reverse_first),
     .coarse_shift  (reverse_coarse),
     .data_in       (lane_posterior),
-    .enable_second (reverse_second),
     .fine_shift    (reverse_fine),
+    .fill          (1'b0),
+    .fill_value    (8'd0),
     .data_out      (reverse_out)
   );
 
@@ -726,6 +712,6 @@ module rimu_engine #(
   end
 
   assert property (@(posedge clk) disable iff (!engine_rst_n)
-                   fifo_write |-> fifo_held + 6'd1 <= 6'd19);
+                   !fifo_write || (fifo_held + 6'd1 <= 6'd19));
 
 endmodule

@@ -16,6 +16,7 @@ module rimu_engine_config (
   output logic [7:0]  nentries,
   output logic [3:0]  alpha,
   output logic [3:0]  beta,
+  output logic [4:0]  keep,
 
   input  logic        status_overrun,
   input  logic        status_error,
@@ -72,6 +73,9 @@ module rimu_engine_config (
       end
     end
   end
+
+  // 16 - BETA, the share of the new message in the damped one
+  assign keep = 5'd16 - 5'(beta);
 
   logic clear;
 

@@ -14,7 +14,7 @@ module rimu_engine_fifo #(
   input  logic [PBITS-1:0] write_slot,
   input  logic [WIDTH-1:0] write_data,
 
-  input  logic [PBITS-1:0] read_slot,
+  input  logic [DEPTH-1:0] read_select,
   output logic [WIDTH-1:0] read_data
 );
 
@@ -38,6 +38,11 @@ module rimu_engine_fifo #(
         storage[slot] = write_data;
   end
 
-  assign read_data = storage[read_slot];
+  // One-hot read select
+  always_comb begin
+    read_data = '0;
+    for (int slot = 0; slot < DEPTH; slot++)
+      read_data = read_data | (storage[slot] & {WIDTH{read_select[slot]}});
+  end
 
 endmodule

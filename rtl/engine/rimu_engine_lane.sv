@@ -6,11 +6,7 @@ module rimu_engine_lane (
   input  logic        clk,
 
   // Variable-to-check stage
-  input  logic        load_check,
   input  logic [7:0]  posterior,
-  input  logic        use_prior,
-  input  logic [6:0]  prior,
-  input  logic        zero_message,
   input  logic [5:0]  old_message,
   output logic [13:0] check_word,
 
@@ -22,14 +18,12 @@ module rimu_engine_lane (
   input  logic [3:0]  alpha,
 
   // Message update
-  input  logic        update,
   input  logic [13:0] stored_word,
   input  logic [3:0]  update_position,
-  input  logic        damp,
   input  logic        damp_partner,
   input  logic [3:0]  beta,
+  input  logic [4:0]  keep,
   output logic [5:0]  new_message,
-  input  logic [5:0]  new_message_q,
   input  logic        finish_partner,
   output logic [7:0]  posterior_out
 );
@@ -52,36 +46,37 @@ module rimu_engine_lane (
       return value[7:0];
   endfunction
 
+  // min(floor(magnitude * scale / 16), 31) as one sum of four masked rows
   function automatic logic [4:0] normalize(input logic [6:0] magnitude, input logic [3:0] scale);
-    logic [6:0] scaled;
-    scaled = 7'((11'(magnitude) * 11'(scale)) >> 4);
-    return (scaled > 7'd31) ? 5'd31 : scaled[4:0];
+    logic [10:0] product;
+    product = 11'(magnitude & {7{scale[0]}})
+            + (11'(magnitude & {7{scale[1]}}) << 1)
+            + (11'(magnitude & {7{scale[2]}}) << 2)
+            + (11'(magnitude & {7{scale[3]}}) << 3);
+    return (product[10:9] != 2'd0) ? 5'd31 : 5'(product >> 4);
   endfunction
 
   // ==========================================================================
   // Variable-to-check stage
   // ==========================================================================
 
-  logic signed [7:0] posterior_in;
   logic signed [5:0] message_in;
   logic signed [8:0] difference;
   logic signed [7:0] check_value;
 
-  assign posterior_in = use_prior ? {1'b0, prior} : posterior;
-  assign message_in   = zero_message ? 6'sd0 : message_value(old_message);
-  assign difference   = {posterior_in[7], posterior_in} - {{3{message_in[5]}}, message_in};
+  assign message_in  = message_value(old_message);
+  assign difference  = {posterior[7], posterior} - {{3{message_in[5]}}, message_in};
   assign check_value  = clamp(difference);
 
   logic       check_sign;
   logic [6:0] check_magnitude;
   logic [5:0] check_message;
 
-  always_ff @(posedge clk)
-    if (load_check) begin
-      check_sign      <= check_value[7];
-      check_magnitude <= check_value[7] ? 7'(-check_value) : check_value[6:0];
-      check_message   <= zero_message ? 6'd0 : old_message;
-    end
+  always_ff @(posedge clk) begin
+    check_sign      <= check_value[7];
+    check_magnitude <= check_value[7] ? 7'(-check_value) : check_value[6:0];
+    check_message   <= message_in;
+  end
 
   assign check_word = {check_sign, check_magnitude, check_message};
 
@@ -135,47 +130,56 @@ module rimu_engine_lane (
   // Update stage: new message
   // ==========================================================================
 
+  // The FIFO keeps the old message in two's complement
   logic       stored_sign;
   logic [6:0] stored_magnitude;
   logic [5:0] stored_message;
   logic [4:0] chosen;
+  logic       negative;
 
   assign {stored_sign, stored_magnitude, stored_message} = stored_word;
-  assign chosen = (update_position == norm_position) ? norm_second : norm_first;
+  assign chosen   = (update_position == norm_position) ? norm_second : norm_first;
+  assign negative = norm_sign ^ stored_sign;
 
-  logic signed [5:0] new_value_q;
-  logic signed [7:0] stored_value_q;
+  // (16 - BETA) * |R_n| is formed here, off the FIFO path
+  logic [8:0]        scaled_new_q;
+  logic              negative_q;
   logic signed [5:0] old_value_q;
+  logic signed [7:0] stored_value_q;
 
-  always_ff @(posedge clk)
-    if (update) begin
-      new_value_q    <= (norm_sign ^ stored_sign) ? -$signed({1'b0, chosen}) : $signed({1'b0, chosen});
-      stored_value_q <= stored_sign ? -$signed({1'b0, stored_magnitude}) : $signed({1'b0, stored_magnitude});
-      old_value_q    <= message_value(stored_message);
-    end
+  always_ff @(posedge clk) begin
+    scaled_new_q   <= keep * chosen;
+    negative_q     <= negative;
+    old_value_q    <= stored_message;
+    stored_value_q <= stored_sign ? -$signed({1'b0, stored_magnitude}) : $signed({1'b0, stored_magnitude});
+  end
 
   // ==========================================================================
   // Damping stage
   // ==========================================================================
 
-  logic signed [11:0] gap;
-  logic signed [11:0] product;
-  logic signed [7:0]  damped;
-  logic signed [7:0]  change;
+  // R_d = R_n + floor((R_old - R_n) * BETA / 16)
+  //     = floor(((16 - BETA) * R_n + BETA * R_old) / 16).
+  // R_d lies between R_n and R_old, so six bits hold it.
+  logic signed [10:0] scaled_new;
+  logic signed [10:0] weighted;
+  logic signed [5:0]  damped;
 
-  // floor((R_old - R_n) * BETA / 16) is the arithmetic shift of the product
-  assign gap     = 12'(old_value_q) - 12'(new_value_q);
-  assign product = gap * $signed({8'd0, beta});
-  assign damped  = 8'(new_value_q) + 8'(product >>> 4);
-  assign change  = damped - 8'(old_value_q);
+  assign scaled_new = negative_q ? -$signed({2'b0, scaled_new_q}) : $signed({2'b0, scaled_new_q});
+  assign weighted   = scaled_new + $signed({1'b0, beta}) * old_value_q;
+  assign damped     = 6'(weighted >>> 4);
 
-  assign new_message = message_code(damped[5:0]);
-
+  // A REPEAT partner carries its old message on for R_d - R_old
+  logic signed [5:0] damped_q;
   logic signed [7:0] carried_q;
 
-  always_ff @(posedge clk)
-    if (damp)
-      carried_q <= damp_partner ? change : stored_value_q;
+  always_ff @(posedge clk) begin
+    damped_q  <= damped;
+    carried_q <= damp_partner ? 8'(old_value_q) : stored_value_q;
+  end
+
+  // Sign and magnitude again for the message macros
+  assign new_message = message_code(damped_q);
 
   // ==========================================================================
   // Posterior stage
@@ -183,11 +187,11 @@ module rimu_engine_lane (
 
   // A REPEAT partner passes its message change on for the merge after the
   // reverse shift.
-  logic signed [5:0] written_value;
   logic signed [8:0] posterior_sum;
+  logic signed [7:0] change;
 
-  assign written_value = message_value(new_message_q);
-  assign posterior_sum = {carried_q[7], carried_q} + {{3{written_value[5]}}, written_value};
-  assign posterior_out = finish_partner ? carried_q : clamp(posterior_sum);
+  assign posterior_sum = 9'(carried_q) + 9'(damped_q);
+  assign change        = 8'(damped_q) - carried_q;
+  assign posterior_out = finish_partner ? change : clamp(posterior_sum);
 
 endmodule

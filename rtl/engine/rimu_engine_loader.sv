@@ -15,7 +15,6 @@ module rimu_engine_loader (
   output logic [7:0]  transform_address,
   input  logic [10:0] transform_word,
 
-  input  logic        load_row,
   input  logic [4:0]  row,
   output logic [31:0] syndrome_row
 );
@@ -116,7 +115,6 @@ module rimu_engine_loader (
   end
 
   always_ff @(posedge clk)
-    if (load_row)
-      syndrome_row <= syndrome[row];
+    syndrome_row <= syndrome[row];
 
 endmodule

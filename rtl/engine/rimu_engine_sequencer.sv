@@ -24,27 +24,25 @@ module rimu_engine_sequencer (
   output logic        posterior_read,
   output logic [5:0]  posterior_address,
   output logic        message_read,
+  output logic        message_zero,
   output logic [6:0]  message_address,
 
   // Forward shifter
-  output logic        shift_first,
   output logic [2:0]  coarse_shift,
-  output logic        shift_second,
   output logic [1:0]  fine_shift,
+  output logic        prior_fill,
+  output logic [7:0]  prior_value,
 
   // Variable-to-check stage
-  output logic        load_check,
-  output logic        use_prior,
-  output logic [6:0]  prior,
-  output logic        zero_message,
   output logic [4:0]  check_row,
   output logic        fifo_write,
   output logic [4:0]  fifo_slot,
+  output logic        fifo_close,
 
   // Check-node stage
   output logic        accumulate,
   output logic [3:0]  position,
-  output logic [11:0] fifo_control,
+  output logic [10:0] fifo_control,
   output logic        decision,
   output logic        decision_close,
   output logic        decision_weight,
@@ -204,8 +202,8 @@ module rimu_engine_sequencer (
   logic        previous_first;
   logic [6:0]  previous_prior;
   logic        previous_partner;
-  logic [11:0] previous_start;
-  logic [11:0] free_from;
+  logic [5:0]  previous_start;
+  logic [5:0]  free_from;
   logic [31:0] column_free;
 
   logic iteration_zero;
@@ -224,7 +222,7 @@ module rimu_engine_sequencer (
   // entry waits for t >= B[L-1] - 5. Decisions are made in cycle t - 1.
   assign iteration_zero   = issue_iteration == 4'd0;
   assign exempt           = head_repeat | (iteration_zero & head_first);
-  assign layer_free       = (layer_position != 4'd0) | (slot_cycle + 12'd6 >= previous_start);
+  assign layer_free       = (layer_position != 4'd0) | (previous_start <= 6'd6);
   assign issue            = !slot_start & decode_valid & !issue_done & (slot_cycle <= ISSUE_LAST)
                           & head_valid & (exempt | column_free[head_column]) & layer_free;
 
@@ -238,18 +236,29 @@ module rimu_engine_sequencer (
   assign head_use_prior   = iteration_zero & (head_first | (partner & previous_first));
   assign head_prior_value = (partner & previous_first) ? previous_prior : head_prior;
 
-  // B[L] = max(t_last + 6, B[L-1] + d[L-1]); start_gap is B[L] - (t_last - 1)
-  logic signed [12:0] free_gap;
-  logic [4:0]         start_gap;
-  logic [11:0]        layer_start;
-  logic [11:0]        close_write;
+  // B[L] = max(t_last + 6, B[L-1] + d[L-1]). Like the scoreboard, B[L-1]
+  // and B[L-1] + d[L-1] are kept as counts down to the current cycle, and
+  // start_gap is B[L] - (t_last - 1).
+  logic [5:0]  start_gap;
+  logic [11:0] close_write;
 
-  assign free_gap    = $signed({1'b0, free_from}) - $signed({1'b0, slot_cycle});
-  assign start_gap   = (free_gap < 13'sd7) ? 5'd7 : 5'(free_gap);
-  assign layer_start = slot_cycle + 12'(start_gap);
-  assign close_write = layer_start + 12'(layer_position) + 12'd6;
+  assign start_gap   = (free_from < 6'd7) ? 6'd7 : free_from;
+  assign close_write = slot_cycle + 12'(start_gap) + 12'(layer_position) + 12'd6;
 
   assign layer_closed = issue & close;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      previous_start <= 6'd0;
+      free_from      <= 6'd0;
+    end else if (issue & close) begin
+      previous_start <= start_gap - 6'd1;
+      free_from      <= start_gap + 6'(layer_position);
+    end else begin
+      previous_start <= previous_start - 6'(previous_start != 6'd0);
+      free_from      <= free_from - 6'(free_from != 6'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -258,8 +267,6 @@ module rimu_engine_sequencer (
       issue_done       <= 1'b0;
       layer_position   <= 4'd0;
       previous_partner <= 1'b0;
-      previous_start   <= 12'd0;
-      free_from        <= 12'd0;
     end else if (issue) begin
       layer_position   <= close ? 4'd0 : layer_position + 4'd1;
       previous_partner <= partner;
@@ -269,10 +276,6 @@ module rimu_engine_sequencer (
         issue_done      <= final_entry;
       end else begin
         issue_entry <= issue_entry + 7'd1;
-      end
-      if (close) begin
-        previous_start <= layer_start;
-        free_from      <= layer_start + 12'(layer_position) + 12'd1;
       end
     end
   end
@@ -289,10 +292,11 @@ module rimu_engine_sequencer (
   // ==========================================================================
 
   // countdown[c] is max(w_c - now, 0) for the last write scheduled on column
-  // c. Writes are scheduled when their layer closes, from the position each
-  // column holds in it.
-  logic [5:0] countdown [32];
-  logic [3:0] member_slot [32];
+  // c. Writes are scheduled when their layer closes. Until then a column of
+  // the open layer keeps its position in the layer in the same register; it
+  // has no earlier write pending, and a second entry of it in the layer is
+  // not held back.
+  logic [5:0]  countdown [32];
   logic [31:0] member;
 
   for (genvar c = 0; c < 32; c++) begin : g_column
@@ -302,26 +306,24 @@ module rimu_engine_sequencer (
 
     assign hit            = issue & (head_column == 5'(c));
     assign in_layer       = member[c] | hit;
-    assign in_position    = hit ? layer_position : member_slot[c];
-    assign column_free[c] = countdown[c] == 6'd0;
+    assign in_position    = hit ? layer_position : countdown[c][3:0];
+    assign column_free[c] = member[c] | (countdown[c] == 6'd0);
 
     always_ff @(posedge clk) begin
       if (restart) begin
         countdown[c] <= 6'd0;
         member[c]    <= 1'b0;
       end else if (issue & close) begin
-        countdown[c] <= in_layer ? 6'(start_gap) + 6'd5 + 6'(in_position)
-                                 : countdown[c] - 6'(!column_free[c]);
+        countdown[c] <= in_layer ? start_gap + 6'd5 + 6'(in_position)
+                                 : countdown[c] - 6'(countdown[c] != 6'd0);
         member[c]    <= 1'b0;
       end else begin
-        countdown[c] <= countdown[c] - 6'(!column_free[c]);
+        countdown[c] <= hit ? 6'(layer_position)
+                      : member[c] ? countdown[c]
+                      : countdown[c] - 6'(countdown[c] != 6'd0);
         member[c]    <= in_layer;
       end
     end
-
-    always_ff @(posedge clk)
-      if (hit)
-        member_slot[c] <= layer_position;
   end
 
   // ==========================================================================
@@ -388,10 +390,12 @@ module rimu_engine_sequencer (
       overrun <= 1'b1;
   end
 
-  // Schedule errors
+  // Schedule errors: a layer over DMAX entries, a REPEAT that does not
+  // follow an entry of its column in the same layer, or a third entry of a
+  // pair. A last entry without LAYER_END closes its layer unflagged.
   logic error_now;
 
-  assign error_now    = issue & ((close & !head_end) | bad_repeat);
+  assign error_now    = issue & (((layer_position == 4'd15) & !head_end & !last_entry) | bad_repeat);
   assign status_error = error_now | (slot_start & !decode_valid);
 
   always_ff @(posedge clk) begin
@@ -497,9 +501,6 @@ module rimu_engine_sequencer (
     logic       close;
     logic       partner;
     logic [3:0] position;
-    logic       use_prior;
-    logic [6:0] prior;
-    logic       zero_message;
     logic       weight;
   } stage_t;
 
@@ -513,26 +514,22 @@ module rimu_engine_sequencer (
   always_comb begin
     issued = '0;
     if (issue) begin
-      issued.valid        = 1'b1;
-      issued.column       = head_column;
-      issued.shift        = head_shift;
-      issued.row          = head_row;
-      issued.close        = close;
-      issued.partner      = partner;
-      issued.position     = layer_position;
-      issued.use_prior    = head_use_prior;
-      issued.prior        = head_prior_value;
-      issued.zero_message = iteration_zero;
+      issued.valid    = 1'b1;
+      issued.column   = head_column;
+      issued.shift    = head_shift;
+      issued.row      = head_row;
+      issued.close    = close;
+      issued.partner  = partner;
+      issued.position = layer_position;
     end else if (decision_ready) begin
-      issued.valid        = 1'b1;
-      issued.decision     = 1'b1;
-      issued.column       = schedule_word[4:0];
-      issued.shift        = schedule_word[9:5];
-      issued.row          = schedule_word[24:20];
-      issued.close        = word_end;
-      issued.position     = {3'd0, !decision_new_layer};
-      issued.zero_message = 1'b1;
-      issued.weight       = schedule_word[11] & ({1'b0, schedule_word[4:0]} < ncols);
+      issued.valid    = 1'b1;
+      issued.decision = 1'b1;
+      issued.column   = schedule_word[4:0];
+      issued.shift    = schedule_word[9:5];
+      issued.row      = schedule_word[24:20];
+      issued.close    = word_end;
+      issued.position = {3'd0, !decision_new_layer};
+      issued.weight   = schedule_word[11] & ({1'b0, schedule_word[4:0]} < ncols);
     end
   end
 
@@ -570,6 +567,39 @@ module rimu_engine_sequencer (
       stage_check[$bits(stage_t)-2:0] <= stage_second[$bits(stage_t)-2:0];
   end
 
+  // Prior and zero old message, as far as they are used
+  logic       prior_issue;
+  logic       prior_read;
+  logic       prior_first;
+  logic       prior_second;
+  logic [6:0] prior_word_issue;
+  logic [6:0] prior_word_read;
+  logic [6:0] prior_word_first;
+  logic [6:0] prior_word_second;
+  logic       zero_issue;
+  logic       zero_read;
+
+  always_ff @(posedge clk) begin
+    if (issued.valid) begin
+      prior_issue      <= issue & head_use_prior;
+      prior_word_issue <= head_prior_value;
+      zero_issue       <= !issue | iteration_zero;
+    end
+    if (stage_issue.valid) begin
+      prior_read      <= prior_issue;
+      prior_word_read <= prior_word_issue;
+      zero_read       <= zero_issue;
+    end
+    if (stage_read.valid) begin
+      prior_first      <= prior_read;
+      prior_word_first <= prior_word_read;
+    end
+    if (stage_first.valid) begin
+      prior_second      <= prior_first;
+      prior_word_second <= prior_word_first;
+    end
+  end
+
   // Message read two cycles after the posterior read, to meet the shifter
   logic [6:0] entry_issue;
   logic [6:0] entry_read;
@@ -581,20 +611,20 @@ module rimu_engine_sequencer (
       entry_read <= entry_issue;
   end
 
-  assign message_read    = stage_read.valid & !stage_read.zero_message;
+  // Iteration 0 and the hard decision take a zero old message
+  assign message_read    = stage_read.valid & !zero_read;
+  assign message_zero    = stage_read.valid & zero_read;
   assign message_address = entry_read;
 
-  assign shift_first  = stage_first.valid;
+  // The prior replaces the posterior in the shifter's second stage
   assign coarse_shift = stage_first.shift[4:2];
-  assign shift_second = stage_second.valid;
   assign fine_shift   = stage_second.shift[1:0];
+  assign prior_fill   = stage_second.valid & prior_second;
+  assign prior_value  = {1'b0, prior_word_second};
 
-  assign load_check   = stage_check.valid;
-  assign use_prior    = stage_check.use_prior;
-  assign prior        = stage_check.prior;
-  assign zero_message = stage_check.zero_message;
   assign check_row    = stage_check.row;
   assign fifo_write   = stage_check.valid & !stage_check.decision;
+  assign fifo_close   = stage_check.close;
 
   always_ff @(posedge clk) begin
     if (restart)
@@ -633,7 +663,7 @@ module rimu_engine_sequencer (
 
   assign accumulate      = node_valid & !node_decision;
   assign position        = node_position;
-  assign fifo_control    = {node_partner, node_close, node_shift, node_column};
+  assign fifo_control    = {node_partner, node_shift, node_column};
   assign decision        = node_valid & node_decision;
   assign decision_close  = node_close;
   assign decision_weight = node_weight;
@@ -643,9 +673,9 @@ module rimu_engine_sequencer (
   // ==========================================================================
 
   // B[L] - (t_last - 1) stays within 22 for layers of at most 16 entries
-  assert property (@(posedge clk) disable iff (!rst_n) issue & close |-> free_gap <= 13'sd22);
+  assert property (@(posedge clk) disable iff (!rst_n) !(issue & close) || (start_gap <= 6'd22));
 
   // The queue never holds more than three words
-  assert property (@(posedge clk) disable iff (!rst_n) queue_push |-> push_slot != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || (push_slot != 2'd3));
 
 endmodule

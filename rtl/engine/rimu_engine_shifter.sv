@@ -10,18 +10,19 @@ module rimu_engine_shifter #(
 ) (
   input  logic                           clk,
 
-  input  logic                           enable_first,
   input  logic [SBITS-3:0]               coarse_shift,
   input  logic [ELEMENTS-1:0][WIDTH-1:0] data_in,
 
-  input  logic                           enable_second,
   input  logic [1:0]                     fine_shift,
+  input  logic                           fill,
+  input  logic [WIDTH-1:0]               fill_value,
   output logic [ELEMENTS-1:0][WIDTH-1:0] data_out
 );
 
   // Forward: element i takes input (i + s) mod ELEMENTS.
   // Reverse: element i takes input (i - s) mod ELEMENTS.
   // The first stage moves by 4 * coarse_shift, the second by fine_shift.
+  // With fill, the second stage loads fill_value into every element.
   localparam int COARSE = ELEMENTS / 4;
 
   // ==========================================================================
@@ -41,8 +42,7 @@ module rimu_engine_shifter #(
   end
 
   always_ff @(posedge clk)
-    if (enable_first)
-      first_q <= first_next;
+    first_q <= first_next;
 
   // ==========================================================================
   // Stage 2
@@ -60,7 +60,6 @@ module rimu_engine_shifter #(
   end
 
   always_ff @(posedge clk)
-    if (enable_second)
-      data_out <= second_next;
+    data_out <= fill ? {ELEMENTS{fill_value}} : second_next;
 
 endmodule

@@ -10,14 +10,16 @@ module rimu_engine_writeback (
   input  logic        bank,
 
   input  logic        layer_closed,
-  input  logic [11:0] fifo_control,
-  output logic [4:0]  read_slot,
+  input  logic        fifo_write,
+  input  logic [4:0]  fifo_slot,
+  input  logic        fifo_close,
+  input  logic [10:0] fifo_control,
+  output logic [19:0] read_select,
 
   // Lanes
   output logic        copy,
   output logic        update,
   output logic [3:0]  update_position,
-  output logic        damp,
   output logic        damp_partner,
   output logic        finish_partner,
 
@@ -26,13 +28,10 @@ module rimu_engine_writeback (
   output logic [6:0]  message_address,
 
   // Reverse shifter
-  output logic        shift_first,
   output logic [2:0]  coarse_shift,
-  output logic        shift_second,
   output logic [1:0]  fine_shift,
 
   // Posterior write
-  output logic        posterior_load,
   output logic        posterior_write,
   output logic        posterior_merge,
   output logic [5:0]  posterior_address
@@ -55,6 +54,15 @@ module rimu_engine_writeback (
   // starts (B[L]) once ready and once the layer before has been taken in,
   // so B[L] = max(t_last + 6, B[L-1] + d[L-1]). At most one layer is ready
   // and waiting, because the next layer's first entry issues at B[L] - 5.
+  // The last-entry flag of each FIFO slot sits in flops, so the start of
+  // the next layer does not wait on a latch read
+  logic [FIFO_DEPTH-1:0] layer_end;
+
+  always_ff @(posedge clk)
+    for (int slot = 0; slot < FIFO_DEPTH; slot++)
+      if (fifo_write & (fifo_slot == 5'(slot)))
+        layer_end[slot] <= fifo_close;
+
   logic [READY_DELAY-1:0] closed_delay;
   logic                   waiting;
   logic                   ready;
@@ -63,7 +71,7 @@ module rimu_engine_writeback (
   logic                   start;
 
   assign ready         = waiting | closed_delay[READY_DELAY-1];
-  assign current_close = fifo_control[10];
+  assign current_close = |(layer_end & read_select);
   assign start         = ready & (!active | current_close);
   assign copy          = start;
 
@@ -75,7 +83,7 @@ module rimu_engine_writeback (
       closed_delay <= '0;
       waiting      <= 1'b0;
       active       <= 1'b0;
-      read_slot    <= 5'd0;
+      read_select  <= 20'd1;
       position     <= 4'd0;
       entry        <= 7'd0;
     end else begin
@@ -83,9 +91,9 @@ module rimu_engine_writeback (
       waiting      <= ready & !start;
       active       <= start | (active & !current_close);
       if (active) begin
-        read_slot <= (read_slot == 5'(FIFO_DEPTH - 1)) ? 5'd0 : read_slot + 5'd1;
-        position  <= current_close ? 4'd0 : position + 4'd1;
-        entry     <= (entry == last_index) ? 7'd0 : entry + 7'd1;
+        read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
+        position    <= current_close ? 4'd0 : position + 4'd1;
+        entry       <= (entry == last_index) ? 7'd0 : entry + 7'd1;
       end
     end
   end
@@ -105,6 +113,7 @@ module rimu_engine_writeback (
   logic       damp_pair;
 
   logic       finish_valid;
+  logic [6:0] finish_entry;
   logic [4:0] finish_column;
   logic [4:0] finish_shift;
   logic       finish_pair;
@@ -137,9 +146,10 @@ module rimu_engine_writeback (
       damp_entry  <= entry;
       damp_column <= fifo_control[4:0];
       damp_shift  <= fifo_control[9:5];
-      damp_pair   <= fifo_control[11];
+      damp_pair   <= fifo_control[10];
     end
     if (damp_valid) begin
+      finish_entry  <= damp_entry;
       finish_column <= damp_column;
       finish_shift  <= damp_shift;
       finish_pair   <= damp_pair;
@@ -155,23 +165,19 @@ module rimu_engine_writeback (
     end
   end
 
-  // Damping in B[L] + k + 2; the new message is written in the cycle after
-  assign damp            = damp_valid;
+  // Damping in B[L] + k + 2; the new message goes to the macro in + 4
   assign damp_partner    = damp_pair;
-  assign message_write   = damp_valid;
-  assign message_address = damp_entry;
+  assign message_write   = finish_valid;
+  assign message_address = finish_entry;
 
   // New posterior and first shift stage in B[L] + k + 3, second in + 4
   assign finish_partner = finish_pair;
-  assign shift_first    = finish_valid;
   assign coarse_shift   = finish_shift[4:2];
-  assign shift_second   = turn_valid;
   assign fine_shift     = turn_shift;
 
   // Merge and write register in B[L] + k + 5, so the column is written in
   // w = B[L] + k + 6. An entry followed by its REPEAT partner only loads the
   // write register; the partner adds its change to it and writes once.
-  assign posterior_load    = write_valid;
   assign posterior_merge   = write_pair;
   assign posterior_write   = write_valid & !(turn_valid & turn_pair);
   assign posterior_address = {bank, write_column};

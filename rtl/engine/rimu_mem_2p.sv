@@ -11,9 +11,9 @@ module rimu_mem_2p #(
 
   input  logic             read_enable,
   input  logic [ABITS-1:0] read_address,
+  input  logic             read_zero,
   output logic [63:0]      read_data,
 
-  input  logic             write_load,
   input  logic             write_enable,
   input  logic [ABITS-1:0] write_address,
   input  logic [63:0]      write_data,
@@ -39,13 +39,11 @@ module rimu_mem_2p #(
   logic bist_write;
   logic read_next;
   logic write_next;
-  logic load_next;
 
   assign bist_read  = bist_mode & bist_re & (bist_raddr < 8'(DEPTH));
   assign bist_write = bist_mode & bist_we & (bist_waddr < 8'(DEPTH));
   assign read_next  = bist_mode ? bist_read : read_enable;
   assign write_next = bist_mode ? bist_write : write_enable;
-  assign load_next  = bist_mode ? bist_write : write_load;
 
   logic             read_q;
   logic             write_q;
@@ -65,11 +63,14 @@ module rimu_mem_2p #(
   always_ff @(posedge clk) begin
     if (read_next)
       read_address_q <= bist_mode ? bist_raddr[ABITS-1:0] : read_address;
-    if (load_next)
+    if (write_next)
       write_address_q <= bist_mode ? bist_waddr[ABITS-1:0] : write_address;
-    if (load_next)
-      write_data_q <= bist_mode ? {64{bist_wdata}} : write_data;
   end
+
+  // The write data register loads every cycle: a REPEAT merge reads back
+  // the word that the first entry of its pair left in it.
+  always_ff @(posedge clk)
+    write_data_q <= bist_mode ? {64{bist_wdata}} : write_data;
 
   // ==========================================================================
   // Macro
@@ -108,6 +109,8 @@ module rimu_mem_2p #(
   // ==========================================================================
 
   logic read_d1;
+  logic zero_q;
+  logic zero_d1;
   logic bist_read_q;
   logic bist_read_d1;
   logic bist_read_d2;
@@ -115,20 +118,26 @@ module rimu_mem_2p #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_d1      <= 1'b0;
+      zero_q       <= 1'b0;
+      zero_d1      <= 1'b0;
       bist_read_q  <= 1'b0;
       bist_read_d1 <= 1'b0;
       bist_read_d2 <= 1'b0;
     end else begin
       read_d1      <= read_q;
+      zero_q       <= read_zero & !bist_mode;
+      zero_d1      <= zero_q;
       bist_read_q  <= bist_read;
       bist_read_d1 <= bist_read_q;
       bist_read_d2 <= bist_read_d1;
     end
   end
 
+  // A zero read loads 0 into the output register at the read latency,
+  // without a macro access
   always_ff @(posedge clk)
-    if (read_d1)
-      read_data <= macro_data;
+    if (read_d1 | zero_d1)
+      read_data <= zero_d1 ? 64'd0 : macro_data;
 
   // Expected background, aligned with the output register
   logic expect_q;
