@@ -160,6 +160,118 @@ proc flow::swap_scan_flops {scan_enable} {
 }
 
 # --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+# The scan flops are stitched by their placed location into chains of equal
+# length. Chain k takes the k-th strip of the core from the west, runs south
+# through the strip's west half and back north through its east half, so
+# that both of its ends lie near the north edge, where the scan pins are.
+# Within a half the flops are taken in bands of band_height, in alternate
+# directions. Each chain is entered through a lockup latch, open while the
+# clock is low, so that a top flop clocked earlier than the engine cannot
+# race into the first flop.
+# A net left with its driver alone goes, and the tie cell that drove it.
+proc flow::remove_unloaded {net} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+        return
+    }
+    foreach inst $drivers {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+proc flow::chain_order {flops band_height direction} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set band [expr {int($y / $band_height)}]
+        if {$direction eq "south"} {
+            set band [expr {-$band}]
+        }
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
+    }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+proc flow::stitch_chains {count lockup_master band_height} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops [list [lindex [$inst getLocation] 0] $inst]
+        }
+    }
+    set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+    set total [llength $flops]
+
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        set strip [lrange $flops $first $last]
+        set half  [expr {[llength $strip] / 2}]
+        set order [concat \
+            [flow::chain_order [lrange $strip 0 [expr {$half - 1}]] $band_height south] \
+            [flow::chain_order [lrange $strip $half end] $band_height north]]
+
+        # Entry: scan_in, then the lockup latch
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        if {$port eq "NULL"} {
+            error "scan: no port scan_in\[$chain\]"
+        }
+        set input [$port getNet]
+        if {$input eq "NULL"} {
+            set input [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $port connect $input
+        }
+        set head [lindex $order 0]
+        set lockup [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$chain]
+        [$lockup findITerm D] connect $input
+        [$lockup findITerm CLK] connect [[$head findITerm CLK] getNet]
+        set link [odb::dbNet_create $block scan_lockup_${chain}_q]
+        [$lockup findITerm Q] connect $link
+        $lockup setLocation {*}[$head getLocation]
+        $lockup setPlacementStatus PLACED
+
+        # Flop to flop, QN to SI
+        foreach flop $order {
+            [$flop findITerm SI] connect $link
+            set link [[$flop findITerm QN] getNet]
+        }
+
+        # Exit: the driver of scan_out takes the last QN in place of its
+        # constant.
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set drivers {}
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+        set buffer [lindex $drivers 0]
+        if {[llength $drivers] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "scan: scan_out\[$chain\] is not driven by one buffer"
+        }
+        set constant [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] connect $link
+        flow::remove_unloaded $constant
+        puts "scan: chain $chain of [llength $order] flops"
+    }
+}
+
+# --------------------------------------------------------------------------
 # Census
 # --------------------------------------------------------------------------
 # Counts of the standard cells by kind and threshold. Taps, fill and

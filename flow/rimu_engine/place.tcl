@@ -9,11 +9,14 @@ if {$::env(PLACE_STEP) eq "global"} {
     # ----------------------------------------------------------------------
     # Global placement
     # ----------------------------------------------------------------------
-    # A first pass with the pins left free lets the pins follow the cells;
-    # the timed pass then places the cells against the fixed pins.
+    # A first pass with the pins left free places the flops for the scan
+    # chains and lets the pins follow the cells; the timed pass then places
+    # the cells against the fixed pins.
     flow::load_stage 2_2_pdn
 
     global_placement -skip_io -density $place_density
+    flow::stitch_chains $scan_chains $lockup_master [expr {10 * $row_height}]
+    global_connect
     place_pins -ver_layers $pin_layer_vertical -hor_layers $pin_layer_horizontal -corner_avoidance 2
     global_placement -timing_driven -density $place_density
 
