@@ -31,6 +31,7 @@ r2     0a5d42e    synthesis high                    placement    -17.1    -209.1
 r3     0a5d42e    planted faults, r2 databases      global pl.   --       --        --      --        --     --
 r4     0a5d42e    r2 placement, typical corner      IR estimate  --       --        --      --        --     --
 r5     0a5d42e    r2 placement DEF                  early s/o    --       --        --      --        --     --
+r6     0a5d42e    r2 with chains stitched           placement    -11.3    -124.4    -3.0    --        --     9,178.6 / 24,185.3
 =====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -46,4 +47,5 @@ r2     ``rimu_engine_r2_synth_effort``   synthesis at high effort, leakage price
 r3     ``rimu_engine_r3_checks``         the placement checks fail on planted faults
 r4     ``rimu_engine_r4_ir``             strap pitch kept at 5.4 um
 r5     ``rimu_engine_r5_early``          port table missing from the sign-off setup
+r6     ``rimu_engine_r6_chains``         three chains by placement, each behind a latch
 =====  ================================  ==============================================
