@@ -25,21 +25,27 @@ $(TOP_DIR)/%: PNR_THREADS := $(TOP_THREADS)
 #  Engine views
 # --------------------------------------------------------------------------
 # Until the routed engine has its own views, the top is planned against an
-# abstract and a timing model written from the placed engine. Its size and
-# pins are fixed by the engine's floorplan, so only the timing is early.
+# abstract and timing models written from the placed engine, one session a
+# corner. Its size and pins are fixed by the engine's floorplan, so only
+# the timing is early.
 TOP_ENGINE_VIEWS ?= $(TOP_DIR)/engine_views
 TOP_ENGINE_LEF   := $(TOP_ENGINE_VIEWS)/rimu_engine.lef
 TOP_ENGINE_LIB   := $(TOP_ENGINE_VIEWS)/rimu_engine_slow.lib
 
-$(TOP_DIR)/engine_views/rimu_engine.lef $(TOP_DIR)/engine_views/rimu_engine_slow.lib &: \
+ENGINE_VIEW_ENV = DESIGN=rimu_engine BUILD_DIR=$(BUILD)/rimu_engine SDC_FILE=constraints/rimu_engine.sdc \
+    RIMU_MODE=func VIEWS_DIR=$(TOP_DIR)/engine_views \
+    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' RC_FILE=$(RC_FILE)
+
+$(TOP_DIR)/engine_views/rimu_engine.lef $(TOP_DIR)/engine_views/rimu_engine_slow.lib \
+$(TOP_DIR)/engine_views/rimu_engine_typical.lib $(TOP_DIR)/engine_views/rimu_engine_fast.lib &: \
         $(BUILD)/rimu_engine/3_place.odb flow/$(TOP)/engine_views.tcl $(TOP_FLOW)
 	@mkdir -p $(TOP_DIR)/engine_views $(TOP_DIR)/logs
-	DESIGN=rimu_engine BUILD_DIR=$(BUILD)/rimu_engine SDC_FILE=constraints/rimu_engine.sdc \
-	    RIMU_MODE=func VIEWS_DIR=$(TOP_DIR)/engine_views \
-	    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	    LIB_FILES='$(SS_LIBS)' RC_FILE=$(RC_FILE) \
-	    $(PNR_RUN) flow/$(TOP)/engine_views.tcl > $(TOP_DIR)/logs/engine_views.log 2>&1 \
-	    || { tail -30 $(TOP_DIR)/logs/engine_views.log; exit 1; }
+	$(ENGINE_VIEW_ENV) CORNER=slow LIB_FILES='$(SS_LIBS)' $(PNR_RUN) flow/$(TOP)/engine_views.tcl \
+	    > $(TOP_DIR)/logs/engine_views_slow.log 2>&1 || { tail -30 $(TOP_DIR)/logs/engine_views_slow.log; exit 1; }
+	$(ENGINE_VIEW_ENV) CORNER=typical LIB_FILES='$(TT_LIBS)' $(PNR_RUN) flow/$(TOP)/engine_views.tcl \
+	    > $(TOP_DIR)/logs/engine_views_typical.log 2>&1 || { tail -30 $(TOP_DIR)/logs/engine_views_typical.log; exit 1; }
+	$(ENGINE_VIEW_ENV) CORNER=fast LIB_FILES='$(FF_LIBS)' $(PNR_RUN) flow/$(TOP)/engine_views.tcl \
+	    > $(TOP_DIR)/logs/engine_views_fast.log 2>&1 || { tail -30 $(TOP_DIR)/logs/engine_views_fast.log; exit 1; }
 
 # --------------------------------------------------------------------------
 #  Environment of every stage
