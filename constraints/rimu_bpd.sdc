@@ -112,9 +112,9 @@ set_output_delay {*}$tap_outside -min 0     [get_ports tdo]
 # --------------------------------------------------------------------------
 
 # Outside shift the tester neither drives nor strobes the scan ports at
-# speed. They keep a zero outside budget there, which is stricter than the
-# shift budget and keeps their hold checks.
-set scan_budget [dict get {func 0 shift 4500 capture 0 mbist 0} $mode]
+# speed. There they keep a nominal outside budget of 5% of the period, so
+# that their paths and hold checks stay timed.
+set scan_budget [expr {$mode eq "shift" ? 4500 : 0.05 * $clk_period}]
 set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core_outside -min 0            [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
@@ -134,9 +134,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports ring_rst_n]
 # Ring reset release is synchronized, so hold at the first stage is moot.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# TAP reset: asserted at the pin, released through the TAP synchronizer.
+# TAP reset: asserted and released at the pin, asynchronous to tck.
 set_max_delay 909 -ignore_clock_latency -from [get_ports trst_n]
-# TAP reset release is synchronized, so hold at the first stage is moot.
+# The TAP reset has no timed relation to tck, so a hold check against it
+# does not apply.
 set_false_path -hold -from [get_ports trst_n]
 
 # --------------------------------------------------------------------------

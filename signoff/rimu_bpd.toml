@@ -2,9 +2,14 @@
 # rimu_bpd.toml : sign-off configuration of the Rimu-BPD top
 # ==========================================================================
 
-include  = "signoff/rimu_bpd.limits.toml"
+include  = ["signoff/rimu_bpd.limits.toml", "signoff/rimu_bpd_bumps.toml"]
 design   = "designs/rimu_bpd.json"
 patience = 3
+
+# The engine's views come from its routed layout. An early run may point
+# them at the views written from the placed engine (-D engine_views=...).
+[vars]
+engine_views = "build/rimu_engine/views"
 
 [files]
 synth = "build/rimu_bpd/1_synth.v"
@@ -36,6 +41,26 @@ sdc  = ["constraints/rimu_bpd.sdc"]
 vars = { RIMU_MODE = "mbist" }
 
 # --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# Outside shift the tester neither drives nor strobes the scan ports at
+# speed, and the constraints give them a nominal 5% of the period. Clocks,
+# resets and test_mode have a driver and load only.
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "capture", "mbist"]
+input_pct  = [0.0, 5.0]
+output_pct = [0.0, 5.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
@@ -54,9 +79,9 @@ model = ["macros/fakeram7_256x32.v"]
 # The engine partition, placed eight times
 [[macro]]
 name = "rimu_engine"
-lef  = "build/rimu_engine/rimu_engine.lef"
+lef  = "$engine_views/rimu_engine.lef"
 gds  = "build/rimu_engine/6_final.gds"
-lib  = { slow = "build/rimu_engine/rimu_engine_slow.lib", typical = "build/rimu_engine/rimu_engine_typical.lib", fast = "build/rimu_engine/rimu_engine_fast.lib" }
+lib  = { slow = "$engine_views/rimu_engine_slow.lib", typical = "$engine_views/rimu_engine_typical.lib", fast = "$engine_views/rimu_engine_fast.lib" }
 
 # --------------------------------------------------------------------------
 # Test logic added after synthesis
@@ -72,3 +97,54 @@ reason = "the top's scan segments and lockup latches are stitched by placement a
 what   = "latch"
 names  = ["*lockup*"]
 reason = "lockup latches where a scan segment changes clock domain or enters an engine"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "the core and ring resets are asserted at their pins and released through their own two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the core and ring resets straight from their pins"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+reason = "the TAP reset is asserted at its pin and released synchronously to tck, as the interface specification, section 1, requires"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_config_master.ring_ack", "u_config_master.core_ready",
+          "u_tap.start_req", "u_mbist.start_ack", "u_mbist.busy", "u_mbist.done", "u_mbist.refused"]
+reason = "the ring request and its acknowledge form a four-phase handshake, as do the TAP's BIST start and its acknowledge, and core ready and the BIST status are levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+to     = ["u_config_master.write", "u_config_master.addr", "u_config_master.wdata"]
+reason = "the ring node holds the request while req is high, and the core takes it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_master.read_value"]
+to     = ["u_ring_node.read_buffer"]
+reason = "the core holds the read data while it acknowledges, and the ring node takes it only once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.program_word", "u_tap.use_program"]
+to     = ["u_mbist.program_copy"]
+reason = "the TAP holds the March program while its start request is high, and the BIST copies it only on the synchronized start"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.fail", "u_mbist.fail_any", "u_mbist.run_cycles"]
+to     = ["u_tap.dr"]
+reason = "the BIST results are still after DONE, and the TAP captures them only while its synchronized DONE is set and no start is pending"

@@ -35,6 +35,38 @@ sdc  = ["constraints/rimu_engine.sdc"]
 vars = { RIMU_MODE = "mbist" }
 
 # --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+# The budgets follow from the top's floorplan, as the engine's constraints
+# derive them: a top pipeline register within one engine pitch of every
+# registered port, and the unregistered scan ports at shares of the period.
+
+[[timing.port]]
+name      = "scan_en"
+input_pct = [0.0, 60.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+input_pct = [0.0, 50.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0.0, 55.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
@@ -59,6 +91,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the engine's three chains and their entry lockup latches are stitched by placement after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["u_fifo.storage*"]
+reason = "the message FIFO is a latch array, each entry written through its own clock gate"
 
 [[allow]]
 what   = "latch"
