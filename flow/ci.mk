@@ -1,0 +1,82 @@
+# ==========================================================================
+#  ci.mk : checks run at every landing
+# ==========================================================================
+
+SIGNOFF ?= signoff
+CI_DIR  := $(BUILD)/ci
+
+# The steps in order. A step that fails is open when signoff/pending lists
+# it as ci.STEP with its reason, and a listed step that passes is a fault.
+CI_STEPS := \
+    function-engine \
+    function-top \
+    place-engine \
+    equiv-engine \
+    early-engine \
+    check-floorplan-engine \
+    check-floorplan-faults \
+    place-top \
+    early-top \
+    check-floorplan-top
+
+.PHONY: ci $(filter-out place-engine place-top equiv-engine,$(CI_STEPS))
+
+ci:
+	bash scripts/ci.sh $(CI_STEPS)
+
+# --------------------------------------------------------------------------
+#  Sign-off of the sources
+# --------------------------------------------------------------------------
+# The design's description, the lock and the bench at each level.
+function-engine:
+	$(SIGNOFF) run signoff/rimu_engine.toml --only lock,design,bench --out $(CI_DIR)/function_rimu_engine
+
+function-top:
+	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench --out $(CI_DIR)/function_rimu_bpd
+
+# --------------------------------------------------------------------------
+#  Early sign-off
+# --------------------------------------------------------------------------
+# Constraints, exceptions and taps of each placed level. The top takes the
+# engine views written from the placed engine.
+early-engine: $(BUILD)/rimu_engine/3_place.def
+	$(SIGNOFF) run signoff/rimu_engine.toml --early $< --out $(CI_DIR)/early_rimu_engine
+
+early-top: $(BUILD)/rimu_bpd/3_place.def
+	$(SIGNOFF) run signoff/rimu_bpd.toml --early $< -D engine_views=$(TOP_ENGINE_VIEWS) --out $(CI_DIR)/early_rimu_bpd
+
+# --------------------------------------------------------------------------
+#  Floorplan and scan targets
+# --------------------------------------------------------------------------
+CHECK_ENGINE_ENV = LEVEL=rimu_engine TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)'
+CHECK_TOP_ENV    = LEVEL=rimu_bpd TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_ENGINE_LEF)'
+
+check-floorplan-engine: $(BUILD)/rimu_engine/3_place.def
+	@mkdir -p $(CI_DIR)
+	$(CHECK_ENGINE_ENV) DEF_FILE=$< CHAIN_RECORD=$(CI_DIR)/engine_chains.txt \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_engine.log 2>&1 \
+	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_engine.log; exit 1; }
+	@grep -E '^(PASS|FAIL|OPEN)|check_floorplan' $(CI_DIR)/check_floorplan_engine.log
+
+check-floorplan-top: $(BUILD)/rimu_bpd/3_place.def check-floorplan-engine
+	$(CHECK_TOP_ENV) DEF_FILE=$< ENGINE_CHAINS=$(CI_DIR)/engine_chains.txt \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_top.log 2>&1 \
+	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_top.log; exit 1; }
+	@grep -E '^(PASS|FAIL|OPEN)|check_floorplan' $(CI_DIR)/check_floorplan_top.log
+
+# The check must fail on the faults that the case plants in the placed
+# engine, each on its expected item.
+FAULTS_CASE := tests/cases/floorplan_faults
+
+check-floorplan-faults: $(BUILD)/rimu_engine/3_place.def $(FAULTS_CASE)/damage.tcl $(FAULTS_CASE)/expected.txt
+	@mkdir -p $(CI_DIR)
+	$(CHECK_ENGINE_ENV) DEF_FILE=$< BAD_DEF=$(CI_DIR)/floorplan_faults.def \
+	    $(PNR_RUN) $(FAULTS_CASE)/damage.tcl > $(CI_DIR)/floorplan_faults_damage.log 2>&1 \
+	    || { tail -20 $(CI_DIR)/floorplan_faults_damage.log; exit 1; }
+	@if $(CHECK_ENGINE_ENV) DEF_FILE=$(CI_DIR)/floorplan_faults.def \
+	        $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/floorplan_faults_check.log 2>&1; then \
+	    echo "check_floorplan passed a damaged engine"; exit 1; fi
+	@missing=0; while read -r key; do \
+	    if grep -qE "^FAIL +$$key " $(CI_DIR)/floorplan_faults_check.log; then echo "caught: $$key"; \
+	    else echo "missed: $$key"; missing=1; fi; \
+	done < $(FAULTS_CASE)/expected.txt; exit $$missing
