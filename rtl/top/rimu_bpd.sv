@@ -36,11 +36,10 @@ module rimu_bpd (
 );
 
     // Rising edges from the one that takes the last syndrome word to the one
-    // that samples corr_last: input register 1, spine 4, engine 2,194 to
+    // that raises corr_last: input register 1, spine 4, engine 2,194 to
     // res_valid, selector 4, start of the column 0 stream 3, engine 4 to its
-    // first word, candidate bus 4, output register 1, further words 31, and
-    // the sampling edge 1.
-    localparam int DECODE_LATENCY = 2247;
+    // first word, candidate bus 4, output register 1 and further words 31.
+    localparam int DECODE_LATENCY = 2246;
 
     // ----------------------------------------------------------------------
     // Resets
@@ -59,7 +58,12 @@ module rimu_bpd (
         .rst_n       (core_rst_n)
     );
 
-    rimu_reset_sync u_ring_reset_sync (
+    // One stage only, so that a frame starting in the first ring_clk cycle
+    // after ring_rst_n rises is decoded. At 100 MHz the stage has a whole
+    // cycle to settle.
+    rimu_reset_sync #(
+        .STAGES (1)
+    ) u_ring_reset_sync (
         .clk         (ring_clk),
         .async_rst_n (ring_rst_n),
         .test_mode   (test_mode),
@@ -138,7 +142,7 @@ module rimu_bpd (
     logic [3:0][38:0] replay_tap;
 
     rimu_syndrome_fanout #(
-        .FLIGHT_CYCLES (DECODE_LATENCY)
+        .FLIGHT_CYCLES (DECODE_LATENCY + 1)
     ) u_fanout (
         .clk           (clk),
         .rst_n         (west_rst_n),

@@ -66,6 +66,7 @@ module rimu_mbist (
     // ----------------------------------------------------------------------
 
     logic start_seen;
+    logic answered;
     logic decide;
     logic accept;
 
@@ -77,19 +78,25 @@ module rimu_mbist (
 
     // An idle block waits for the configuration master to finish its own
     // request, so that the two never share the engine bus.
-    assign decide        = start_seen & ~start_ack & (~idle | master_free);
+    assign decide        = start_seen & ~answered & (~idle | master_free);
     assign accept        = decide & idle;
     assign refused_event = decide & ~idle;
 
+    // The acknowledge follows the status by one cycle, so the TAP never
+    // sees it ahead of the answer.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            start_ack <= 1'b0;
+            answered  <= 1'b0;
             refused   <= 1'b0;
-        end else if (decide) begin
-            start_ack <= 1'b1;
-            refused   <= ~idle;
-        end else if (!start_seen) begin
             start_ack <= 1'b0;
+        end else begin
+            start_ack <= answered;
+            if (decide) begin
+                answered <= 1'b1;
+                refused  <= ~idle;
+            end else if (!start_seen) begin
+                answered <= 1'b0;
+            end
         end
     end
 

@@ -59,6 +59,8 @@ module rimu_ring_node (
     // Frame position
     // ----------------------------------------------------------------------
 
+    logic       dropping;
+    logic       in_valid;
     logic [3:0] byte_count;
     logic       addressed;
     logic [3:0] command;
@@ -68,15 +70,27 @@ module rimu_ring_node (
     logic       at_first;
     logic       at_status;
 
-    assign at_first       = ring_in_valid & (byte_count == 4'd0);
-    assign at_status      = ring_in_valid & (byte_count == 4'd7) & addressed;
+    // A frame that was in progress when the reset ended is dropped up to
+    // its end. A frame that starts in the first cycle after the reset is
+    // taken.
+    always_ff @(posedge ring_clk) begin
+        if (!rst_n) begin
+            dropping <= ring_in_valid;
+        end else if (!ring_in_valid) begin
+            dropping <= 1'b0;
+        end
+    end
+
+    assign in_valid       = ring_in_valid & ~dropping;
+    assign at_first       = in_valid & (byte_count == 4'd0);
+    assign at_status      = in_valid & (byte_count == 4'd7) & addressed;
     assign request_frame  = addressed & ((command == CMD_WRITE) | (command == CMD_READ));
     assign handshake_busy = req | ack_seen;
 
     always_ff @(posedge ring_clk) begin
         if (!rst_n) begin
             byte_count <= '0;
-        end else if (!ring_in_valid) begin
+        end else if (!in_valid) begin
             byte_count <= '0;
         end else if (byte_count != 4'd8) begin
             byte_count <= byte_count + 4'd1;
@@ -92,7 +106,7 @@ module rimu_ring_node (
         end else if (at_first) begin
             addressed     <= (ring_in_data[3:0] == 4'd0);
             frame_blocked <= 1'b0;
-        end else if (ring_in_valid && byte_count == 4'd1) begin
+        end else if (in_valid && byte_count == 4'd1) begin
             frame_blocked <= handshake_busy;
         end
     end
@@ -109,7 +123,7 @@ module rimu_ring_node (
 
     logic capture;
 
-    assign capture = ring_in_valid & request_frame & ~handshake_busy;
+    assign capture = in_valid & request_frame & ~handshake_busy;
 
     always_ff @(posedge ring_clk) begin
         if (capture) begin
@@ -136,7 +150,7 @@ module rimu_ring_node (
     logic [31:0]   read_buffer;
 
     assign take       = at_status & request_frame & ~frame_blocked & core_seen;
-    assign fetch_hold = ring_in_valid & addressed & (command == CMD_FETCH) &
+    assign fetch_hold = in_valid & addressed & (command == CMD_FETCH) &
                         (byte_count >= 4'd3) & (byte_count <= 4'd7);
     assign complete   = req & ack_seen & ~fetch_hold;
 
@@ -201,7 +215,7 @@ module rimu_ring_node (
         if (!rst_n) begin
             ring_out_valid <= 1'b0;
         end else begin
-            ring_out_valid <= ring_in_valid;
+            ring_out_valid <= in_valid;
         end
     end
 

@@ -97,18 +97,21 @@ module rimu_tap (
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             ir_shift <= '0;
-            ir       <= IDCODE;
-        end else begin
-            if (state == CAPTURE_IR) begin
-                ir_shift <= IR_CAPTURE;
-            end else if (state == SHIFT_IR) begin
-                ir_shift <= {tdi, ir_shift[3:1]};
-            end
-            if (state == TEST_LOGIC_RESET) begin
-                ir <= IDCODE;
-            end else if (state == UPDATE_IR) begin
-                ir <= ir_shift;
-            end
+        end else if (state == CAPTURE_IR) begin
+            ir_shift <= IR_CAPTURE;
+        end else if (state == SHIFT_IR) begin
+            ir_shift <= {tdi, ir_shift[3:1]};
+        end
+    end
+
+    // Updates land on the falling edge inside the update states
+    always_ff @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            ir <= IDCODE;
+        end else if (state == TEST_LOGIC_RESET) begin
+            ir <= IDCODE;
+        end else if (state == UPDATE_IR) begin
+            ir <= ir_shift;
         end
     end
 
@@ -120,7 +123,8 @@ module rimu_tap (
     logic busy_seen;
     logic done_seen;
     logic refused_seen;
-    logic start_pending;
+    logic handshake_busy;
+    logic awaiting;
     logic results_valid;
 
     rimu_sync u_ack_sync     (.clk(tck), .d(start_ack),    .q(ack_seen));
@@ -128,10 +132,12 @@ module rimu_tap (
     rimu_sync u_done_sync    (.clk(tck), .d(bist_done),    .q(done_seen));
     rimu_sync u_refused_sync (.clk(tck), .d(bist_refused), .q(refused_seen));
 
-    // Results are written in the clk domain only while DONE is low there, so
-    // they are taken only while DONE is seen high and no start is under way.
-    assign start_pending = start_req | ack_seen;
-    assign results_valid = done_seen & ~start_pending;
+    // The clk side sets its status a cycle before it acknowledges, so once
+    // the acknowledge is seen the status seen with it is the answer. Until
+    // then a start reads as busy and the old results are hidden.
+    assign handshake_busy = start_req | ack_seen;
+    assign awaiting       = start_req & ~ack_seen;
+    assign results_valid  = done_seen & ~awaiting;
 
     // ----------------------------------------------------------------------
     // Data registers, one shift path of 97 bits
@@ -145,13 +151,13 @@ module rimu_tap (
     always_comb begin
         case (ir)
             IDCODE:     dr_capture = {65'd0, ID_VALUE};
-            MBIST_CTRL: dr_capture = {93'd0, refused_seen & ~start_pending,
+            MBIST_CTRL: dr_capture = {93'd0, refused_seen & ~awaiting,
                                       bist_fail_any & results_valid, results_valid,
-                                      busy_seen | start_pending};
+                                      busy_seen | awaiting};
             MBIST_PROG: dr_capture = program_word;
             STATUS:     dr_capture = {1'b0, bist_cycles & {16{results_valid}}, 13'd0,
-                                      refused_seen & ~start_pending,
-                                      busy_seen | start_pending, results_valid,
+                                      refused_seen & ~awaiting,
+                                      busy_seen | awaiting, results_valid,
                                       bist_fail & {64{results_valid}}};
             SCAN_SETUP: dr_capture = {96'd0, scan_serial};
             default:    dr_capture = '0;
@@ -186,7 +192,7 @@ module rimu_tap (
     // Update targets and BIST start
     // ----------------------------------------------------------------------
 
-    always_ff @(posedge tck or negedge trst_n) begin
+    always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             program_word <= '0;
             scan_serial  <= 1'b0;
@@ -198,11 +204,11 @@ module rimu_tap (
     end
 
     // Four-phase request; a new one waits for the acknowledge to fall
-    always_ff @(posedge tck or negedge trst_n) begin
+    always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             start_req   <= 1'b0;
             use_program <= 1'b0;
-        end else if (update_dr && ir == MBIST_CTRL && dr[0] && !start_pending) begin
+        end else if (update_dr && ir == MBIST_CTRL && dr[0] && !handshake_busy) begin
             start_req   <= 1'b1;
             use_program <= dr[1];
         end else if (ack_seen) begin
