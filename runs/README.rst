@@ -32,6 +32,7 @@ r3     0a5d42e    planted faults, r2 databases      global pl.   --       --    
 r4     0a5d42e    r2 placement, typical corner      IR estimate  --       --        --      --        --     --
 r5     0a5d42e    r2 placement DEF                  early s/o    --       --        --      --        --     --
 r6     0a5d42e    r2 with chains stitched           placement    -11.3    -124.4    -3.0    --        --     9,178.6 / 24,185.3
+r7     df1ab7b    as r6                             placement    -13.1    -27.2     -3.0    --        --     8,730.3 / 23,351.3
 =====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -48,4 +49,5 @@ r3     ``rimu_engine_r3_checks``         the placement checks fail on planted fa
 r4     ``rimu_engine_r4_ir``             strap pitch kept at 5.4 um
 r5     ``rimu_engine_r5_early``          port table missing from the sign-off setup
 r6     ``rimu_engine_r6_chains``         three chains by placement, each behind a latch
+r7     ``rimu_engine_r7_rebalanced``     lane paths cut; message read to lane is next
 =====  ================================  ==============================================
