@@ -56,7 +56,7 @@ module rimu_engine_decision (
   logic [31:0] residual_next;
   logic [31:0] layer_word;
   logic        layer_valid;
-  logic [5:0]  weight_count;
+  logic [31:0] weight_word;
   logic        weight_valid;
 
   assign residual_next = (decision_first ? syndrome_row : residual) ^ decision_signs;
@@ -77,12 +77,33 @@ module rimu_engine_decision (
     if (decision & decision_close)
       layer_word <= residual_next;
     if (decision & decision_weight)
-      weight_count <= ones(decision_signs);
+      weight_word <= decision_signs;
   end
 
   // ==========================================================================
   // Counts and result
   // ==========================================================================
+
+  // Ones are counted in one cycle and added in the next
+  logic       layer_counted;
+  logic       weight_counted;
+  logic [5:0] layer_ones;
+  logic [5:0] weight_ones;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      layer_counted  <= 1'b0;
+      weight_counted <= 1'b0;
+    end else begin
+      layer_counted  <= layer_valid;
+      weight_counted <= weight_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    layer_ones  <= ones(layer_word);
+    weight_ones <= ones(weight_word);
+  end
 
   logic [10:0] unsat;
   logic [10:0] weight;
@@ -92,10 +113,10 @@ module rimu_engine_decision (
       unsat  <= 11'd0;
       weight <= 11'd0;
     end else begin
-      if (layer_valid)
-        unsat <= unsat + 11'(ones(layer_word));
-      if (weight_valid)
-        weight <= weight + 11'(weight_count);
+      if (layer_counted)
+        unsat <= unsat + 11'(layer_ones);
+      if (weight_counted)
+        weight <= weight + 11'(weight_ones);
     end
   end
 

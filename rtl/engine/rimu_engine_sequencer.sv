@@ -66,7 +66,7 @@ module rimu_engine_sequencer (
   localparam logic [11:0] FETCH_LAST  = 12'd2043;
   localparam logic [11:0] ISSUE_LAST  = 12'd2046;
   localparam logic [11:0] DECIDE      = 12'd2046;
-  localparam logic [11:0] OVERRUN_AT  = 12'd2047;
+  localparam logic [11:0] OVERRUN_AT  = 12'd2048;
   localparam logic [11:0] LAST_WRITE  = 12'd2047;
   localparam logic [11:0] COLUMN_ZERO = 12'd2191;
   localparam logic [11:0] RESULT      = 12'd2192;
@@ -240,10 +240,8 @@ module rimu_engine_sequencer (
   // and B[L-1] + d[L-1] are kept as counts down to the current cycle, and
   // start_gap is B[L] - (t_last - 1).
   logic [5:0]  start_gap;
-  logic [11:0] close_write;
 
-  assign start_gap   = (free_from < 6'd7) ? 6'd7 : free_from;
-  assign close_write = slot_cycle + 12'(start_gap) + 12'(layer_position) + 12'd6;
+  assign start_gap = (free_from < 6'd7) ? 6'd7 : free_from;
 
   assign layer_closed = issue & close;
 
@@ -330,32 +328,60 @@ module rimu_engine_sequencer (
   // Iteration figures and window status
   // ==========================================================================
 
-  logic [11:0] issue_cycle;
-  logic [11:0] first_issue;
-  logic [11:0] iteration_first;
-  logic [11:0] previous_length;
-  logic [11:0] final_length;
+  // Iteration i lasts t_first[i+1] - t_first[i], the last one
+  // w_last + 1 - t_first[11]. iteration_count is the current cycle less
+  // t_first of the running iteration, held at 255.
+  logic [7:0] iteration_count;
+  logic [7:0] elapsed;
+  logic [8:0] final_span;
+
+  assign elapsed    = (iteration_count == 8'd255) ? 8'd255 : iteration_count + 8'd1;
+  assign final_span = ((issue_entry == 7'd0) ? 9'd0 : 9'(elapsed)) + 9'(start_gap)
+                    + 9'(layer_position) + 9'd6;
+
+  always_ff @(posedge clk) begin
+    if (restart)
+      iteration_count <= 8'd0;
+    else if (issue & (issue_entry == 7'd0))
+      iteration_count <= 8'd0;
+    else
+      iteration_count <= elapsed;
+  end
+
+  // The lengths are compared and the last write formed a cycle later
+  logic       length_valid;
+  logic [7:0] length;
+  logic       final_valid;
+  logic [7:0] final_length;
+  logic [5:0] final_offset;
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      length_valid <= 1'b0;
+      final_valid  <= 1'b0;
+    end else begin
+      length_valid <= issue & (issue_entry == 7'd0) & !iteration_zero;
+      final_valid  <= issue & final_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    length       <= elapsed;
+    final_length <= (final_span > 9'd255) ? 8'd255 : final_span[7:0];
+    final_offset <= start_gap + 6'(layer_position) + 6'd6;
+  end
+
   logic [7:0]  longest;
-  logic [7:0]  longest_next;
+  logic [7:0]  candidate;
   logic        finished;
   logic [11:0] final_write;
 
-  function automatic logic [7:0] saturate(input logic [11:0] value);
-    return (value > 12'd255) ? 8'd255 : value[7:0];
-  endfunction
-
-  // Iteration i lasts t_first[i+1] - t_first[i]; the last lasts w_last + 1 - t_first
-  assign issue_cycle     = slot_cycle + 12'd1;
-  assign iteration_first = (issue_entry == 7'd0) ? issue_cycle : first_issue;
-  assign previous_length = issue_cycle - first_issue;
-  assign final_length    = close_write + 12'd1 - iteration_first;
-
   always_comb begin
-    longest_next = longest;
-    if (issue & (issue_entry == 7'd0) & !iteration_zero & (saturate(previous_length) > longest_next))
-      longest_next = saturate(previous_length);
-    if (issue & final_entry & (saturate(final_length) > longest_next))
-      longest_next = saturate(final_length);
+    candidate = 8'd0;
+    if (length_valid)
+      candidate = length;
+    if (final_valid & (final_length > candidate))
+      candidate = final_length;
   end
 
   always_ff @(posedge clk) begin
@@ -363,20 +389,20 @@ module rimu_engine_sequencer (
       longest  <= 8'd0;
       finished <= 1'b0;
     end else begin
-      longest  <= longest_next;
-      if (issue & final_entry)
+      if (candidate > longest)
+        longest <= candidate;
+      if (final_valid)
         finished <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue & (issue_entry == 7'd0))
-      first_issue <= issue_cycle;
-    if (issue & final_entry)
-      final_write <= close_write;
-  end
+  // w_last, one cycle after the decision on the last entry
+  always_ff @(posedge clk)
+    if (final_valid)
+      final_write <= slot_cycle - 12'd1 + 12'(final_offset);
 
-  // Overrun: the last write of iteration 11 is not scheduled by cycle 2047
+  // Overrun: the last write of iteration 11 is not scheduled by cycle 2047,
+  // judged at 2048 when w_last of a decision at 2046 is known
   logic overrun_now;
 
   assign overrun_now    = !slot_start & (slot_cycle == OVERRUN_AT) & decode_valid
