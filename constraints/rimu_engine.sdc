@@ -65,15 +65,16 @@ set_load 10 [all_outputs]
 # Functional port budgets
 # --------------------------------------------------------------------------
 # Every functional port is registered inside the engine, and the top puts a
-# pipeline register at most one engine pitch (137 um) from each engine pin.
-# The top's share of such a path at SS, LVT:
+# pipeline register at most one engine pitch from each engine pin: the
+# engine's side of about 155 um and a 12 um channel, 170 um. The top's share
+# of such a path at SS, LVT:
 #
 #   top register clock to output          90
-#   137 um of M4/M5 in three repeated
-#   segments, with wire resistance       160
-#   5% late derate on the above           13
+#   170 um of M4/M5 in four repeated
+#   segments, with wire resistance       200
+#   5% late derate on the above           15
 #   skew, top against engine registers    30
-#   margin for detours round a macro      67
+#   margin for detours round a macro      25
 #   -----------------------------------------
 #   input delay                          360
 #
