@@ -45,9 +45,9 @@ module rimu_config_master (
 
     localparam logic [31:0] REFUSED_DATA = 32'hDEADDEAD;
 
-    // Cycles from a read leaving bus_re to its data in read_return, for the
-    // engines of column 3. Column c takes 3 - c cycles more on the
-    // candidate bus.
+    // Cycles from bus_re to the read data in read_return for an engine of
+    // column 3 (spine 4, engine 6, candidate bus 1, output register 1). An
+    // engine of column c takes 3 - c more candidate bus stages.
     localparam logic [3:0]  READ_WAIT = 4'd12;
 
     typedef enum logic [1:0] {
@@ -91,13 +91,13 @@ module rimu_config_master (
     assign refused       = engine_access & ~idle;
     assign issue         = (state == M_DECODE) & engine_access & idle;
 
-    assign reg_write   = (state == M_DECODE) & is_top & write;
-    assign reg_addr    = addr[7:0];
+    assign reg_write       = (state == M_DECODE) & is_top & write;
+    assign reg_addr        = addr[7:0];
     assign reg_wdata       = wdata[4:0];
     assign reg_wdata_clear = wdata[8];
-    assign cfg_refused = (state == M_DECODE) & refused;
-    assign master_free = (state == M_IDLE);
-    assign read_mask   = (state == M_WAIT);
+    assign cfg_refused     = (state == M_DECODE) & refused;
+    assign master_free     = (state == M_IDLE);
+    assign read_mask       = (state == M_WAIT);
 
     // ----------------------------------------------------------------------
     // Sequence
