@@ -28,7 +28,8 @@ module rimu_engine_lane (
   output logic [7:0]  posterior_out
 );
 
-  // Messages are 6-bit sign and magnitude, posteriors 8-bit two's complement
+  // Messages are stored as 6-bit sign and magnitude, posteriors as 8-bit
+  // two's complement
   function automatic logic signed [5:0] message_value(input logic [5:0] message);
     return message[5] ? -$signed({1'b0, message[4:0]}) : $signed({1'b0, message[4:0]});
   endfunction
@@ -60,25 +61,31 @@ module rimu_engine_lane (
   // Variable-to-check stage
   // ==========================================================================
 
-  logic signed [5:0] message_in;
-  logic signed [8:0] difference;
-  logic signed [7:0] check_value;
+  // P - R_old from both signs of the old message at once. Q goes to the
+  // FIFO in two's complement; its magnitude is taken in the next stage.
+  logic signed [8:0] sum_up;
+  logic signed [8:0] sum_down;
+  logic signed [7:0] check_next;
 
-  assign message_in  = message_value(old_message);
-  assign difference  = {posterior[7], posterior} - {{3{message_in[5]}}, message_in};
-  assign check_value  = clamp(difference);
+  assign sum_up     = 9'(signed'(posterior)) + 9'(old_message[4:0]);
+  assign sum_down   = 9'(signed'(posterior)) - 9'(old_message[4:0]);
+  assign check_next = clamp(old_message[5] ? sum_up : sum_down);
+
+  logic signed [7:0] check_value;
+  logic signed [5:0] check_message;
+
+  always_ff @(posedge clk) begin
+    check_value   <= check_next;
+    check_message <= message_value(old_message);
+  end
+
+  assign check_word = {check_value, check_message};
 
   logic       check_sign;
   logic [6:0] check_magnitude;
-  logic [5:0] check_message;
 
-  always_ff @(posedge clk) begin
-    check_sign      <= check_value[7];
-    check_magnitude <= check_value[7] ? 7'(-check_value) : check_value[6:0];
-    check_message   <= message_in;
-  end
-
-  assign check_word = {check_sign, check_magnitude, check_message};
+  assign check_sign      = check_value[7];
+  assign check_magnitude = check_sign ? 7'(-check_value) : check_value[6:0];
 
   // ==========================================================================
   // Check node: accumulating set
@@ -89,7 +96,8 @@ module rimu_engine_lane (
   logic [3:0] min_position;
   logic       sign_product;
 
-  // Only the magnitude compare-select sits in this loop
+  // Only the magnitude compare-select sits in this loop; the magnitude
+  // comes from the register ahead of it
   always_ff @(posedge clk)
     if (accumulate) begin
       if (position == 4'd0) begin
@@ -130,14 +138,15 @@ module rimu_engine_lane (
   // Update stage: new message
   // ==========================================================================
 
-  // The FIFO keeps the old message in two's complement
-  logic       stored_sign;
-  logic [6:0] stored_magnitude;
-  logic [5:0] stored_message;
-  logic [4:0] chosen;
-  logic       negative;
+  // The FIFO keeps Q and the old message in two's complement
+  logic signed [7:0] stored_check;
+  logic signed [5:0] stored_message;
+  logic              stored_sign;
+  logic [4:0]        chosen;
+  logic              negative;
 
-  assign {stored_sign, stored_magnitude, stored_message} = stored_word;
+  assign {stored_check, stored_message} = stored_word;
+  assign stored_sign = stored_check[7];
   assign chosen   = (update_position == norm_position) ? norm_second : norm_first;
   assign negative = norm_sign ^ stored_sign;
 
@@ -151,7 +160,7 @@ module rimu_engine_lane (
     scaled_new_q   <= keep * chosen;
     negative_q     <= negative;
     old_value_q    <= stored_message;
-    stored_value_q <= stored_sign ? -$signed({1'b0, stored_magnitude}) : $signed({1'b0, stored_magnitude});
+    stored_value_q <= stored_check;
   end
 
   // ==========================================================================

@@ -297,14 +297,19 @@ module rimu_engine_sequencer (
   logic [5:0]  countdown [32];
   logic [31:0] member;
 
+  // Write cycles of the closing layer, formed ahead of the issue decision
+  logic [5:0] head_write;
+
+  assign head_write = start_gap + 6'd5 + 6'(layer_position);
+
   for (genvar c = 0; c < 32; c++) begin : g_column
     logic       hit;
-    logic       in_layer;
-    logic [3:0] in_position;
+    logic [5:0] member_write;
+    logic [5:0] count_down;
 
     assign hit            = issue & (head_column == 5'(c));
-    assign in_layer       = member[c] | hit;
-    assign in_position    = hit ? layer_position : countdown[c][3:0];
+    assign member_write   = start_gap + 6'd5 + 6'(countdown[c][3:0]);
+    assign count_down     = countdown[c] - 6'(countdown[c] != 6'd0);
     assign column_free[c] = member[c] | (countdown[c] == 6'd0);
 
     always_ff @(posedge clk) begin
@@ -312,14 +317,11 @@ module rimu_engine_sequencer (
         countdown[c] <= 6'd0;
         member[c]    <= 1'b0;
       end else if (issue & close) begin
-        countdown[c] <= in_layer ? start_gap + 6'd5 + 6'(in_position)
-                                 : countdown[c] - 6'(countdown[c] != 6'd0);
+        countdown[c] <= hit ? head_write : member[c] ? member_write : count_down;
         member[c]    <= 1'b0;
       end else begin
-        countdown[c] <= hit ? 6'(layer_position)
-                      : member[c] ? countdown[c]
-                      : countdown[c] - 6'(countdown[c] != 6'd0);
-        member[c]    <= in_layer;
+        countdown[c] <= hit ? 6'(layer_position) : member[c] ? countdown[c] : count_down;
+        member[c]    <= member[c] | hit;
       end
     end
   end
