@@ -330,13 +330,23 @@ proc flow::report_stage {stage} {
     dict set counts core_area $core
     dict set counts utilization_pct [expr {100.0 * $used / $core}]
 
+    # The FIFO latches borrow, so their ends read zero slack whenever they
+    # meet; the path reports leave them out and give them a report of their
+    # own, and the flops' worst slack is kept apart.
     set timed [expr {[llength [all_clocks]] > 0}]
     if {$timed} {
         dict set counts setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]
         dict set counts setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]
         dict set counts hold_wns_ps  [sta::format_time [sta::worst_slack_cmd min] 1]
-        report_checks -path_delay max -group_path_count 20 -format end > $dir/${stage}_setup_ends.rpt
-        report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/${stage}_setup_paths.rpt
+        set latches [all_registers -level_sensitive -data_pins]
+        set ends [flow::edge_ends]
+        set worst [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1 -sort_by_slack] 0]
+        dict set counts setup_flop_wns_ps [sta::format_time [$worst slack] 1]
+        report_checks -path_delay max -to $ends -group_path_count 20 -format end > $dir/${stage}_setup_ends.rpt
+        report_checks -path_delay max -to $ends -group_path_count 10 -fields {slew cap fanout} -digits 1 > $dir/${stage}_setup_paths.rpt
+        if {[llength $latches]} {
+            report_checks -path_delay max -to $latches -group_path_count 10 -digits 1 > $dir/${stage}_setup_latches.rpt
+        }
         report_checks -path_delay min -group_path_count 10 -digits 1 > $dir/${stage}_hold_paths.rpt
         report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/${stage}_electrical.rpt
     }
@@ -352,6 +362,17 @@ proc flow::report_stage {stage} {
     puts "---- $stage"
     puts [flow::read_file $dir/$stage.metrics]
     return $counts
+}
+
+# Data pins of the edge-triggered registers and macros, and the outputs.
+proc flow::edge_ends {} {
+    set ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend ends {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+        }
+    }
+    return $ends
 }
 
 proc flow::read_file {path} {
