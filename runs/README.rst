@@ -10,7 +10,8 @@ Rimu-BPD Run Table
 Every run of the implementation flow that decided something is listed here,
 with its record beside this file. Figures are at SS (0.63 V, 100 C) with
 5% OCV, 27 ps of setup and 8 ps of hold uncertainty, and ideal clocks before
-the clock tree. Paths through the macros rest on typical-only models derated
+the clock tree. WNS is the worst slack at a flop, a macro pin or an output;
+the FIFO latches borrow and are reported apart. Paths through the macros rest on typical-only models derated
 by 10%, so they are estimates.
 
 1. Runs
@@ -33,6 +34,7 @@ r4     0a5d42e    r2 placement, typical corner      IR estimate  --       --    
 r5     0a5d42e    r2 placement DEF                  early s/o    --       --        --      --        --     --
 r6     0a5d42e    r2 with chains stitched           placement    -11.3    -124.4    -3.0    --        --     9,178.6 / 24,185.3
 r7     df1ab7b    as r6                             placement    -13.1    -27.2     -3.0    --        --     8,730.3 / 23,351.3
+r8     85c2dc6    as r6                             placement    +7.8     0.0       -3.0    --        --     8,801.7 / 23,508.8
 =====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -50,4 +52,5 @@ r4     ``rimu_engine_r4_ir``             strap pitch kept at 5.4 um
 r5     ``rimu_engine_r5_early``          port table missing from the sign-off setup
 r6     ``rimu_engine_r6_chains``         three chains by placement, each behind a latch
 r7     ``rimu_engine_r7_rebalanced``     lane paths cut; message read to lane is next
+r8     ``rimu_engine_r8_pipelined``      the placed engine meets 909 ps at an ideal clock
 =====  ================================  ==============================================
