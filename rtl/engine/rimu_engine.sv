@@ -453,7 +453,7 @@ module rimu_engine #(
 
   // The message write register is not read back
   /* verilator lint_off PINCONNECTEMPTY */
-  rimu_mem_2p #(.DEPTH(128)) u_msg_0 (
+  rimu_mem_2p #(.DEPTH(128), .ZERO_READS(1'b1)) u_msg_0 (
     .clk           (clk),
     .rst_n         (engine_rst_n),
     .read_enable   (message_read),
@@ -475,7 +475,7 @@ module rimu_engine #(
     .bist_fail     (message_fail[0])
   );
 
-  rimu_mem_2p #(.DEPTH(128)) u_msg_1 (
+  rimu_mem_2p #(.DEPTH(128), .ZERO_READS(1'b1)) u_msg_1 (
     .clk           (clk),
     .rst_n         (engine_rst_n),
     .read_enable   (message_read),
@@ -497,7 +497,7 @@ module rimu_engine #(
     .bist_fail     (message_fail[1])
   );
 
-  rimu_mem_2p #(.DEPTH(128)) u_msg_2 (
+  rimu_mem_2p #(.DEPTH(128), .ZERO_READS(1'b1)) u_msg_2 (
     .clk           (clk),
     .rst_n         (engine_rst_n),
     .read_enable   (message_read),
@@ -711,7 +711,20 @@ module rimu_engine #(
       fifo_held <= fifo_held + 6'(fifo_write) - 6'(update);
   end
 
-  assert property (@(posedge clk) disable iff (!engine_rst_n)
+  // The checks hold once the reset pin has reached the engine's own reset
+  logic checking;
+
+  assign checking = rst_n & engine_rst_n;
+
+  assert property (@(posedge clk) disable iff (!checking)
                    !fifo_write || (fifo_held + 6'd1 <= 6'd19));
+
+  // B[L] - (t_last - 1) stays within 22 for layers of at most 16 entries
+  assert property (@(posedge clk) disable iff (!checking)
+                   !u_sequencer.layer_closed || (u_sequencer.start_gap <= 6'd22));
+
+  // The fetch queue never holds more than three words
+  assert property (@(posedge clk) disable iff (!checking)
+                   !u_sequencer.queue_push || (u_sequencer.push_slot != 2'd3));
 
 endmodule

@@ -98,16 +98,17 @@ module rimu_engine_config (
   // Read data
   // ==========================================================================
 
-  logic [31:0] register_value;
+  // Every register fits in bits 19:0
+  logic [19:0] register_value;
 
   always_comb begin
-    register_value = 32'd0;
+    register_value = 20'd0;
     case (address[7:0])
-      CODE:    register_value = {16'd0, nentries, 2'd0, ncols};
-      NORM:    register_value = {24'd0, beta, alpha};
-      ESTATUS: register_value = {16'd0, bist_fail, 6'd0, error_flag, overrun_flag};
-      ITIME:   register_value = {12'd0, itime};
-      default: register_value = 32'd0;
+      CODE:    register_value = {4'd0, nentries, 2'd0, ncols};
+      NORM:    register_value = {12'd0, beta, alpha};
+      ESTATUS: register_value = {4'd0, bist_fail, 6'd0, error_flag, overrun_flag};
+      ITIME:   register_value = itime;
+      default: register_value = 20'd0;
     endcase
   end
 
@@ -117,7 +118,7 @@ module rimu_engine_config (
   logic        read_request;
   logic [3:0]  read_delay;
   logic        read_macro;
-  logic [31:0] read_hold;
+  logic [19:0] read_hold;
 
   assign read_request = select & read;
 
@@ -135,6 +136,6 @@ module rimu_engine_config (
     end
 
   assign read_valid = read_delay[3];
-  assign read_data  = !read_valid ? 32'd0 : read_macro ? schedule_read_data : read_hold;
+  assign read_data  = !read_valid ? 32'd0 : read_macro ? schedule_read_data : {12'd0, read_hold};
 
 endmodule

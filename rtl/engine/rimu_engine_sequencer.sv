@@ -696,14 +696,4 @@ module rimu_engine_sequencer (
   assign decision_close  = node_close;
   assign decision_weight = node_weight;
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // B[L] - (t_last - 1) stays within 22 for layers of at most 16 entries
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue & close) || (start_gap <= 6'd22));
-
-  // The queue never holds more than three words
-  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || (push_slot != 2'd3));
-
 endmodule

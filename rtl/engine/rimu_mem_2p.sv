@@ -3,15 +3,18 @@
 // ============================================================================
 
 module rimu_mem_2p #(
-  parameter  int DEPTH = 64,
-  localparam int ABITS = $clog2(DEPTH)
+  parameter  int DEPTH      = 64,
+  parameter  bit ZERO_READS = 1'b0,
+  localparam int ABITS      = $clog2(DEPTH)
 ) (
   input  logic             clk,
   input  logic             rst_n,
 
   input  logic             read_enable,
   input  logic [ABITS-1:0] read_address,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic             read_zero,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [63:0]      read_data,
 
   input  logic             write_enable,
@@ -109,8 +112,6 @@ module rimu_mem_2p #(
   // ==========================================================================
 
   logic read_d1;
-  logic zero_q;
-  logic zero_d1;
   logic bist_read_q;
   logic bist_read_d1;
   logic bist_read_d2;
@@ -118,15 +119,11 @@ module rimu_mem_2p #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_d1      <= 1'b0;
-      zero_q       <= 1'b0;
-      zero_d1      <= 1'b0;
       bist_read_q  <= 1'b0;
       bist_read_d1 <= 1'b0;
       bist_read_d2 <= 1'b0;
     end else begin
       read_d1      <= read_q;
-      zero_q       <= read_zero & !bist_mode;
-      zero_d1      <= zero_q;
       bist_read_q  <= bist_read;
       bist_read_d1 <= bist_read_q;
       bist_read_d2 <= bist_read_d1;
@@ -135,6 +132,27 @@ module rimu_mem_2p #(
 
   // A zero read loads 0 into the output register at the read latency,
   // without a macro access
+  logic zero_d1;
+
+  if (ZERO_READS) begin : g_zero
+    logic zero_q;
+    logic zero_held;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        zero_q    <= 1'b0;
+        zero_held <= 1'b0;
+      end else begin
+        zero_q    <= read_zero & !bist_mode;
+        zero_held <= zero_q;
+      end
+    end
+
+    assign zero_d1 = zero_held;
+  end else begin : g_read
+    assign zero_d1 = 1'b0;
+  end
+
   always_ff @(posedge clk)
     if (read_d1 | zero_d1)
       read_data <= zero_d1 ? 64'd0 : macro_data;
