@@ -159,7 +159,7 @@ proc trace_chain {net} {
                 incr latches
                 set net [[$inst findITerm D] getNet]
             }
-            BUF* - INV* - HB* {
+            *BUF* - *INV* - HB* {
                 set net [[$inst findITerm A] getNet]
             }
             default {
