@@ -2,9 +2,7 @@
 // rimu_engine.sv : min-sum decoding engine partition
 // ============================================================================
 
-module rimu_engine #(
-  parameter int LANES = 32
-) (
+module rimu_engine (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -45,6 +43,8 @@ module rimu_engine #(
   output logic [2:0]  scan_out
 );
 
+  // The memory words hold 32 lanes, so the lane count is fixed
+  localparam int LANES      = 32;
   localparam int FIFO_DEPTH = 20;
   localparam int WORD_BITS  = 14;
   localparam int FIFO_WIDTH = LANES * WORD_BITS + 11;

@@ -61,8 +61,9 @@ module rimu_engine_lane (
   // Variable-to-check stage
   // ==========================================================================
 
-  // P - R_old from both signs of the old message at once. Q goes to the
-  // FIFO in two's complement; its magnitude is taken in the next stage.
+  // P - R_old is formed for both signs of the old message at once. Q goes
+  // to the FIFO in two's complement, and its magnitude is taken in the next
+  // stage.
   logic signed [8:0] sum_up;
   logic signed [8:0] sum_down;
   logic signed [7:0] check_next;
@@ -96,8 +97,7 @@ module rimu_engine_lane (
   logic [3:0] min_position;
   logic       sign_product;
 
-  // Only the magnitude compare-select sits in this loop; the magnitude
-  // comes from the register ahead of it
+  // Only the compare-select of magnitudes is in this loop
   always_ff @(posedge clk)
     if (accumulate) begin
       if (position == 4'd0) begin
@@ -150,7 +150,7 @@ module rimu_engine_lane (
   assign chosen   = (update_position == norm_position) ? norm_second : norm_first;
   assign negative = norm_sign ^ stored_sign;
 
-  // (16 - BETA) * |R_n| is formed here, off the FIFO path
+  // (16 - BETA) * |R_n|, beside the FIFO read
   logic [8:0]        scaled_new_q;
   logic              negative_q;
   logic signed [5:0] old_value_q;
@@ -187,15 +187,15 @@ module rimu_engine_lane (
     carried_q <= damp_partner ? 8'(old_value_q) : stored_value_q;
   end
 
-  // Sign and magnitude again for the message macros
+  // Sign and magnitude for the message macros
   assign new_message = message_code(damped_q);
 
   // ==========================================================================
   // Posterior stage
   // ==========================================================================
 
-  // A REPEAT partner passes its message change on for the merge after the
-  // reverse shift.
+  // A REPEAT partner passes on its message change, R_d - R_old, which is
+  // added to its pair's posterior after the reverse shift.
   logic signed [8:0] posterior_sum;
   logic signed [7:0] change;
 

@@ -23,8 +23,8 @@ module rimu_engine_loader (
   // Transform reads
   // ==========================================================================
 
-  // Words 128 + 4m + j are read in the cycle block m arrives and the three
-  // after it, so the reads reach the macro in the four cycles after arrival
+  // Words 128 + 4m + j are requested in the cycle block m arrives and the
+  // three after it, so they reach the macro in the four cycles after it.
   logic [4:0] burst_block;
   logic [1:0] burst_step;
   logic       burst;
@@ -52,14 +52,14 @@ module rimu_engine_loader (
   assign transform_read    = block_valid | burst;
   assign transform_address = {1'b1, read_block, block_valid ? 2'd0 : burst_step};
 
-  // Two block registers, since block m is still in use when m + 1 arrives
+  // Block m is still in use when block m + 1 arrives, hence two registers.
   logic [31:0] block [2];
 
   always_ff @(posedge clk)
     if (block_valid)
       block[block_index[0]] <= block_data;
 
-  // Word arrives three cycles after its read is requested
+  // Transform word three cycles after its request
   logic sent;
   logic read;
   logic ready;

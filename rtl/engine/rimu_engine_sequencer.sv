@@ -120,8 +120,8 @@ module rimu_engine_sequencer (
   logic [2:0]  credit;
   logic        issue;
 
-  // At most three words are fetched and not yet issued; that covers the
-  // three cycles from request to head, so the head never starts a bubble.
+  // Up to three words are fetched ahead of issue. That covers the three
+  // cycles from request to head, so fetching never delays an issue.
   assign credit        = 3'(queue_count) + 3'(fetch_sent) + 3'(fetch_read) + 3'(fetch_ready);
   assign fetch_request = !slot_start & decode_valid & !fetch_done
                        & (slot_cycle >= FETCH_FIRST) & (slot_cycle <= FETCH_LAST)
@@ -217,16 +217,16 @@ module rimu_engine_sequencer (
   logic head_use_prior;
   logic [6:0] head_prior_value;
 
-  // Rules: one entry a cycle; the column's last scheduled write has landed
-  // (FIRST in iteration 0 and REPEAT partners are exempt); a layer's first
-  // entry waits for t >= B[L-1] - 5. Decisions are made in cycle t - 1.
+  // An entry issuing in cycle t is decided in t - 1. It waits for the last
+  // write scheduled on its column, unless it is FIRST in iteration 0 or a
+  // REPEAT partner, and the first entry of a layer waits for B[L-1] - 5.
   assign iteration_zero   = issue_iteration == 4'd0;
   assign exempt           = head_repeat | (iteration_zero & head_first);
   assign layer_free       = (layer_position != 4'd0) | (previous_start <= 6'd6);
   assign issue            = !slot_start & decode_valid & !issue_done & (slot_cycle <= ISSUE_LAST)
                           & head_valid & (exempt | column_free[head_column]) & layer_free;
 
-  // A layer closes at LAYER_END, at DMAX entries or at the last entry
+  // Layer close at LAYER_END, DMAX or the last entry
   assign last_entry       = issue_entry == last_index;
   assign close            = head_end | (layer_position == 4'd15) | last_entry;
   assign partner          = head_repeat & (layer_position != 4'd0);
@@ -236,9 +236,9 @@ module rimu_engine_sequencer (
   assign head_use_prior   = iteration_zero & (head_first | (partner & previous_first));
   assign head_prior_value = (partner & previous_first) ? previous_prior : head_prior;
 
-  // B[L] = max(t_last + 6, B[L-1] + d[L-1]). Like the scoreboard, B[L-1]
-  // and B[L-1] + d[L-1] are kept as counts down to the current cycle, and
-  // start_gap is B[L] - (t_last - 1).
+  // B[L] = max(t_last + 6, B[L-1] + d[L-1]). B[L-1] and B[L-1] + d[L-1]
+  // are kept as counts down to the current cycle, and start_gap is
+  // B[L] - (t_last - 1).
   logic [5:0]  start_gap;
 
   assign start_gap = (free_from < 6'd7) ? 6'd7 : free_from;
@@ -330,7 +330,7 @@ module rimu_engine_sequencer (
   // Iteration figures and window status
   // ==========================================================================
 
-  // Iteration i lasts t_first[i+1] - t_first[i], the last one
+  // Iteration i lasts t_first[i+1] - t_first[i] and the last one
   // w_last + 1 - t_first[11]. iteration_count is the current cycle less
   // t_first of the running iteration, held at 255.
   logic [7:0] iteration_count;
@@ -350,7 +350,7 @@ module rimu_engine_sequencer (
       iteration_count <= elapsed;
   end
 
-  // The lengths are compared and the last write formed a cycle later
+  // Lengths compared a cycle after the issue
   logic       length_valid;
   logic [7:0] length;
   logic       final_valid;
@@ -398,13 +398,13 @@ module rimu_engine_sequencer (
     end
   end
 
-  // w_last, one cycle after the decision on the last entry
+  // Last write w_last
   always_ff @(posedge clk)
     if (final_valid)
       final_write <= slot_cycle - 12'd1 + 12'(final_offset);
 
-  // Overrun: the last write of iteration 11 is not scheduled by cycle 2047,
-  // judged at 2048 when w_last of a decision at 2046 is known
+  // The decode overruns when w_last is not scheduled by cycle 2047. It is
+  // judged at 2048, when w_last of a decision in cycle 2046 is known.
   logic overrun_now;
 
   assign overrun_now    = !slot_start & (slot_cycle == OVERRUN_AT) & decode_valid
@@ -418,9 +418,9 @@ module rimu_engine_sequencer (
       overrun <= 1'b1;
   end
 
-  // Schedule errors: a layer over DMAX entries, a REPEAT that does not
-  // follow an entry of its column in the same layer, or a third entry of a
-  // pair. A last entry without LAYER_END closes its layer unflagged.
+  // Flagged: a layer over DMAX entries, and a REPEAT that does not follow
+  // an entry of its column in its layer or that follows another REPEAT.
+  // A last entry without LAYER_END closes its layer without a flag.
   logic error_now;
 
   assign error_now    = issue & (((layer_position == 4'd15) & !head_end & !last_entry) | bad_repeat);
@@ -435,7 +435,7 @@ module rimu_engine_sequencer (
       schedule_error <= 1'b1;
   end
 
-  // An unfinished decode reports all ones
+  // An unfinished decode reads as all ones
   assign itime_load = !slot_start & (slot_cycle == RESULT);
   assign itime      = finished ? {final_write + 12'd1 - 12'd128, longest} : 20'hFFFFF;
 
@@ -498,8 +498,7 @@ module rimu_engine_sequencer (
   // Schedule port
   // ==========================================================================
 
-  // The transform owns the port up to cycle 128, the iterations up to 2047
-  // and the hard decision after; configuration only comes in idle.
+  // Transform, hard decision, fetch, then configuration in idle
   always_comb begin
     schedule_access  = 1'b1;
     schedule_write   = 1'b0;
@@ -561,7 +560,7 @@ module rimu_engine_sequencer (
     end
   end
 
-  // Posterior read: issue, hard decision, or column 0 ahead of a stream
+  // Column 0 read in cycle 2192 for the first stream word
   assign posterior_read    = issued.valid | (!slot_start & (slot_cycle == COLUMN_ZERO));
   assign posterior_address = {bank, issued.column};
 
@@ -595,7 +594,7 @@ module rimu_engine_sequencer (
       stage_check[$bits(stage_t)-2:0] <= stage_second[$bits(stage_t)-2:0];
   end
 
-  // Prior and zero old message, as far as they are used
+  // Prior and zero old message
   logic       prior_issue;
   logic       prior_read;
   logic       prior_first;
@@ -628,7 +627,8 @@ module rimu_engine_sequencer (
     end
   end
 
-  // Message read two cycles after the posterior read, to meet the shifter
+  // The message read follows the posterior read by two cycles, so that the
+  // old message meets the shifted posterior.
   logic [6:0] entry_issue;
   logic [6:0] entry_read;
 
@@ -639,12 +639,12 @@ module rimu_engine_sequencer (
       entry_read <= entry_issue;
   end
 
-  // Iteration 0 and the hard decision take a zero old message
+  // Zero old message in iteration 0 and the hard decision
   assign message_read    = stage_read.valid & !zero_read;
   assign message_zero    = stage_read.valid & zero_read;
   assign message_address = entry_read;
 
-  // The prior replaces the posterior in the shifter's second stage
+  // Prior in place of the posterior, second shift stage
   assign coarse_shift = stage_first.shift[4:2];
   assign fine_shift   = stage_second.shift[1:0];
   assign prior_fill   = stage_second.valid & prior_second;

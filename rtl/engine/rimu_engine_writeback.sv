@@ -50,12 +50,8 @@ module rimu_engine_writeback (
   // Layer start
   // ==========================================================================
 
-  // A layer closed in decision cycle t_last - 1 is ready at t_last + 6. It
-  // starts (B[L]) once ready and once the layer before has been taken in,
-  // so B[L] = max(t_last + 6, B[L-1] + d[L-1]). At most one layer is ready
-  // and waiting, because the next layer's first entry issues at B[L] - 5.
-  // The last-entry flag of each FIFO slot sits in flops, so the start of
-  // the next layer does not wait on a latch read
+  // The last-entry flag of each FIFO slot is kept in flops, so that the
+  // start of a layer does not wait on a latch read.
   logic [FIFO_DEPTH-1:0] layer_end;
 
   always_ff @(posedge clk)
@@ -63,6 +59,10 @@ module rimu_engine_writeback (
       if (fifo_write & (fifo_slot == 5'(slot)))
         layer_end[slot] <= fifo_close;
 
+  // A layer closed in decision cycle t_last - 1 is ready at t_last + 6 and
+  // starts once the layer before it has been read, which makes its start
+  // B[L] = max(t_last + 6, B[L-1] + d[L-1]). At most one layer waits, since
+  // the next layer's first entry issues no earlier than B[L] - 5.
   logic [READY_DELAY-1:0] closed_delay;
   logic                   waiting;
   logic                   ready;
@@ -98,7 +98,7 @@ module rimu_engine_writeback (
     end
   end
 
-  // Entry k of layer L is read from the FIFO in cycle B[L] + k + 1
+  // FIFO read of entry k in B[L] + k + 1
   assign update          = active;
   assign update_position = position;
 
@@ -165,19 +165,19 @@ module rimu_engine_writeback (
     end
   end
 
-  // Damping in B[L] + k + 2; the new message goes to the macro in + 4
+  // Damping in B[L] + k + 2, message write in B[L] + k + 4
   assign damp_partner    = damp_pair;
   assign message_write   = finish_valid;
   assign message_address = finish_entry;
 
-  // New posterior and first shift stage in B[L] + k + 3, second in + 4
+  // New posterior and shift stages in B[L] + k + 3 and + 4
   assign finish_partner = finish_pair;
   assign coarse_shift   = finish_shift[4:2];
   assign fine_shift     = turn_shift;
 
-  // Merge and write register in B[L] + k + 5, so the column is written in
-  // w = B[L] + k + 6. An entry followed by its REPEAT partner only loads the
-  // write register; the partner adds its change to it and writes once.
+  // The write register is loaded in B[L] + k + 5, so the column is written
+  // in w = B[L] + k + 6. An entry followed by its REPEAT partner only loads
+  // the write register, and the partner adds its change to it and writes.
   assign posterior_merge   = write_pair;
   assign posterior_write   = write_valid & !(turn_valid & turn_pair);
   assign posterior_address = {bank, write_column};
