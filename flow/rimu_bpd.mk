@@ -143,3 +143,14 @@ signoff/rimu_bpd_bumps.toml: $(TOP_DIR)/2_2_pdn.odb flow/$(TOP)/bumps.tcl $(TOP_
 
 .PHONY: bumps-top
 bumps-top: signoff/rimu_bpd_bumps.toml
+
+# --------------------------------------------------------------------------
+#  Static drop estimate
+# --------------------------------------------------------------------------
+# At the typical corner, with the engines' placed estimate, until the
+# routed design runs the workload.
+$(TOP_DIR)/reports/3_place_ir.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW) flow/$(TOP)/ir.tcl
+	$(call top_stage,ir.tcl,3_place_ir,LIB_FILES='$(call cell_libs,TT) $(TOP_ENGINE_VIEWS)/rimu_engine_typical.lib')
+
+.PHONY: ir-top
+ir-top: $(TOP_DIR)/reports/3_place_ir.rpt

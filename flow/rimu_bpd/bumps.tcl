@@ -28,14 +28,12 @@ proc straps {net} {
 
 set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
-set straps [dict create VDD [straps VDD] VSS [straps VSS]]
-for {set column 0} {$bump_offset + $column * $bump_pitch < $width} {incr column} {
-    for {set row 0} {$bump_offset + $row * $bump_pitch < $height} {incr row} {
-        set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        set x [expr {$bump_offset + $column * $bump_pitch}]
-        set y [expr {$bump_offset + $row * $bump_pitch}]
+foreach net {VDD VSS} {
+    set straps [straps $net]
+    foreach bump [bump_centres $net] {
+        lassign $bump x y
         set found 0
-        foreach strap [dict get $straps $net] {
+        foreach strap $straps {
             lassign $strap lx ux ly uy
             set centre [expr {($lx + $ux) / 2}]
             if {abs($centre - $x) <= $bump_pad / 2 && $y >= $ly && $y <= $uy} {

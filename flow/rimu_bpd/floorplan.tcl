@@ -22,17 +22,23 @@ set engine_lib [[lindex $engines 0] getMaster]
 set engine_width  [ord::dbu_to_microns [$engine_lib getWidth]]
 set engine_height [ord::dbu_to_microns [$engine_lib getHeight]]
 
-set array_width  [expr {$engine_columns * $engine_width + ($engine_columns - 1) * $channel_width}]
-set array_height [expr {2 * $engine_height + $spine_height}]
+# The engines keep the row grid and the column grid, and both pitches are
+# rounded down, so that no channel and no spine grows past its width.
+set column_pitch [flow::snap_down [expr {$engine_width + $channel_width}] $engine_x_grid]
+set row_pitch    [flow::snap_down [expr {$engine_height + $spine_height}] $row_height]
+set array_width  [expr {($engine_columns - 1) * $column_pitch + $engine_width}]
+set array_height [expr {$row_pitch + $engine_height}]
+set south_least  [expr {ceil($south_band_min / $row_height - 1e-9) * $row_height}]
 set least_width  [expr {$west_band_min + $array_width + $east_band_min}]
-set least_height [expr {$south_band_min + $array_height + $north_band_min}]
+set least_height [expr {$south_least + $array_height + $north_band_min}]
 
 # Whichever side the 2:1 rule leaves short gets the extra room: the west
 # band holds the syndrome fan-out, the south band the ring, TAP and BIST.
-set die_height [flow::snap [expr {max($least_height, $least_width / $die_aspect)}] [expr {2 * $row_height}]]
+set die_grid   [expr {2 * $row_height}]
+set die_height [expr {ceil(max($least_height, $least_width / $die_aspect) / $die_grid - 1e-9) * $die_grid}]
 set die_width  [expr {$die_aspect * $die_height}]
-set west_band  [expr {$die_width - $array_width - $east_band_min}]
-set south_band [expr {$die_height - $array_height - $north_band_min}]
+set west_band  [flow::snap_down [expr {$die_width - $array_width - $east_band_min}] $engine_x_grid]
+set south_band [flow::snap_down [expr {$die_height - $array_height - $north_band_min}] $row_height]
 puts [format "floorplan: engine %.3f x %.3f um, die %.3f x %.3f um, west band %.2f um, south band %.2f um" \
           $engine_width $engine_height $die_width $die_height $west_band $south_band]
 
@@ -46,20 +52,13 @@ source $::env(TRACKS_FILE)
 #  Engines
 # --------------------------------------------------------------------------
 # Engine e stands in column e mod 4 from the west and row e div 4 from the
-# south. Both rows are on the row grid, and the spine between them keeps
-# its full height.
-# The column pitch is rounded down to the engine grid, so that no channel
-# grows past its width.
-set column_pitch [flow::snap_down [expr {$engine_width + $channel_width}] $engine_x_grid]
-set west_x [flow::snap_down $west_band $engine_x_grid]
-set row_y [list \
-    [flow::snap_down $south_band $row_height] \
-    [expr {[flow::snap_down $south_band $row_height] + [flow::snap [expr {$engine_height + $spine_height}] $row_height]}]]
+# south.
+set row_y [list $south_band [expr {$south_band + $row_pitch}]]
 foreach inst $engines {
     set number [engine_number $inst]
     set column [expr {$number % $engine_columns}]
     set row    [expr {$number / $engine_columns}]
-    set x [expr {$west_x + $column * $column_pitch}]
+    set x [expr {$west_band + $column * $column_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $row]] \
         -orientation [dict get $engine_orientation $row] -exact
     $inst setPlacementStatus FIRM

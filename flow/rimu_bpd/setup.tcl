@@ -10,8 +10,9 @@ set design rimu_bpd
 #  Floorplan
 # --------------------------------------------------------------------------
 # Eight hardened engines in two rows of four. The bands and channels are
-# the least widths of the specification's die derivation; the die grows
-# its west or south band to stay at 2:1.
+# the least widths of the specification's die derivation, but for the east
+# band, which takes 2 um more so that its rows still take taps beside the
+# halo and core margin. The die grows its west or south band to stay 2:1.
 set engine_master  rimu_engine
 set engine_count   8
 set engine_columns 4
@@ -22,7 +23,7 @@ set spine_height   12.0
 set south_band_min 20.0
 set north_band_min 6.0
 set west_band_min  24.0
-set east_band_min  16.0
+set east_band_min  18.0
 set core_margin    1.08
 
 set site_width     0.054
@@ -248,6 +249,23 @@ set bump_pitch  50.0
 set bump_offset 25.0
 set bump_pad    16.0
 
+# The bump centres of one net over the die, in microns.
+proc bump_centres {net} {
+    upvar #0 bump_pitch pitch bump_offset offset
+    set die [[ord::get_db_block] getDieArea]
+    set width  [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set found {}
+    for {set column 0} {$offset + $column * $pitch < $width} {incr column} {
+        for {set row 0} {$offset + $row * $pitch < $height} {incr row} {
+            if {(($column + $row) % 2 ? "VSS" : "VDD") eq $net} {
+                lappend found [list [expr {$offset + $column * $pitch}] [expr {$offset + $row * $pitch}]]
+            }
+        }
+    }
+    return $found
+}
+
 # --------------------------------------------------------------------------
 #  Placement
 # --------------------------------------------------------------------------
@@ -277,6 +295,15 @@ set m8_pitch   10.0
 set m9_width   1.6
 set m9_spacing 3.4
 set m9_pitch   10.0
+
+# Static drop estimate at the typical corner, before the workload's
+# activity exists. Each engine draws its own placed estimate (engine run
+# r4), and M8 and M9 take the extraction rules' resistance, which the
+# platform leaves out.
+set ir_activity     0.2
+set ir_supply       {VDD 0.7 VSS 0.0}
+set ir_engine_power 0.0429
+set ir_layer_rc     {M8 8.4e-3 M9 8.9e-3}
 
 # Via cut pitches that keep the stacked power vias within the kit's
 # spacing rules.
