@@ -2,7 +2,7 @@
 # rimu_bpd_bumps.toml : bump feed points, written by bumps.tcl
 # ==========================================================================
 
-# Die 710.640 x 355.320 um, 49 VDD and 49 VSS bumps.
+# Die 700.920 x 350.460 um, 49 VDD and 49 VSS bumps.
 
 [power]
 sources.VDD = [
