@@ -270,7 +270,7 @@ module rimu_engine (
   // ==========================================================================
 
   logic [10:0] stored_control;
-  logic [19:0] fifo_read_select;
+  logic [19:0] fifo_read_enable;
   logic        copy;
   logic        update;
   logic [3:0]  update_position;
@@ -295,7 +295,7 @@ module rimu_engine (
     .fifo_slot         (fifo_write_slot),
     .fifo_close        (fifo_close),
     .fifo_control      (stored_control),
-    .read_select       (fifo_read_select),
+    .read_enable       (fifo_read_enable),
     .copy              (copy),
     .update            (update),
     .update_position   (update_position),
@@ -587,7 +587,7 @@ module rimu_engine (
     .write_enable (fifo_write),
     .write_slot   (fifo_write_slot),
     .write_data   ({fifo_control, check_word}),
-    .read_select  (fifo_read_select),
+    .read_select  (fifo_read_enable),
     .read_data    (fifo_read_data)
   );
 
@@ -722,6 +722,12 @@ module rimu_engine (
   // B[L] - (t_last - 1) stays within 22 for layers of at most 16 entries
   assert property (@(posedge clk) disable iff (!checking)
                    !u_sequencer.layer_closed || (u_sequencer.start_gap <= 6'd22));
+
+  // CODE and NORM change only between windows, after the result of the
+  // last one, so their fan-out into the decode may take two cycles
+  assert property (@(posedge clk) disable iff (!checking)
+                   !(cfg_sel_q & cfg_we_q & cfg_addr_q[8] & (cfg_addr_q[7:1] == 7'd0))
+                   || (slot_cycle > 12'd2192));
 
   // The fetch queue never holds more than three words
   assert property (@(posedge clk) disable iff (!checking)

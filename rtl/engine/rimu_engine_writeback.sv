@@ -14,7 +14,7 @@ module rimu_engine_writeback (
   input  logic [4:0]  fifo_slot,
   input  logic        fifo_close,
   input  logic [10:0] fifo_control,
-  output logic [19:0] read_select,
+  output logic [19:0] read_enable,
 
   // Lanes
   output logic        copy,
@@ -63,6 +63,8 @@ module rimu_engine_writeback (
   // starts once the layer before it has been read, which makes its start
   // B[L] = max(t_last + 6, B[L-1] + d[L-1]). At most one layer waits, since
   // the next layer's first entry issues no earlier than B[L] - 5.
+  logic [FIFO_DEPTH-1:0] read_select;
+
   logic [READY_DELAY-1:0] closed_delay;
   logic                   waiting;
   logic                   ready;
@@ -98,7 +100,9 @@ module rimu_engine_writeback (
     end
   end
 
-  // FIFO read of entry k in B[L] + k + 1
+  // FIFO read of entry k in B[L] + k + 1. No slot is selected between
+  // layers, so a slot that opens for a write is never read at that edge.
+  assign read_enable     = read_select & {FIFO_DEPTH{active}};
   assign update          = active;
   assign update_position = position;
 
