@@ -700,8 +700,8 @@ module rimu_engine (
   // Assertions
   // ==========================================================================
 
-  // FIFO bound: a slot written at cycle X held an entry read by X - 2, and
-  // at most DMAX + 3 = 19 entries are held at once, within the 20 slots.
+  // A FIFO slot written in cycle X held an entry that was read by X - 2.
+  // Counted that way, at most DMAX + 3 = 19 of the 20 slots are held.
   logic [5:0] fifo_held;
 
   always_ff @(posedge clk) begin

@@ -18,10 +18,10 @@ module rimu_engine_fifo #(
   output logic [WIDTH-1:0] read_data
 );
 
-  // write_enable comes one cycle ahead of write_data: the slot's gate opens
+  // write_enable comes one cycle ahead of write_data. The slot's gate opens
   // its latches in the high phase of the next cycle, while write_data holds
   // the value of that cycle's register. A slot is never read at the edge
-  // that opens it.
+  // that opens it, because simulators differ on such a read.
   logic [DEPTH-1:0]  gated_clk;
   logic [WIDTH-1:0]  storage [DEPTH];
 

@@ -77,8 +77,8 @@ module rimu_engine_sequencer (
   // Slot timeline
   // ==========================================================================
 
-  // slot_cycle reads N in slot cycle N from cycle 1 on; cycle 0 is
-  // slot_start itself.
+  // slot_cycle reads N in slot cycle N from cycle 1 on. Cycle 0 is the
+  // cycle of slot_start itself.
   always_ff @(posedge clk) begin
     if (!rst_n)
       slot_cycle <= IDLE;
@@ -290,10 +290,10 @@ module rimu_engine_sequencer (
   // ==========================================================================
 
   // countdown[c] is max(w_c - now, 0) for the last write scheduled on column
-  // c. Writes are scheduled when their layer closes. Until then a column of
-  // the open layer keeps its position in the layer in the same register; it
-  // has no earlier write pending, and a second entry of it in the layer is
-  // not held back.
+  // c, and writes are scheduled when their layer closes. Until then a column
+  // of the open layer keeps its position in the layer in the same register.
+  // Such a column has no earlier write pending, and a second entry of it in
+  // the layer is not held back.
   logic [5:0]  countdown [32];
   logic [31:0] member;
 

@@ -19,10 +19,10 @@ module rimu_engine_shifter #(
   output logic [ELEMENTS-1:0][WIDTH-1:0] data_out
 );
 
-  // Forward: element i takes input (i + s) mod ELEMENTS.
-  // Reverse: element i takes input (i - s) mod ELEMENTS.
-  // The first stage moves by 4 * coarse_shift, the second by fine_shift.
-  // With fill, the second stage loads fill_value into every element.
+  // Element i takes input (i + s) mod ELEMENTS, or (i - s) mod ELEMENTS in
+  // reverse. The first stage moves by 4 * coarse_shift and the second by
+  // fine_shift. With fill, the second stage loads fill_value into every
+  // element instead.
   localparam int COARSE = ELEMENTS / 4;
 
   // ==========================================================================

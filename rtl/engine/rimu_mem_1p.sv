@@ -27,7 +27,7 @@ module rimu_mem_1p (
   // Input stage with BIST mux
   // ==========================================================================
 
-  // A BIST write takes the port; a BIST read goes ahead only without one
+  // A BIST read goes ahead only in a cycle without a BIST write
   logic bist_read;
   logic access_next;
   logic write_next;

@@ -70,7 +70,7 @@ module rimu_mem_2p #(
       write_address_q <= bist_mode ? bist_waddr[ABITS-1:0] : write_address;
   end
 
-  // The write data register loads every cycle: a REPEAT merge reads back
+  // The write data register loads every cycle. A REPEAT merge reads back
   // the word that the first entry of its pair left in it.
   always_ff @(posedge clk)
     write_data_q <= bist_mode ? {64{bist_wdata}} : write_data;
