@@ -273,7 +273,6 @@ module rimu_engine (
   logic [19:0] fifo_read_enable;
   logic        copy;
   logic        update;
-  logic [3:0]  update_position;
   logic        damp_partner;
   logic        finish_partner;
   logic        message_write;
@@ -298,7 +297,6 @@ module rimu_engine (
     .read_enable       (fifo_read_enable),
     .copy              (copy),
     .update            (update),
-    .update_position   (update_position),
     .damp_partner      (damp_partner),
     .finish_partner    (finish_partner),
     .message_write     (message_write),
@@ -568,8 +566,8 @@ module rimu_engine (
       .syndrome        (syndrome_row[i]),
       .copy            (copy),
       .alpha           (alpha),
+      .update          (update),
       .stored_word     (stored_word[i]),
-      .update_position (update_position),
       .damp_partner    (damp_partner),
       .beta            (beta),
       .keep            (keep),

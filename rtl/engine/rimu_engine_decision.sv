@@ -36,11 +36,11 @@ module rimu_engine_decision (
 
   localparam logic [11:0] RESULT = 12'd2192;
 
-  function automatic logic [5:0] ones(input logic [31:0] word);
-    logic [5:0] count;
-    count = 6'd0;
-    for (int i = 0; i < 32; i++)
-      count = count + 6'(word[i]);
+  function automatic logic [4:0] ones(input logic [15:0] half);
+    logic [4:0] count;
+    count = 5'd0;
+    for (int i = 0; i < 16; i++)
+      count = count + 5'(half[i]);
     return count;
   endfunction
 
@@ -84,11 +84,13 @@ module rimu_engine_decision (
   // Counts and result
   // ==========================================================================
 
-  // Ones are counted in one cycle and added in the next
+  // Ones are counted by halves in one cycle and added in the next
   logic       layer_counted;
   logic       weight_counted;
-  logic [5:0] layer_ones;
-  logic [5:0] weight_ones;
+  logic [4:0] layer_low;
+  logic [4:0] layer_high;
+  logic [4:0] weight_low;
+  logic [4:0] weight_high;
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -101,8 +103,10 @@ module rimu_engine_decision (
   end
 
   always_ff @(posedge clk) begin
-    layer_ones  <= ones(layer_word);
-    weight_ones <= ones(weight_word);
+    layer_low   <= ones(layer_word[15:0]);
+    layer_high  <= ones(layer_word[31:16]);
+    weight_low  <= ones(weight_word[15:0]);
+    weight_high <= ones(weight_word[31:16]);
   end
 
   logic [10:0] unsat;
@@ -114,9 +118,9 @@ module rimu_engine_decision (
       weight <= 11'd0;
     end else begin
       if (layer_counted)
-        unsat <= unsat + 11'(layer_ones);
+        unsat <= unsat + 11'(layer_low) + 11'(layer_high);
       if (weight_counted)
-        weight <= weight + 11'(weight_ones);
+        weight <= weight + 11'(weight_low) + 11'(weight_high);
     end
   end
 

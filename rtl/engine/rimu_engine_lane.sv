@@ -18,8 +18,8 @@ module rimu_engine_lane (
   input  logic [3:0]  alpha,
 
   // Message update
+  input  logic        update,
   input  logic [13:0] stored_word,
-  input  logic [3:0]  update_position,
   input  logic        damp_partner,
   input  logic [3:0]  beta,
   input  logic [4:0]  keep,
@@ -121,18 +121,25 @@ module rimu_engine_lane (
   // Check node: write-back set, normalized
   // ==========================================================================
 
+  // norm_distance counts down to the entry of the minimum as the layer's
+  // entries are updated, so no broadcast position is compared per lane.
   logic [4:0] norm_first;
   logic [4:0] norm_second;
-  logic [3:0] norm_position;
+  logic [3:0] norm_distance;
   logic       norm_sign;
 
   always_ff @(posedge clk)
     if (copy) begin
       norm_first    <= normalize(min_first, alpha);
       norm_second   <= normalize(min_second, alpha);
-      norm_position <= min_position;
       norm_sign     <= sign_product;
     end
+
+  always_ff @(posedge clk)
+    if (copy)
+      norm_distance <= min_position;
+    else if (update)
+      norm_distance <= norm_distance - 4'd1;
 
   // ==========================================================================
   // Update stage: new message
@@ -147,7 +154,7 @@ module rimu_engine_lane (
 
   assign {stored_check, stored_message} = stored_word;
   assign stored_sign = stored_check[7];
-  assign chosen   = (update_position == norm_position) ? norm_second : norm_first;
+  assign chosen   = (norm_distance == 4'd0) ? norm_second : norm_first;
   assign negative = norm_sign ^ stored_sign;
 
   // (16 - BETA) * |R_n|, beside the FIFO read

@@ -19,7 +19,6 @@ module rimu_engine_writeback (
   // Lanes
   output logic        copy,
   output logic        update,
-  output logic [3:0]  update_position,
   output logic        damp_partner,
   output logic        finish_partner,
 
@@ -77,7 +76,6 @@ module rimu_engine_writeback (
   assign start         = ready & (!active | current_close);
   assign copy          = start;
 
-  logic [3:0] position;
   logic [6:0] entry;
 
   always_ff @(posedge clk) begin
@@ -86,7 +84,6 @@ module rimu_engine_writeback (
       waiting      <= 1'b0;
       active       <= 1'b0;
       read_select  <= 20'd1;
-      position     <= 4'd0;
       entry        <= 7'd0;
     end else begin
       closed_delay <= {closed_delay[READY_DELAY-2:0], layer_closed};
@@ -94,7 +91,6 @@ module rimu_engine_writeback (
       active       <= start | (active & !current_close);
       if (active) begin
         read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
-        position    <= current_close ? 4'd0 : position + 4'd1;
         entry       <= (entry == last_index) ? 7'd0 : entry + 7'd1;
       end
     end
@@ -104,7 +100,6 @@ module rimu_engine_writeback (
   // layers, so a slot that opens for a write is never read at that edge.
   assign read_enable     = read_select & {FIFO_DEPTH{active}};
   assign update          = active;
-  assign update_position = position;
 
   // ==========================================================================
   // Stages after the FIFO read
