@@ -51,14 +51,19 @@ early-top: $(BUILD)/rimu_bpd/3_place.def
 CHECK_ENGINE_ENV = LEVEL=rimu_engine TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)'
 CHECK_TOP_ENV    = LEVEL=rimu_bpd TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(TOP_ENGINE_LEF)'
 
-check-floorplan-engine: $(BUILD)/rimu_engine/3_place.def
+# The engine's check writes its chain lengths, which the top's check adds
+# to its own segments.
+$(CI_DIR)/engine_chains.txt: $(BUILD)/rimu_engine/3_place.def scripts/check_floorplan.tcl \
+        flow/rimu_engine/setup.tcl signoff/rimu_engine.limits.toml signoff/pending
 	@mkdir -p $(CI_DIR)
-	$(CHECK_ENGINE_ENV) DEF_FILE=$< CHAIN_RECORD=$(CI_DIR)/engine_chains.txt \
+	$(CHECK_ENGINE_ENV) DEF_FILE=$< CHAIN_RECORD=$@ \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_engine.log 2>&1 \
-	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_engine.log; exit 1; }
+	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_engine.log; rm -f $@; exit 1; }
 	@grep -E '^(PASS|FAIL|OPEN)|check_floorplan' $(CI_DIR)/check_floorplan_engine.log
 
-check-floorplan-top: $(BUILD)/rimu_bpd/3_place.def check-floorplan-engine
+check-floorplan-engine: $(CI_DIR)/engine_chains.txt
+
+check-floorplan-top: $(BUILD)/rimu_bpd/3_place.def $(CI_DIR)/engine_chains.txt
 	$(CHECK_TOP_ENV) DEF_FILE=$< ENGINE_CHAINS=$(CI_DIR)/engine_chains.txt \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_top.log 2>&1 \
 	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_top.log; exit 1; }
