@@ -1,0 +1,1565 @@
+// ==========================================================================
+// rimu_bpd_tb.sv : self-checking top-level testbench of rimu_bpd
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module rimu_bpd_tb;
+
+  // ==========================================================================
+  // Register map and codes
+  // ==========================================================================
+
+  localparam logic [15:0] REG_ID      = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0001;
+  localparam logic [15:0] REG_WINDOW  = 16'h0002;
+  localparam logic [15:0] REG_STATUS  = 16'h0003;
+  localparam logic [15:0] REG_WINDOWS = 16'h0004;
+
+  localparam logic [8:0] LOCAL_CODE    = 9'h100;
+  localparam logic [8:0] LOCAL_NORM    = 9'h101;
+  localparam logic [8:0] LOCAL_ESTATUS = 9'h102;
+  localparam logic [8:0] LOCAL_ECLEAR  = 9'h103;
+  localparam logic [8:0] LOCAL_ITIME   = 9'h104;
+
+  localparam logic [31:0] ID_VALUE     = 32'h52494D55;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B0D5A3F;
+  localparam logic [31:0] REFUSED_READ = 32'hDEADDEAD;
+
+  localparam logic [31:0] ENABLE     = 32'h001;
+  localparam logic [31:0] CONFIGURED = 32'h002;
+  localparam logic [31:0] CLEAR      = 32'h100;
+
+  localparam int ST_IDLE           = 0;
+  localparam int ST_BIST_BUSY      = 1;
+  localparam int ST_FRAME_ERR      = 2;
+  localparam int ST_CFG_REFUSED    = 3;
+  localparam int ST_RING_LOST      = 4;
+  localparam int ST_ENABLE_REFUSED = 5;
+  localparam int ST_BIST_REFUSED   = 6;
+
+  localparam logic [3:0] IR_IDCODE     = 4'h1;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'h2;
+  localparam logic [3:0] IR_MBIST_PROG = 4'h3;
+  localparam logic [3:0] IR_STATUS     = 4'h4;
+  localparam logic [3:0] IR_BYPASS     = 4'hF;
+
+  // March operations, {data, write}
+  localparam logic [1:0] W0 = 2'b01;
+  localparam logic [1:0] W1 = 2'b11;
+  localparam logic [1:0] R0 = 2'b00;
+  localparam logic [1:0] R1 = 2'b10;
+
+  localparam int SLOT_CYCLES      = 2200;
+  localparam int LATENCY_LIMIT    = 2300;
+  localparam int MBIST_LIMIT      = 6000;
+  localparam int MARCH_C_OPS      = 10 * 256;
+  localparam int ITERATION_LIMIT  = 160;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real clk_period_ns  = 0.909;
+  real ring_period_ns = 10.0;
+  real tck_period_ns  = 40.0;
+
+  logic clk        = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic tck        = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic trst_n     = 1'b0;
+
+  longint cycle      = 0;
+
+  logic        syn_valid;
+  logic        syn_ready;
+  logic [63:0] syn_data;
+  logic        syn_last;
+  logic        corr_valid;
+  logic [31:0] corr_data;
+  logic        corr_last;
+  logic        corr_ok;
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic [23:0] scan_out;
+
+  rimu_bpd dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .syn_valid      (syn_valid),
+    .syn_ready      (syn_ready),
+    .syn_data       (syn_data),
+    .syn_last       (syn_last),
+    .corr_valid     (corr_valid),
+    .corr_data      (corr_data),
+    .corr_last      (corr_last),
+    .corr_ok        (corr_ok),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (24'h0),
+    .scan_out       (scan_out)
+  );
+
+  syndrome_driver u_syndrome (
+    .clk       (clk),
+    .cycle     (cycle),
+    .syn_valid (syn_valid),
+    .syn_data  (syn_data),
+    .syn_last  (syn_last),
+    .syn_ready (syn_ready)
+  );
+
+  correction_monitor u_corrections (
+    .clk        (clk),
+    .cycle      (cycle),
+    .corr_valid (corr_valid),
+    .corr_data  (corr_data),
+    .corr_last  (corr_last),
+    .corr_ok    (corr_ok)
+  );
+
+  ring_frame_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  tap_driver u_tap (
+    .tck (tck),
+    .tms (tms),
+    .tdi (tdi),
+    .tdo (tdo)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h1234_5678;
+  int          errors = 0;
+  longint      watchdog_cycles = 150000;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL t=%0t: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0t] %s", $realtime, message);
+  endfunction
+
+  // Own generator, so that a run repeats whatever seeds the simulator uses
+  function automatic int unsigned random_below(input int unsigned range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return (range == 0) ? 0 : random_state % range;
+  endfunction
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Fast ring and test clocks save time where the check does not rest on
+  // their rate. Every run keeps the core clock given by the sign-off command.
+  function automatic void choose_periods();
+    case (test_name)
+      "registers", "reset_all": begin
+        ring_period_ns = 10.0;
+        tck_period_ns  = 40.0;
+      end
+      default: begin
+        ring_period_ns = 1.0;
+        tck_period_ns  = 5.0;
+      end
+    endcase
+  endfunction
+
+  initial begin
+    real    given;
+    longint limit;
+
+    if ($value$plusargs("test=%s", test_name))
+      note($sformatf("test %s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      note($sformatf("seed %0d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0001_0003);
+    if (random_state == 0)
+      random_state = 1;
+    choose_periods();
+    if ($value$plusargs("period_ns=%f", given))
+      clk_period_ns = given;
+    if ($value$plusargs("ring_ns=%f", given))
+      ring_period_ns = given;
+    if ($value$plusargs("tck_ns=%f", given))
+      tck_period_ns = given;
+    if ($value$plusargs("cases=%s", case_root))
+      note($sformatf("cases read from %s", case_root));
+    if ($value$plusargs("watchdog_cycles=%d", limit))
+      watchdog_cycles = limit;
+    note($sformatf("periods clk %0.3f ns, ring_clk %0.3f ns, tck %0.3f ns", clk_period_ns, ring_period_ns, tck_period_ns));
+
+    fork
+      forever begin
+        #(clk_period_ns / 2.0) clk = ~clk;
+      end
+      begin
+        #(ring_period_ns * 0.37);
+        forever begin
+          #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+        end
+      end
+      begin
+        #(tck_period_ns * 0.61);
+        forever begin
+          #(tck_period_ns / 2.0) tck = ~tck;
+        end
+      end
+    join_none
+  end
+
+  // Watchdog
+  initial begin
+    wait (cycle > 0);
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: test %s still running after %0d clk cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  localparam int CONFIG_MAX = 2065;
+
+  string       case_root = "tests/cases/";
+  string       case_name = "";
+  logic [31:0] meta [7];
+  logic [47:0] config_lines [CONFIG_MAX];
+  logic [63:0] window_words [128];
+  logic [31:0] expect_lines [328];
+  logic [31:0] timing_lines [8];
+
+  int case_windows  = 0;
+  int case_length   = 16;
+  int case_writes   = 0;
+  int case_ncols    = 32;
+  int overrun_mask  = 0;
+
+  // Engine memory and register contents that the bench has written and
+  // can still trust
+  logic [31:0] known [8][512];
+  bit          known_valid [8][512];
+
+  task automatic load_case(input string name);
+    string folder;
+
+    folder = {case_root, name, "/"};
+    foreach (meta[i]) meta[i] = 32'hFFFF_FFFF;
+    foreach (timing_lines[i]) timing_lines[i] = 32'hFFFF_FFFF;
+    foreach (config_lines[i]) config_lines[i] = 48'h0;
+    foreach (window_words[i]) window_words[i] = 64'h0;
+    foreach (expect_lines[i]) expect_lines[i] = 32'h0;
+    $readmemh({folder, "meta.memh"}, meta);
+    case_windows = meta[0];
+    case_length  = meta[1];
+    case_writes  = meta[2];
+    case_ncols   = meta[5];
+    overrun_mask = meta[6];
+    if (case_windows < 1 || case_windows > 8 || case_length < 1 || case_length > 16
+        || case_writes != CONFIG_MAX || case_ncols < 1 || case_ncols > 32) begin
+      fail($sformatf("case %s: meta.memh missing or out of range", name));
+      finish_run();
+    end
+    $readmemh({folder, "config.memh"}, config_lines);
+    $readmemh({folder, "windows.memh"}, window_words);
+    $readmemh({folder, "expect.memh"}, expect_lines);
+    $readmemh({folder, "timing.memh"}, timing_lines);
+    if (config_lines[0][47:32] != REG_WINDOW || timing_lines[7] == 32'hFFFF_FFFF)
+      fail($sformatf("case %s: config.memh or timing.memh missing or malformed", name));
+    case_name = name;
+    note($sformatf("case %s: %0d windows of %0d words, NCOLS %0d, overrun mask %02h",
+                   name, case_windows, case_length, case_ncols, overrun_mask));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  bit ready_forbidden = 1'b0;
+
+  // Expected sticky STATUS bits; FRAME_ERR is tracked by the syndrome driver
+  bit expect_cfg_refused    = 1'b0;
+  bit expect_enable_refused = 1'b0;
+  bit expect_bist_refused   = 1'b0;
+  bit ring_lost_allowed     = 1'b0;
+  longint windows_since_reset = 0;
+
+  always @(negedge clk) begin
+    if (ready_forbidden && syn_ready)
+      fail("syn_ready high while it must be low");
+    if (rst_n == 1'b0 && syn_ready)
+      fail("syn_ready high with rst_n low");
+  end
+
+  // The reset is asserted just after a rising edge of its clock, so that the
+  // bench's own half-cycle predictions stay true.
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(clk_period_ns * 0.2);
+    rst_n = 1'b0;
+    ready_forbidden = 1'b1;
+    u_syndrome.core_reset();
+    u_corrections.cut();
+    u_syndrome.accepted.delete();
+    u_syndrome.previous_accept = -1;
+    windows_since_reset = 0;
+    #(clk_period_ns * 0.05);
+    if (syn_ready)
+      fail("syn_ready still high just after rst_n fell");
+    @(posedge clk);
+    #(clk_period_ns * 0.1);
+    u_corrections.quiet = 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    u_corrections.quiet = 1'b0;
+    ready_forbidden = 1'b0;
+    expect_cfg_refused    = 1'b0;
+    expect_enable_refused = 1'b0;
+    expect_bist_refused   = 1'b0;
+    u_syndrome.frame_error = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      for (int a = 256; a < 512; a++)
+        known_valid[e][a] = 1'b0;
+    end
+  endtask
+
+  // Waits until both counts of rising edges have passed in reset
+  task automatic hold_reset(input int clk_edges, input int ring_edges, input int tck_edges);
+    fork
+      repeat (clk_edges) @(posedge clk);
+      repeat (ring_edges) @(posedge ring_clk);
+      repeat (tck_edges) @(posedge tck);
+    join
+  endtask
+
+  // rst_n alone at its minimum length: 64 clk and 4 ring_clk cycles
+  task automatic core_reset_pulse(input int clk_edges, input int ring_edges);
+    assert_core_reset();
+    hold_reset(clk_edges - 1, ring_edges, 0);
+    release_core_reset();
+  endtask
+
+  task automatic ring_reset_pulse(input int ring_edges, input int clk_edges);
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.1);
+    ring_rst_n = 1'b0;
+    hold_reset(clk_edges, ring_edges, 0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // trst_n rises just after a rising edge of tck, so that the next rising
+  // edge is the first tck cycle after the reset
+  task automatic tap_reset_pulse(input int tck_edges);
+    @(posedge tck);
+    #(tck_period_ns * 0.1);
+    trst_n = 1'b0;
+    u_tap.abort = 1'b1;
+    hold_reset(0, 0, tck_edges);
+    #(tck_period_ns * 0.1);
+    trst_n = 1'b1;
+    u_tap.abort = 1'b0;
+  endtask
+
+  task automatic power_on();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n     = 1'b0;
+    ready_forbidden = 1'b1;
+    u_corrections.quiet = 1'b1;
+    hold_reset(64, 4, 2);
+    hold_reset(8, 0, 0);
+    fork
+      begin
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        @(posedge tck);
+        #(tck_period_ns * 0.1);
+        trst_n = 1'b1;
+      end
+    join
+    release_core_reset();
+    u_ring.check_enable = 1'b1;
+    for (int e = 0; e < 8; e++) begin
+      for (int a = 0; a < 512; a++)
+        known_valid[e][a] = 1'b0;
+    end
+    u_tap.leave_reset();
+  endtask
+
+  // ==========================================================================
+  // Register helpers
+  // ==========================================================================
+
+  function automatic logic [15:0] engine_address(input int engine, input logic [8:0] local_address);
+    return 16'h1000 + 16'(engine) * 16'h0200 + 16'(local_address);
+  endfunction
+
+  function automatic logic [15:0] broadcast_address(input logic [8:0] local_address);
+    return 16'h3000 + 16'(local_address);
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    u_ring.read(REG_STATUS, status);
+  endtask
+
+  // Compares the sticky bits with the bench's own record
+  task automatic check_sticky(input string where);
+    logic [31:0] status;
+    bit          lost;
+
+    read_status(status);
+    lost = status[ST_RING_LOST];
+    if (status[ST_FRAME_ERR] != u_syndrome.frame_error)
+      fail($sformatf("%s: STATUS.FRAME_ERR %0b, expected %0b", where, status[ST_FRAME_ERR], u_syndrome.frame_error));
+    if (status[ST_CFG_REFUSED] != expect_cfg_refused)
+      fail($sformatf("%s: STATUS.CFG_REFUSED %0b, expected %0b", where, status[ST_CFG_REFUSED], expect_cfg_refused));
+    if (status[ST_ENABLE_REFUSED] != expect_enable_refused)
+      fail($sformatf("%s: STATUS.ENABLE_REFUSED %0b, expected %0b", where, status[ST_ENABLE_REFUSED], expect_enable_refused));
+    if (status[ST_BIST_REFUSED] != expect_bist_refused)
+      fail($sformatf("%s: STATUS.BIST_REFUSED %0b, expected %0b", where, status[ST_BIST_REFUSED], expect_bist_refused));
+    if (lost && !ring_lost_allowed)
+      fail($sformatf("%s: STATUS.RING_LOST set with no request cut by a reset", where));
+    if (status[31:7] != 0)
+      fail($sformatf("%s: STATUS reserved bits %08h", where, status));
+  endtask
+
+  task automatic clear_sticky(input logic [31:0] control);
+    u_ring.write(REG_CONTROL, control | CLEAR);
+    expect_cfg_refused    = 1'b0;
+    expect_enable_refused = 1'b0;
+    expect_bist_refused   = 1'b0;
+    u_syndrome.frame_error = 1'b0;
+    ring_lost_allowed     = 1'b0;
+  endtask
+
+  task automatic enable_decoding();
+    u_ring.write(REG_CONTROL, CONFIGURED);
+    u_ring.write(REG_CONTROL, CONFIGURED | ENABLE);
+    u_ring.expect_read(REG_CONTROL, CONFIGURED | ENABLE, 32'h103, "CONTROL after enable");
+  endtask
+
+  // Clears ENABLE and waits for the block to report idle. Every accepted
+  // window must have sent its corrections by then.
+  task automatic disable_decoding();
+    logic [31:0] status;
+
+    u_ring.write(REG_CONTROL, CONFIGURED);
+    for (int poll = 0; poll < 400; poll++) begin
+      read_status(status);
+      if (status[ST_IDLE]) begin
+        if (u_syndrome.accepted.size() != 0)
+          fail($sformatf("STATUS.IDLE set with %0d accepted windows still to send corrections", u_syndrome.accepted.size()));
+        return;
+      end
+    end
+    fail("STATUS.IDLE not set after ENABLE was cleared");
+  endtask
+
+  // ==========================================================================
+  // Configuration
+  // ==========================================================================
+
+  logic [31:0] wanted [8][512];
+  bit          wanted_valid [8][512];
+
+  // Writes the case's configuration. A word that all engines need with the
+  // same value goes out once at the broadcast address, and a word already
+  // written with its value since the last BIST is left alone.
+  task automatic configure_case(input bit registers_only);
+    int          written;
+    logic [15:0] address;
+    logic [31:0] data;
+    int          engine;
+    logic [8:0]  local_address;
+
+    written = 0;
+    foreach (wanted_valid[e, a]) wanted_valid[e][a] = 1'b0;
+    for (int line = 0; line < case_writes; line++) begin
+      address = config_lines[line][47:32];
+      data    = config_lines[line][31:0];
+      if (address == REG_WINDOW) begin
+        u_ring.write(REG_WINDOW, data);
+        u_syndrome.length = data[4:0];
+        written++;
+      end else if (address >= 16'h1000 && address < 16'h2000) begin
+        engine        = (address - 16'h1000) >> 9;
+        local_address = address[8:0];
+        wanted[engine][local_address]       = data;
+        wanted_valid[engine][local_address] = 1'b1;
+      end else begin
+        fail($sformatf("case %s: config line %0d has address %04h", case_name, line, address));
+      end
+    end
+
+    // Schedule entries past NENTRIES and transform words of blocks past the
+    // window are never used, so they are left as they are
+    for (int e = 0; e < 8; e++) begin
+      for (int a = 0; a < 256; a++) begin
+        if (a < 128 && a >= int'(wanted[e][LOCAL_CODE][15:8]))
+          wanted_valid[e][a] = 1'b0;
+        if (a >= 128 && (a - 128) / 4 >= 2 * int'(u_syndrome.length))
+          wanted_valid[e][a] = 1'b0;
+      end
+    end
+
+    for (int a = 0; a < 512; a++) begin
+      logic [31:0] common;
+      int          best;
+      int          individual;
+      int          used;
+      int          matching;
+
+      if (registers_only && a < 256)
+        continue;
+      individual = 0;
+      used       = 0;
+      best       = 0;
+      common     = 32'h0;
+      for (int e = 0; e < 8; e++) begin
+        if (!wanted_valid[e][a])
+          continue;
+        used++;
+        if (!known_valid[e][a] || known[e][a] != wanted[e][a])
+          individual++;
+        matching = 0;
+        for (int f = 0; f < 8; f++)
+          matching += (wanted_valid[f][a] && wanted[f][a] == wanted[e][a]) ? 1 : 0;
+        if (matching > best) begin
+          best   = matching;
+          common = wanted[e][a];
+        end
+      end
+      if (individual == 0)
+        continue;
+      if (1 + used - best < individual) begin
+        u_ring.write(broadcast_address(a[8:0]), common);
+        written++;
+        for (int e = 0; e < 8; e++) begin
+          known[e][a]       = common;
+          known_valid[e][a] = 1'b1;
+        end
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (wanted_valid[e][a] && (!known_valid[e][a] || known[e][a] != wanted[e][a])) begin
+          u_ring.write(engine_address(e, a[8:0]), wanted[e][a]);
+          written++;
+          known[e][a]       = wanted[e][a];
+          known_valid[e][a] = 1'b1;
+        end
+      end
+    end
+    note($sformatf("case %s configured with %0d ring writes", case_name, written));
+    check_sticky("after configuration");
+  endtask
+
+  // Invalidates what a BIST run overwrote
+  function automatic void forget_memories();
+    foreach (known_valid[e, a]) known_valid[e][a] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Windows and the scoreboard
+  // ==========================================================================
+
+  longint decode_latency = -1;
+  longint latency_max    = 0;
+  int     streams_checked = 0;
+  int     words_checked   = 0;
+
+  // Every completed correction stream is matched, in order, with the oldest
+  // accepted window that has not sent its corrections.
+  always @(negedge clk) begin
+    while (u_corrections.stream_info.size() != 0) begin
+      logic [64:0] info;
+      logic [95:0] window;
+      logic [31:0] received [32];
+      int          tag;
+      longint      latency;
+      logic        expected_ok;
+
+      info = u_corrections.stream_info.pop_front();
+      for (int c = 0; c < 32; c++)
+        received[c] = u_corrections.stream_words.pop_front();
+      if (u_syndrome.accepted.size() == 0) begin
+        fail($sformatf("correction stream ending in cycle %0d with no accepted window", info[63:0]));
+        continue;
+      end
+      window  = u_syndrome.accepted.pop_front();
+      tag     = window[95:64];
+      latency = longint'(info[63:0]) - longint'(window[63:0]);
+      if (decode_latency < 0) begin
+        decode_latency = latency;
+        note($sformatf("decode latency %0d cycles", latency));
+      end else if (latency != decode_latency) begin
+        fail($sformatf("window %0d: decode latency %0d cycles, earlier windows %0d", tag, latency, decode_latency));
+      end
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("window %0d: decode latency %0d cycles over %0d", tag, latency, LATENCY_LIMIT));
+      if (tag < 0 || tag >= case_windows) begin
+        fail($sformatf("a window that must be discarded (tag %0d) was decoded", tag));
+        continue;
+      end
+      expected_ok = expect_lines[41 * tag + 32][0];
+      if (info[64] != expected_ok)
+        fail($sformatf("case %s window %0d: corr_ok %0b, expected %0b", case_name, tag, info[64], expected_ok));
+      for (int c = 0; c < 32; c++) begin
+        if (received[c] !== expect_lines[41 * tag + c])
+          fail($sformatf("case %s window %0d word %0d: corr_data %08h, expected %08h",
+                         case_name, tag, c, received[c], expect_lines[41 * tag + c]));
+        if (c >= case_ncols && received[c] != 0)
+          fail($sformatf("case %s window %0d word %0d beyond NCOLS %0d is %08h", case_name, tag, c, case_ncols, received[c]));
+        words_checked++;
+      end
+      streams_checked++;
+      windows_since_reset++;
+    end
+  end
+
+  // Sends window tag of the case. last_at is the word that carries syn_last;
+  // a value past LENGTH - 1 sends a late window with extra words.
+  task automatic send_window(input int tag, input int gap_max, input int last_at);
+    logic [63:0] data;
+
+    for (int k = 0; k <= last_at; k++) begin
+      data = (k < 16) ? window_words[16 * tag + k] : {random_below(32'hFFFF_FFFF), random_below(32'hFFFF_FFFF)};
+      u_syndrome.send_word(data, k == last_at, random_below(gap_max + 1), tag);
+    end
+    u_syndrome.wait_sent();
+  endtask
+
+  // One word with syn_last, discarded after any reset and early otherwise
+  task automatic send_resync();
+    u_syndrome.send_word({random_below(32'hFFFF_FFFF), random_below(32'hFFFF_FFFF)}, 1'b1, 0, -1);
+    u_syndrome.wait_sent();
+  endtask
+
+  // Waits until every accepted window has sent its corrections
+  task automatic wait_corrections();
+    longint start;
+
+    start = cycle;
+    while (u_syndrome.accepted.size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > 3 * SLOT_CYCLES) begin
+        fail($sformatf("%0d accepted windows sent no corrections", u_syndrome.accepted.size()));
+        u_syndrome.accepted.delete();
+        return;
+      end
+    end
+  endtask
+
+  // ITIME, ESTATUS and WINDOWS after the case's windows, in idle
+  task automatic check_engines(input bit compare_timing, inout int iteration_max);
+    logic [31:0] value;
+
+    for (int e = 0; e < 8; e++) begin
+      u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
+      if (value[0] != overrun_mask[e])
+        fail($sformatf("case %s engine %0d: ESTATUS.OVERRUN %0b, expected %0b", case_name, e, value[0], overrun_mask[e]));
+      if (value[1])
+        fail($sformatf("case %s engine %0d: ESTATUS.CFG_ERR set", case_name, e));
+      if (value[15:8] != 0)
+        fail($sformatf("case %s engine %0d: ESTATUS.BIST_FAIL %02h without a BIST run", case_name, e, value[15:8]));
+      if (!compare_timing)
+        continue;
+      u_ring.read(engine_address(e, LOCAL_ITIME), value);
+      if (timing_lines[e][31]) begin
+        note($sformatf("engine %0d overruns: ITIME %08h not compared", e, value));
+      end else begin
+        if (value[19:0] != timing_lines[e][19:0])
+          fail($sformatf("case %s engine %0d: ITIME %05h, model %05h", case_name, e, value[19:0], timing_lines[e][19:0]));
+        if (int'(value[7:0]) > iteration_max)
+          iteration_max = value[7:0];
+      end
+    end
+    u_ring.read(REG_WINDOWS, value);
+    if (value != 32'(windows_since_reset))
+      fail($sformatf("WINDOWS %0d, bench counted %0d decoded windows since reset", value, windows_since_reset));
+  endtask
+
+  task automatic clear_overrun();
+    logic [31:0] value;
+
+    for (int e = 0; e < 8; e++) begin
+      if (overrun_mask[e]) begin
+        u_ring.write(engine_address(e, LOCAL_ECLEAR), 32'h1);
+        u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
+        if (value[1:0] != 0)
+          fail($sformatf("engine %0d: ESTATUS %08h after ECLEAR", e, value));
+      end
+    end
+  endtask
+
+  realtime window_start_ns = 0.0;
+  realtime window_end_ns   = 0.0;
+
+  // A whole case: configure, enable, windows back to back, idle, engine
+  // status. The first window after a reset is dropped, so a one-word
+  // window is sent first when the framing is not yet known.
+  task automatic run_case(input string name, input int windows, input int gap_max, inout int iteration_max);
+    load_case(name);
+    if (windows > case_windows)
+      windows = case_windows;
+    configure_case(1'b0);
+    enable_decoding();
+    if (u_syndrome.discarding)
+      send_resync();
+    clear_sticky(CONFIGURED | ENABLE);
+    window_start_ns = $realtime;
+    for (int w = 0; w < windows; w++)
+      send_window(w, gap_max, case_length - 1);
+    u_syndrome.stop();
+    wait_corrections();
+    window_end_ns = $realtime;
+    disable_decoding();
+    check_engines(1'b1, iteration_max);
+    check_sticky($sformatf("case %s", name));
+    if (overrun_mask != 0)
+      clear_overrun();
+  endtask
+
+  // ==========================================================================
+  // Memory BIST
+  // ==========================================================================
+
+  function automatic logic [11:0] march_element(input bit descending, input int operations,
+                                                 input logic [1:0] op0, input logic [1:0] op1,
+                                                 input logic [1:0] op2, input logic [1:0] op3);
+    return {op3, op2, op1, op0, 2'(operations - 1), descending, 1'b1};
+  endfunction
+
+  function automatic int march_operations(input logic [96:0] march_bits);
+    int total;
+
+    total = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (march_bits[12*i])
+        total += int'(march_bits[12*i+2 +: 2]) + 1;
+    end
+    return total * 256;
+  endfunction
+
+  // The register captures what was loaded, so a second scan reads it back
+  task automatic load_program(input logic [96:0] march_bits);
+    logic [127:0] captured;
+
+    u_tap.load_ir(IR_MBIST_PROG);
+    u_tap.shift_dr(97, 128'(march_bits), captured);
+    u_tap.shift_dr(97, 128'(march_bits), captured);
+    if (captured[96:0] != march_bits)
+      fail($sformatf("MBIST_PROG captured %025h, loaded %025h", captured[96:0], march_bits));
+  endtask
+
+  // Update with START set; returns the MBIST_CTRL value captured next
+  task automatic bist_start(input bit use_program, output logic [3:0] control);
+    logic [127:0] captured;
+
+    u_tap.load_ir(IR_MBIST_CTRL);
+    u_tap.shift_dr(4, 128'({use_program, 1'b1}), captured);
+    u_tap.shift_dr(4, 128'h0, captured);
+    control = captured[3:0];
+  endtask
+
+  task automatic bist_wait(output logic [3:0] control);
+    logic [127:0] captured;
+
+    control = 4'h0;
+    u_tap.load_ir(IR_MBIST_CTRL);
+    for (int poll = 0; poll < 400; poll++) begin
+      u_tap.shift_dr(4, 128'h0, captured);
+      control = captured[3:0];
+      if (control[1] && !control[0])
+        return;
+    end
+    fail("MBIST_CTRL never showed DONE");
+  endtask
+
+  task automatic bist_status(output logic [95:0] status);
+    logic [127:0] captured;
+
+    u_tap.load_ir(IR_STATUS);
+    u_tap.shift_dr(96, 128'h0, captured);
+    status = captured[95:0];
+  endtask
+
+  // A run from START to DONE, with the checks common to every run. An
+  // IDCODE scan while the run goes on must not stop it.
+  task automatic bist_run(input bit use_program, input logic [63:0] expected_fail,
+                          input int operations, output int cycles_taken);
+    logic [3:0]   control;
+    logic [95:0]  status;
+    logic [31:0]  value;
+    logic [127:0] captured;
+
+    bist_start(use_program, control);
+    ready_forbidden = 1'b1;
+    u_corrections.quiet = 1'b1;
+    forget_memories();
+    if (control[3])
+      fail("BIST START refused in idle");
+    if (!control[0] && !control[1])
+      fail($sformatf("MBIST_CTRL %04b after START: neither BUSY nor DONE", control));
+    u_tap.load_ir(IR_IDCODE);
+    u_tap.shift_dr(32, 128'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE during a BIST run %08h", captured[31:0]));
+    bist_wait(control);
+    ready_forbidden = 1'b0;
+    u_corrections.quiet = 1'b0;
+    if (control[2] != (expected_fail != 0))
+      fail($sformatf("MBIST_CTRL.FAIL %0b, expected %0b", control[2], expected_fail != 0));
+    bist_status(status);
+    cycles_taken = status[95:80];
+    if (status[63:0] != expected_fail)
+      fail($sformatf("TAP STATUS fail bits %016h, expected %016h", status[63:0], expected_fail));
+    if (!status[64] || status[65] || status[66])
+      fail($sformatf("TAP STATUS DONE %0b BUSY %0b REFUSED %0b after a run", status[64], status[65], status[66]));
+    if (status[79:67] != 0)
+      fail($sformatf("TAP STATUS bits 79:67 are %04h", status[79:67]));
+    if (cycles_taken < operations)
+      fail($sformatf("BIST took %0d cycles for %0d operations", cycles_taken, operations));
+    for (int e = 0; e < 8; e++) begin
+      u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
+      if (value[15:8] != expected_fail[8*e +: 8])
+        fail($sformatf("engine %0d: ESTATUS.BIST_FAIL %02h, expected %02h", e, value[15:8], expected_fail[8*e +: 8]));
+    end
+    u_ring.read(REG_CONTROL, value);
+    if (value[1:0] != 0)
+      fail($sformatf("CONTROL %08h after BIST: CONFIGURED and ENABLE must be clear", value));
+    u_ring.read(REG_STATUS, value);
+    if (value[ST_BIST_BUSY] || !value[ST_IDLE])
+      fail($sformatf("STATUS %08h after BIST: IDLE must be set and BIST_BUSY clear", value));
+  endtask
+
+  // Fail bit of the macro named by +fault_engine and +fault_macro
+  function automatic logic [63:0] expected_fault();
+    string engine_name;
+    string macro_name;
+    int    engine;
+    int    macro;
+
+    if (!$value$plusargs("fault_engine=%s", engine_name))
+      return 64'h0;
+    if (!$value$plusargs("fault_macro=%s", macro_name)) begin
+      fail("+fault_engine given without +fault_macro");
+      return 64'h0;
+    end
+    engine = -1;
+    for (int e = 0; e < 8; e++) begin
+      if (engine_name == $sformatf("u_engine_%0d", e) || engine_name == $sformatf("g_engine[%0d]", e))
+        engine = e;
+    end
+    macro = macro_index(macro_name);
+    if (engine < 0 || macro < 0) begin
+      fail($sformatf("fault at %s.%s names no engine and macro", engine_name, macro_name));
+      return 64'h0;
+    end
+    note($sformatf("stuck-at-1 on read bit 0 of %s in %s: STATUS bit %0d", macro_name, engine_name, 8 * engine + macro));
+    return 64'h1 << (8 * engine + macro);
+  endfunction
+
+  // Macro order of BIST_FAIL: posteriors 0 to 3, messages 0 to 2, schedule
+  function automatic int macro_index(input string name);
+    for (int k = 0; k < 4; k++) begin
+      if (name == $sformatf("u_post_%0d", k))
+        return k;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (name == $sformatf("u_msg_%0d", k))
+        return 4 + k;
+    end
+    if (name == "u_sched")
+      return 7;
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Decoding tests
+  // ==========================================================================
+
+  int iteration_max = 0;
+  int mbist_cycles  = 0;
+
+  // Back-to-back windows of the surface-code and hypergraph-product cases;
+  // the second is the sustained workload for power
+  task automatic test_workload();
+    run_case("surface", 2, 0, iteration_max);
+    run_case("hgp", 3, 0, iteration_max);
+    if (u_syndrome.min_interval > SLOT_CYCLES)
+      fail($sformatf("windows offered back to back were taken every %0d cycles, over %0d", u_syndrome.min_interval, SLOT_CYCLES));
+    if (iteration_max > ITERATION_LIMIT)
+      fail($sformatf("longest iteration %0d cycles over %0d", iteration_max, ITERATION_LIMIT));
+    $display("FIGURE window_interval_cycles %0d", u_syndrome.min_interval);
+    $display("FIGURE iteration_cycles %0d", iteration_max);
+    $display("FIGURE workload_from_ns %0d", longint'(window_start_ns));
+    $display("FIGURE workload_to_ns %0d", longint'(window_end_ns));
+  endtask
+
+  // Gaps, malformed windows, requests refused while decoding, ENABLE cleared
+  // with a window in flight, and a final window after a pause, on the
+  // 13-column code
+  task automatic test_framing();
+    logic [31:0] value;
+    logic [3:0]  control;
+    logic [7:0]  status;
+    logic [31:0] norm_before;
+    logic [31:0] word_before;
+    logic [31:0] broadcast_before;
+
+    load_case("cols13");
+    if (case_length < 3)
+      fail("case cols13 has windows under 3 words, so early and late syn_last cannot be sent");
+    configure_case(1'b0);
+    norm_before      = known[3][LOCAL_NORM];
+    word_before      = known[2][5];
+    broadcast_before = known[5][6];
+    enable_decoding();
+    send_resync();
+    clear_sticky(CONFIGURED | ENABLE);
+
+    // Gaps between words
+    send_window(0, 4, case_length - 1);
+
+    // Early syn_last
+    send_window(1, 1, case_length - 2);
+    check_sticky("after an early syn_last");
+    clear_sticky(CONFIGURED | ENABLE);
+    send_window(1, 0, case_length - 1);
+
+    // Requests refused while decoding
+    u_ring.write_once(engine_address(3, LOCAL_NORM), norm_before ^ 32'h11, status);
+    if (status != 8'h01)
+      fail($sformatf("engine register WRITE during decode: ring status %02h, expected TAKEN", status));
+    u_ring.write(engine_address(2, 9'h005), word_before ^ 32'h0000_0400);
+    u_ring.write(broadcast_address(9'h006), ~broadcast_before);
+    u_ring.write(REG_WINDOW, 32'h2);
+    u_ring.read(engine_address(1, LOCAL_CODE), value);
+    if (value != REFUSED_READ)
+      fail($sformatf("engine register READ during decode returned %08h", value));
+    expect_cfg_refused = 1'b1;
+    bist_start(1'b0, control);
+    if (!control[3] || control[0])
+      fail($sformatf("BIST START during decode: MBIST_CTRL %04b, expected REFUSED and not BUSY", control));
+    expect_bist_refused = 1'b1;
+    check_sticky("after refused requests");
+    clear_sticky(CONFIGURED | ENABLE);
+
+    // Late syn_last, two words past the end, then a late window that runs
+    // into a whole window
+    send_window(2, 0, case_length + 1);
+    for (int k = 0; k < case_length; k++)
+      u_syndrome.send_word(window_words[16 * 3 + k], 1'b0, 0, 3);
+    send_window(3, 0, case_length - 1);
+    check_sticky("after late syn_last");
+    clear_sticky(CONFIGURED | ENABLE);
+
+    // ENABLE cleared with a window in flight: its corrections still leave
+    send_window(2, 2, case_length - 1);
+    u_syndrome.stop();
+    disable_decoding();
+    wait_corrections();
+    u_ring.expect_read(engine_address(3, LOCAL_NORM), norm_before, 32'hFF, "NORM after a refused write");
+    u_ring.expect_read(engine_address(2, 9'h005), word_before, 32'hFFFF_FFFF, "schedule word after a refused write");
+    u_ring.expect_read(engine_address(5, 9'h006), broadcast_before, 32'hFFFF_FFFF, "schedule word after a refused broadcast");
+    u_ring.expect_read(REG_WINDOW, 32'(case_length), 32'h1F, "WINDOW after a refused write");
+    u_ring.expect_read(REG_CONTROL, CONFIGURED, 32'h103, "CONTROL after ENABLE cleared");
+
+    // A final window after a pause longer than a slot
+    enable_decoding();
+    repeat (2600) @(negedge clk);
+    send_window(3, 3, case_length - 1);
+    u_syndrome.stop();
+    wait_corrections();
+    disable_decoding();
+    check_engines(1'b1, iteration_max);
+    check_sticky("end of framing");
+  endtask
+
+  // The set with a 14-entry layer
+  task automatic test_codes();
+    run_case("rowsum", 2, 0, iteration_max);
+  endtask
+
+  task automatic test_overrun();
+    int unused;
+
+    unused = 0;
+    run_case("stall", 2, 0, unused);
+  endtask
+
+  // ==========================================================================
+  // Registers, ring and TAP at their nominal clocks
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [63:0]  returned;
+    logic         complete;
+    logic [31:0]  value;
+    logic [7:0]   status;
+    logic [127:0] captured;
+    logic [127:0] pattern;
+
+    // The first FETCH after reset finds no read
+    u_ring.fetch_once(value, status);
+    if (status != 8'h10)
+      fail($sformatf("first FETCH after reset: status %02h, expected EMPTY", status));
+
+    // Top registers at reset
+    u_ring.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    u_ring.expect_read(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL at reset");
+    u_ring.expect_read(REG_WINDOW, 32'd16, 32'h1F, "WINDOW at reset");
+    u_ring.expect_read(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS at reset");
+    u_ring.expect_read(REG_WINDOWS, 32'h0, 32'hFFFF_FFFF, "WINDOWS at reset");
+    u_ring.write(16'h00FF, 32'hFFFF_FFFF);
+    u_ring.expect_read(16'h00FF, 32'h0, 32'hFFFF_FFFF, "unused top address after a write");
+    u_ring.expect_read(16'h3000, REFUSED_READ, 32'hFFFF_FFFF, "read of the broadcast range");
+
+    // Frames for other nodes, NOP and an unknown command
+    u_ring.frame(4'h1, 4'h3, REG_WINDOW, 32'h5, 8'h5A, returned, complete);
+    if (!complete || returned != {4'h1, 4'h2, REG_WINDOW, 32'h5, 8'h5A})
+      fail($sformatf("frame with hop count 3 returned %016h", returned));
+    u_ring.frame(4'h0, 4'h0, 16'h1234, 32'hCAFEF00D, 8'h77, returned, complete);
+    if (!complete || returned != {4'h0, 4'hF, 16'h1234, 32'hCAFEF00D, 8'h00})
+      fail($sformatf("NOP frame returned %016h", returned));
+    u_ring.frame(4'h9, 4'h0, REG_WINDOW, 32'h4, 8'h00, returned, complete);
+    if (!complete || returned != {4'h9, 4'hF, REG_WINDOW, 32'h4, 8'h80})
+      fail($sformatf("frame with command 9 returned %016h", returned));
+
+    // WINDOW limits; the frames above must not have written it
+    u_ring.write(REG_WINDOW, 32'd17);
+    expect_cfg_refused = 1'b1;
+    u_ring.expect_read(REG_WINDOW, 32'd16, 32'h1F, "WINDOW after frames for other nodes and a write of 17");
+    u_ring.write(REG_WINDOW, 32'd0);
+    check_sticky("after WINDOW out of range");
+    u_ring.write(REG_WINDOW, 32'd1);
+    u_ring.expect_read(REG_WINDOW, 32'd1, 32'h1F, "WINDOW written 1");
+    clear_sticky(32'h0);
+    u_ring.expect_read(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after CLEAR");
+
+    // ENABLE without CONFIGURED
+    u_ring.write(REG_CONTROL, ENABLE);
+    expect_enable_refused = 1'b1;
+    u_ring.expect_read(REG_CONTROL, 32'h0, 32'h103, "CONTROL after ENABLE without CONFIGURED");
+    check_sticky("after a refused ENABLE");
+    clear_sticky(32'h0);
+
+    // Engine registers and a schedule word of the first and last engine
+    for (int e = 0; e < 8; e += 7) begin
+      u_ring.expect_read(engine_address(e, LOCAL_NORM), 32'h0, 32'hFF, "NORM at reset");
+      u_ring.write(engine_address(e, LOCAL_CODE), {16'h0, 8'(e * 16 + 3), 2'b00, 6'(e + 20)});
+      u_ring.write(engine_address(e, 9'h011), 32'h0100_0000 * e + 32'h00AB_CDEF);
+      u_ring.expect_read(engine_address(e, LOCAL_CODE), {16'h0, 8'(e * 16 + 3), 2'b00, 6'(e + 20)}, 32'hFF3F, "CODE");
+      u_ring.expect_read(engine_address(e, 9'h011), 32'h0100_0000 * e + 32'h00AB_CDEF, 32'hFFFF_FFFF, "schedule word");
+    end
+
+    // Frames during a core reset are refused, and nothing is written
+    assert_core_reset();
+    fork
+      hold_reset(63, 4, 0);
+      begin
+        repeat (3) @(posedge ring_clk);
+        u_ring.write_once(engine_address(7, 9'h011), 32'h0, status);
+        if (status != 8'h02)
+          fail($sformatf("WRITE during a core reset: status %02h, expected REFUSED", status));
+      end
+    join
+    release_core_reset();
+    u_ring.expect_read(engine_address(7, 9'h011), 32'h0700_0000 + 32'h00AB_CDEF, 32'hFFFF_FFFF,
+                       "schedule word after a WRITE refused in reset");
+    u_ring.expect_read(engine_address(7, LOCAL_CODE), 32'h0, 32'hFF3F, "CODE cleared by rst_n");
+    check_sticky("after a core reset");
+
+    // TAP: IDCODE without an instruction after reset, BYPASS by its code and
+    // by an unused one
+    u_tap.shift_dr(32, 128'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after reset %08h", captured[31:0]));
+    pattern = 128'h5_A3C9;
+    u_tap.load_ir(IR_BYPASS);
+    u_tap.shift_dr(21, pattern, captured);
+    if (captured[20:0] != {pattern[19:0], 1'b0})
+      fail($sformatf("BYPASS shifted %06h for %06h", captured[20:0], pattern[20:0]));
+    u_tap.load_ir(4'h9);
+    u_tap.shift_dr(21, pattern, captured);
+    if (captured[20:0] != {pattern[19:0], 1'b0})
+      fail($sformatf("unused instruction 9 shifted %06h, expected BYPASS", captured[20:0]));
+    u_tap.reset_by_tms();
+    u_tap.shift_dr(32, 128'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after a TMS reset %08h", captured[31:0]));
+  endtask
+
+  // ==========================================================================
+  // Memory BIST tests
+  // ==========================================================================
+
+  // A failing program, March C- after it, a passing program other than
+  // March C-, and ENABLE refused until CONFIGURED is set. With a fault
+  // plusarg only that macro fails, and a program that writes and reads ones
+  // cannot see the stuck-at-1.
+  task automatic test_mbist();
+    logic [11:0] elements [8];
+    logic [96:0] march_bits;
+    logic [63:0] fault_bits;
+    int          cycles_taken;
+
+    fault_bits = expected_fault();
+
+    if (fault_bits == 0) begin
+      foreach (elements[i]) elements[i] = 12'h0;
+      elements[0] = march_element(1'b0, 1, W0, R0, R0, R0);
+      elements[1] = march_element(1'b0, 1, R1, R0, R0, R0);
+      march_bits = {1'b1, elements[7], elements[6], elements[5], elements[4], elements[3], elements[2], elements[1], elements[0]};
+      load_program(march_bits);
+      bist_run(1'b1, 64'hFFFF_FFFF_FFFF_FFFF, march_operations(march_bits), cycles_taken);
+    end
+
+    bist_run(1'b0, fault_bits, MARCH_C_OPS, cycles_taken);
+    mbist_cycles = cycles_taken;
+    note($sformatf("March C- took %0d cycles", cycles_taken));
+    if (cycles_taken > MBIST_LIMIT)
+      fail($sformatf("March C- took %0d cycles, over %0d", cycles_taken, MBIST_LIMIT));
+    $display("FIGURE mbist_cycles %0d", mbist_cycles);
+
+    // ENABLE refused after BIST until CONFIGURED is set
+    u_ring.write(REG_CONTROL, ENABLE);
+    expect_enable_refused = 1'b1;
+    u_ring.expect_read(REG_CONTROL, 32'h0, 32'h103, "CONTROL after ENABLE following BIST");
+    check_sticky("after ENABLE refused following BIST");
+    clear_sticky(32'h0);
+    u_ring.write(REG_CONTROL, CONFIGURED);
+    u_ring.write(REG_CONTROL, CONFIGURED | ENABLE);
+    u_ring.expect_read(REG_CONTROL, CONFIGURED | ENABLE, 32'h103, "CONTROL after CONFIGURED and ENABLE");
+    disable_decoding();
+    u_ring.write(REG_CONTROL, 32'h0);
+
+    foreach (elements[i]) elements[i] = 12'h0;
+    if (fault_bits == 0) begin
+      elements[0] = march_element(1'b1, 1, W1, R0, R0, R0);
+      elements[1] = march_element(1'b1, 2, R1, W0, R0, R0);
+      elements[2] = march_element(1'b0, 3, R0, W1, R1, R0);
+      elements[3] = march_element(1'b0, 1, R1, R0, R0, R0);
+    end else begin
+      elements[0] = march_element(1'b0, 1, W1, R0, R0, R0);
+      elements[1] = march_element(1'b1, 1, R1, R0, R0, R0);
+    end
+    march_bits = {1'b1, elements[7], elements[6], elements[5], elements[4], elements[3], elements[2], elements[1], elements[0]};
+    load_program(march_bits);
+    bist_run(1'b1, 64'h0, march_operations(march_bits), cycles_taken);
+    note($sformatf("program of %0d operations took %0d cycles", march_operations(march_bits), cycles_taken));
+  endtask
+
+  // ==========================================================================
+  // Reset tests
+  // ==========================================================================
+
+  // Each reset alone while windows decode: ring_rst_n cutting a frame and
+  // after a taken write, trst_n cutting a scan, then rst_n with one window
+  // in flight and the next half received. Last, trst_n during a BIST run.
+  task automatic test_resets();
+    logic [63:0]  returned;
+    logic         complete;
+    logic [31:0]  value;
+    logic [7:0]   status;
+    logic [127:0] captured;
+    logic [3:0]   ir_captured;
+    logic [3:0]   control;
+    logic [95:0]  bist;
+    int           cycles_taken;
+
+    load_case("cols13");
+    configure_case(1'b0);
+    enable_decoding();
+    send_resync();
+    clear_sticky(CONFIGURED | ENABLE);
+
+    send_window(0, 0, case_length - 1);
+
+    // ring_rst_n in byte 3 of a frame: dropped, not applied
+    u_ring.write(engine_address(0, LOCAL_NORM), 32'h0);
+    expect_cfg_refused = 1'b1;
+    u_ring.drop_expected = 1'b1;
+    fork
+      u_ring.frame(4'h1, 4'h0, REG_CONTROL, CLEAR | CONFIGURED | ENABLE, 8'h00, returned, complete);
+      begin
+        wait (ring_in_valid);
+        repeat (3) @(posedge ring_clk);
+        ring_reset_pulse(4, 8);
+      end
+    join
+    u_ring.drop_expected = 1'b0;
+    if (complete)
+      fail("a frame cut by ring_rst_n came out whole");
+
+    // First frame after the reset: FETCH finds no read
+    u_ring.fetch_once(value, status);
+    if (status != 8'h10)
+      fail($sformatf("FETCH in the first cycle after ring_rst_n: status %02h, expected EMPTY", status));
+    check_sticky("after a frame cut by ring_rst_n");
+
+    // A WRITE taken three cycles before ring_rst_n completes in the core
+    u_ring.write(REG_CONTROL, CLEAR | CONFIGURED | ENABLE);
+    expect_cfg_refused = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    ring_reset_pulse(4, 8);
+    u_ring.expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read in the first cycle after ring_rst_n");
+    check_sticky("after a WRITE taken before ring_rst_n");
+
+    // trst_n in the middle of a scan, then an instruction in the first tck
+    // cycle after it
+    u_tap.load_ir(IR_BYPASS);
+    fork
+      u_tap.shift_dr(64, 128'hFFFF_0000_FFFF_0000, captured);
+      begin
+        repeat (20) @(posedge tck);
+        tap_reset_pulse(2);
+      end
+    join
+    u_tap.leave_reset();
+    u_tap.shift_ir(IR_STATUS, ir_captured);
+    if (ir_captured != 4'b0101)
+      fail($sformatf("first instruction after trst_n: IR captured %04b", ir_captured));
+    tap_reset_pulse(2);
+    u_tap.leave_reset();
+    u_tap.shift_dr(32, 128'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE selected by trst_n %08h", captured[31:0]));
+
+    // rst_n with window 1 decoding and window 2 two words in
+    fork
+      begin
+        send_window(1, 0, case_length - 1);
+        send_window(2, 0, case_length - 1);
+      end
+      begin
+        wait (u_syndrome.windows_accepted >= 2 && u_syndrome.count >= case_length - 1);
+        core_reset_pulse(64, 4);
+        u_ring.write(REG_CONTROL, ENABLE);
+        if (syn_ready)
+          fail("syn_ready high after rst_n, before ENABLE");
+        u_ring.expect_read(REG_CONTROL, 32'h0, 32'h103, "CONTROL after rst_n");
+        u_ring.expect_read(REG_WINDOW, 32'd16, 32'h1F, "WINDOW after rst_n");
+        u_ring.expect_read(REG_WINDOWS, 32'h0, 32'hFFFF_FFFF, "WINDOWS after rst_n");
+        expect_enable_refused = 1'b1;
+        check_sticky("after rst_n");
+        clear_sticky(32'h0);
+        u_ring.expect_read(engine_address(4, LOCAL_CODE), 32'h0, 32'hFF3F, "CODE after rst_n");
+        u_ring.expect_read(engine_address(4, LOCAL_ESTATUS), 32'h0, 32'hFF03, "ESTATUS after rst_n");
+
+        // Registers again; the schedule macros kept their words. The word
+        // held on the port is taken in the first cycle syn_ready is high.
+        configure_case(1'b1);
+        enable_decoding();
+      end
+    join
+    send_window(3, 0, case_length - 1);
+    u_syndrome.stop();
+    wait_corrections();
+    disable_decoding();
+    check_engines(1'b1, iteration_max);
+    check_sticky("after rst_n and decoding");
+
+    // BIST through a TAP reset: the run goes on and its result stays
+    bist_start(1'b0, control);
+    forget_memories();
+    ready_forbidden = 1'b1;
+    if (control[3])
+      fail("BIST START refused in idle");
+    tap_reset_pulse(2);
+    u_tap.leave_reset();
+    bist_wait(control);
+    ready_forbidden = 1'b0;
+    bist_status(bist);
+    cycles_taken = bist[95:80];
+    if (bist[63:0] != 0 || !bist[64] || bist[65])
+      fail($sformatf("BIST across trst_n: STATUS %024h", bist));
+    if (cycles_taken < MARCH_C_OPS || cycles_taken > MBIST_LIMIT)
+      fail($sformatf("BIST across trst_n took %0d cycles", cycles_taken));
+    $display("FIGURE mbist_cycles %0d", cycles_taken);
+  endtask
+
+  // All resets together at their minimum lengths, from states left by
+  // random traffic, with the first access on each interface straight after
+  task automatic test_reset_all();
+    logic [127:0] captured;
+    logic [3:0]   control;
+    logic [31:0]  value;
+    logic [7:0]   ring_status;
+    int           cycles_taken;
+
+    for (int round = 0; round < 2; round++) begin
+      longint start_at;
+      bit     traffic;
+
+      bist_start(1'b0, control);
+      forget_memories();
+      start_at = cycle + 100 + random_below(2600);
+      traffic  = 1'b1;
+      fork
+        while (traffic) begin
+          u_ring.write_once(16'h00F0 + 16'(random_below(15)), random_below(32'hFFFF_FFFF), ring_status);
+          u_ring.idle(random_below(4));
+        end
+        while (traffic) begin
+          u_tap.load_ir(IR_MBIST_CTRL);
+          u_tap.shift_dr(4, 128'h0, captured);
+        end
+        begin
+          wait (cycle >= start_at);
+          traffic = 1'b0;
+          u_ring.drop_expected = 1'b1;
+          ring_lost_allowed    = 1'b1;
+
+          // Each pin released once its own minimum has passed
+          @(posedge clk);
+          #(clk_period_ns * 0.2);
+          rst_n      = 1'b0;
+          ring_rst_n = 1'b0;
+          trst_n     = 1'b0;
+          u_tap.abort = 1'b1;
+          ready_forbidden = 1'b1;
+          u_syndrome.core_reset();
+          u_corrections.cut();
+          u_syndrome.accepted.delete();
+          u_syndrome.previous_accept = -1;
+          windows_since_reset = 0;
+          note($sformatf("round %0d: all resets at cycle %0d", round, cycle));
+          fork
+            begin
+              hold_reset(8, 4, 0);
+              @(negedge ring_clk);
+              ring_rst_n = 1'b1;
+            end
+            begin
+              hold_reset(0, 0, 2);
+              #(tck_period_ns * 0.1);
+              trst_n = 1'b1;
+              u_tap.abort = 1'b0;
+            end
+            begin
+              hold_reset(64, 4, 0);
+              release_core_reset();
+            end
+          join
+        end
+      join
+      u_ring.drop_expected = 1'b0;
+
+      // First accesses
+      fork
+        begin
+          u_tap.leave_reset();
+          u_tap.shift_dr(32, 128'h0, captured);
+          if (captured[31:0] != IDCODE_VALUE)
+            fail($sformatf("IDCODE after all resets %08h", captured[31:0]));
+        end
+        begin
+          u_ring.fetch_once(value, ring_status);
+          if (ring_status != 8'h10)
+            fail($sformatf("first FETCH after all resets: status %02h, expected EMPTY", ring_status));
+          u_ring.expect_read(REG_CONTROL, 32'h0, 32'h103, "CONTROL after all resets");
+          u_ring.expect_read(REG_WINDOW, 32'd16, 32'h1F, "WINDOW after all resets");
+          u_ring.read(REG_STATUS, value);
+          if (value[ST_IDLE] != 1'b1 || value[ST_BIST_BUSY] || value[ST_FRAME_ERR] || value[ST_CFG_REFUSED]
+              || value[ST_ENABLE_REFUSED] || value[ST_BIST_REFUSED])
+            fail($sformatf("STATUS %08h after all resets", value));
+          u_ring.expect_read(engine_address(round * 7, LOCAL_ESTATUS), 32'h0, 32'hFF03, "ESTATUS after all resets");
+        end
+      join
+      clear_sticky(32'h0);
+    end
+
+    // A clean run after the resets
+    bist_run(1'b0, 64'h0, MARCH_C_OPS, cycles_taken);
+    if (cycles_taken > MBIST_LIMIT)
+      fail($sformatf("March C- after all resets took %0d cycles", cycles_taken));
+    $display("FIGURE mbist_cycles %0d", cycles_taken);
+  endtask
+
+  // A WRITE whose handshake into the core is cut by a reset that starts in
+  // each clk cycle in turn. Kind 0 is rst_n, 1 ring_rst_n, 2 both.
+  int sweep_applied = 0;
+  int sweep_refused = 0;
+  int sweep_dropped = 0;
+  int sweep_lost    = 0;
+
+  task automatic sweep_one(input int kind, input int offset, inout logic [31:0] value_now);
+    logic [63:0] returned;
+    logic        complete;
+    logic [31:0] value_new;
+    logic [31:0] value_back;
+    logic [31:0] status;
+    longint      start_cycle;
+
+    value_new = value_now + 32'h0001_0001;
+    ring_lost_allowed = 1'b1;
+    u_ring.drop_expected = (kind != 0);
+    fork
+      u_ring.frame(4'h1, 4'h0, engine_address(0, 9'h000), value_new, 8'h00, returned, complete);
+      begin
+        // Offsets count clk cycles from the frame's first byte
+        wait (ring_in_valid);
+        start_cycle = cycle;
+        while (cycle < start_cycle + offset)
+          @(posedge clk);
+        case (kind)
+          0: core_reset_pulse(64, 4);
+          1: ring_reset_pulse(4, 8);
+          default: begin
+            assert_core_reset();
+            ring_rst_n = 1'b0;
+            fork
+              begin
+                hold_reset(8, 4, 0);
+                @(negedge ring_clk);
+                ring_rst_n = 1'b1;
+              end
+              begin
+                hold_reset(63, 4, 0);
+                release_core_reset();
+              end
+            join
+          end
+        endcase
+      end
+    join
+    u_ring.drop_expected = 1'b0;
+    repeat (4) @(posedge ring_clk);
+
+    u_ring.read(engine_address(0, 9'h000), value_back);
+    u_ring.read(REG_STATUS, status);
+    if (value_back == value_new) begin
+      sweep_applied++;
+      if (complete && returned[7:0] == 8'h02)
+        fail($sformatf("reset %0d at offset %0d: a REFUSED WRITE was applied", kind, offset));
+    end else if (value_back == value_now) begin
+      if (kind == 0 && complete && returned[7:0] == 8'h01 && !status[ST_RING_LOST])
+        fail($sformatf("rst_n at offset %0d: WRITE taken but neither applied nor reported as RING_LOST", offset));
+      if (complete && returned[7:0] == 8'h02)
+        sweep_refused++;
+      else
+        sweep_dropped++;
+    end else begin
+      fail($sformatf("reset %0d at offset %0d: word is %08h, neither %08h nor %08h", kind, offset, value_back, value_now, value_new));
+    end
+    if (status[ST_RING_LOST])
+      sweep_lost++;
+    value_now = value_back;
+
+    // The handshake works again
+    clear_sticky(32'h0);
+    u_ring.expect_read(REG_STATUS, 32'h1, 32'h7F, "STATUS after CLEAR in the sweep");
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] value_now;
+    string       names [3];
+
+    names[0] = "rst_n";
+    names[1] = "ring_rst_n";
+    names[2] = "rst_n and ring_rst_n";
+    u_ring.write(engine_address(0, 9'h000), 32'h0000_0000);
+    value_now = 32'h0;
+    for (int kind = 0; kind < 3; kind++) begin
+      int span;
+
+      sweep_applied = 0;
+      sweep_refused = 0;
+      sweep_dropped = 0;
+      sweep_lost    = 0;
+      span = int'(30.0 * ring_period_ns / clk_period_ns);
+      for (int offset = 0; offset < span; offset += (kind == 0) ? 1 : 2)
+        sweep_one(kind, offset, value_now);
+      note($sformatf("%s swept over %0d clk cycles: %0d applied, %0d refused, %0d dropped, %0d with RING_LOST",
+                     names[kind], span, sweep_applied, sweep_refused, sweep_dropped, sweep_lost));
+      if (sweep_applied == 0)
+        fail($sformatf("%s sweep: no WRITE was applied, so the sweep did not reach past the handshake", names[kind]));
+      if (kind != 0 && sweep_dropped == 0)
+        fail($sformatf("%s sweep: no frame was dropped, so the sweep did not start inside the frame", names[kind]));
+      if (kind == 0 && sweep_refused == 0)
+        fail($sformatf("%s sweep: no WRITE was refused, so the sweep did not start inside the reset", names[kind]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  task automatic finish_run();
+    int total;
+
+    total = errors + u_ring.errors + u_tap.errors + u_syndrome.errors + u_corrections.errors;
+    if (decode_latency >= 0)
+      $display("FIGURE decode_latency_cycles %0d", latency_max);
+    note($sformatf("%0d correction streams compared (%0d words), %0d ring frames, %0d refusals retried",
+                   streams_checked, words_checked, u_ring.frames, u_ring.refusals));
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (cycle >= 2);
+    power_on();
+    case (test_name)
+      "workload":    test_workload();
+      "framing":     test_framing();
+      "codes":       test_codes();
+      "overrun":     test_overrun();
+      "registers":   test_registers();
+      "resets":      test_resets();
+      "reset_all":   test_reset_all();
+      "reset_sweep": test_reset_sweep();
+      "mbist":       test_mbist();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(negedge clk);
+    if (u_syndrome.accepted.size() != 0)
+      fail($sformatf("%0d accepted windows never sent corrections", u_syndrome.accepted.size()));
+    finish_run();
+  end
+
+endmodule
