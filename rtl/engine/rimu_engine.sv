@@ -549,6 +549,19 @@ module rimu_engine (
   // Check-node lanes and message FIFO
   // ==========================================================================
 
+  // Each group of eight lanes takes its own copy of the NORM fields, which
+  // cuts their fan-out. The copies follow the register a cycle later, and
+  // NORM only changes between windows.
+  logic [3:0][3:0] group_alpha;
+  logic [3:0][3:0] group_beta;
+  logic [3:0][4:0] group_keep;
+
+  always_ff @(posedge clk) begin
+    group_alpha <= {4{alpha}};
+    group_beta  <= {4{beta}};
+    group_keep  <= {4{keep}};
+  end
+
   logic [LANES-1:0][WORD_BITS-1:0] check_word;
   logic [LANES-1:0][WORD_BITS-1:0] stored_word;
   logic [LANES-1:0]                check_signs;
@@ -565,12 +578,12 @@ module rimu_engine (
       .position        (position),
       .syndrome        (syndrome_row[i]),
       .copy            (copy),
-      .alpha           (alpha),
+      .alpha           (group_alpha[i/8]),
       .update          (update),
       .stored_word     (stored_word[i]),
       .damp_partner    (damp_partner),
-      .beta            (beta),
-      .keep            (keep),
+      .beta            (group_beta[i/8]),
+      .keep            (group_keep[i/8]),
       .new_message     (new_message[i]),
       .finish_partner  (finish_partner),
       .posterior_out   (lane_posterior[i])
