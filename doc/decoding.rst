@@ -126,8 +126,11 @@ An entry issues in the first cycle t that meets all of:
 
 The decode ends with the last posterior write of iteration 11, in cycle
 ``w_last``. It has overrun when ``w_last > 2047``: the sequencer then stops
-issuing at cycle 2048, the result has ``ok`` low, and ``ESTATUS.OVERRUN`` is
-set. Iteration i lasts ``t_first[i+1] - t_first[i]`` cycles (i < 11), and
+issuing at cycle 2048, the result has ``ok`` low, ``ESTATUS.OVERRUN`` is
+set, and ``ITIME`` reads 0xFFFFF for that window. Writes already scheduled
+still land while the hard-decision pass reads, so the overrunning engine's
+posteriors are not defined; its weight and unsatisfied count are reported as
+2,047 (interface specification, section 3.2). Iteration i lasts ``t_first[i+1] - t_first[i]`` cycles (i < 11), and
 iteration 11 lasts ``w_last + 1 - t_first[11]``. A schedule meets the budget
 when every iteration lasts at most 160 cycles and ``w_last + 1 - 128`` is at
 most 1,920.

@@ -231,7 +231,10 @@ the cycle in which ``corr_last`` is high is fixed (``DECODE_LATENCY``, at
 most 2,300 cycles) for every window, whatever the gaps between windows.
 
 Selection. An engine's candidate is consistent when its residual set
-syndrome is zero and it did not overrun. Among consistent candidates the one
+syndrome is zero and it did not overrun. An engine whose decode overran, or
+whose schedule set ``CFG_ERR``, reports the largest weight and unsatisfied
+count (2,047 each), so it is chosen only when every engine failed so; its
+correction words are then not defined and ``corr_ok`` is low. Among consistent candidates the one
 of least weight wins, ties to the lower engine number. With none consistent,
 the candidate with the fewest unsatisfied checks wins, ties to the lower
 engine number, and ``corr_ok`` is low.

@@ -124,10 +124,15 @@ module rimu_engine_decision (
     end
   end
 
+  // An overrun or a schedule error reports the largest weight and count, so
+  // the selector takes this engine only when every engine failed the same way.
+  logic result_failed;
+
+  assign result_failed = overrun | schedule_error;
   assign result_valid  = !slot_start & (slot_cycle == RESULT);
-  assign result_ok     = result_valid & (unsat == 11'd0) & !overrun & !schedule_error;
-  assign result_weight = result_valid ? weight : 11'd0;
-  assign result_unsat  = result_valid ? unsat : 11'd0;
+  assign result_ok     = result_valid & (unsat == 11'd0) & !result_failed;
+  assign result_weight = result_valid ? (result_failed ? 11'h7FF : weight) : 11'd0;
+  assign result_unsat  = result_valid ? (result_failed ? 11'h7FF : unsat) : 11'd0;
 
   // ==========================================================================
   // Correction stream
