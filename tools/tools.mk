@@ -19,8 +19,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
 # A layout stage is one Tcl script, run to its end with a fixed thread count.
+# The layout tool's options beyond OpenROAD's come from LAYOUT_EXTRAS.
 PNR_THREADS  ?= 8
-PNR_RUN       = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+LAYOUT_EXTRAS := tools/layout.tcl
+PNR_RUN       = LAYOUT_EXTRAS=$(LAYOUT_EXTRAS) $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Pictures come from the open tool, which can read a DEF and draw it.
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
