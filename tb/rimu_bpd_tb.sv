@@ -157,6 +157,7 @@ module rimu_bpd_tb;
   // ==========================================================================
 
   string       test_name = "workload";
+  string       case_root = "tests/cases/";
   int unsigned seed = 1;
   int unsigned random_state = 32'h1234_5678;
   int          errors = 0;
@@ -253,7 +254,6 @@ module rimu_bpd_tb;
 
   localparam int CONFIG_MAX = 2065;
 
-  string       case_root = "tests/cases/";
   string       case_name = "";
   logic [31:0] meta [7];
   logic [47:0] config_lines [CONFIG_MAX];
