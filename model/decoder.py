@@ -9,6 +9,8 @@ import numpy as np
 from schedule import (DMAX, ITERATIONS, MAX_ENTRIES, SCHEDULE_WORDS, TRANSFORM_BASE,
                       ScheduleError, sequencer_timing, unpack_entry, unpack_transform)
 
+FAILED_COUNT = 2047
+
 Z = 32
 ENGINES = 8
 WINDOW_WORDS = 16
@@ -241,8 +243,13 @@ def hard_decision(config, entries, layers, timing, posteriors, messages, syndrom
     for c in range(config.ncols):
         corrections[:, c] = (decision[:, c, :].astype(np.uint64) * place).sum(axis=1)
 
+    # A cut decode reports the largest weight and count (interface
+    # specification, section 3.2), so the selector passes over it.
     overrun = timing.overrun
     ok = (unsat == 0) & (not overrun)
+    if overrun:
+        weight = np.full_like(weight, FAILED_COUNT)
+        unsat = np.full_like(unsat, FAILED_COUNT)
     return EngineResult(ok=ok, weight=weight, unsat=unsat, corrections=corrections,
                         overrun=overrun, cfg_err=False, timing=timing,
                         posteriors=posteriors, messages=messages, syndrome=syndrome)

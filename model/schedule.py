@@ -98,6 +98,8 @@ class Timing:
         return count
 
     def itime(self):
+        if self.overrun:
+            return 0xFFFFF
         return min(self.longest_iteration, 255) | (self.decode_cycles & 0xFFF) << 8
 
 
