@@ -704,7 +704,8 @@ module rimu_bpd_tb;
         continue;
       u_ring.read(engine_address(e, LOCAL_ITIME), value);
       if (timing_lines[e][31]) begin
-        note($sformatf("engine %0d overruns: ITIME %08h not compared", e, value));
+        if (value[19:0] != 20'hFFFFF)
+          fail($sformatf("case %s engine %0d overruns: ITIME %05h, expected FFFFF", case_name, e, value[19:0]));
       end else begin
         if (value[19:0] != timing_lines[e][19:0])
           fail($sformatf("case %s engine %0d: ITIME %05h, model %05h", case_name, e, value[19:0], timing_lines[e][19:0]));
