@@ -1,5 +1,5 @@
 # ==========================================================================
-# rimu_engine.mk : engine partition stages, synthesis to placement
+# rimu_engine.mk : engine partition stages, synthesis to hand-off
 # ==========================================================================
 
 ENGINE     := rimu_engine
@@ -108,9 +108,114 @@ $(ENGINE_DIR)/reports/3_place_ir.rpt: $(ENGINE_DIR)/3_place.odb $(ENGINE_FLOW) f
 	$(call engine_stage,ir.tcl,3_place_ir,LIB_FILES='$(TT_LIBS)')
 
 # --------------------------------------------------------------------------
+# 4. Clock tree
+# --------------------------------------------------------------------------
+# From here on every stage times its modes at the slow and fast corners.
+ENGINE_TIMED_SETTINGS = $(ENGINE_LAYOUT_SETTINGS) $(FF_LIBS)
+ENGINE_TIMED_ENV      = FAST_LIB_FILES='$(FF_LIBS)'
+
+$(ENGINE_DIR)/4_cts.key: $(ENGINE_DIR)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/cts.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_TIMED_SETTINGS))
+
+$(ENGINE_DIR)/4_cts.odb: $(ENGINE_DIR)/4_cts.key
+	$(call engine_stage,cts.tcl,4_cts,$(ENGINE_TIMED_ENV))
+
+# --------------------------------------------------------------------------
+# 5. Routing
+# --------------------------------------------------------------------------
+# The global route is judged for overflow and timing before the detailed
+# route starts, which refuses a route that fails either.
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(ENGINE_DIR)/5_1_grt.key: $(ENGINE_DIR)/4_cts.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/route.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_TIMED_SETTINGS))
+
+$(ENGINE_DIR)/5_1_grt.odb: $(ENGINE_DIR)/5_1_grt.key
+	$(call engine_stage,route.tcl,5_1_grt,$(ENGINE_TIMED_ENV) ROUTE_STEP=global)
+
+$(ENGINE_DIR)/5_route.key: $(ENGINE_DIR)/5_1_grt.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/route.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_TIMED_SETTINGS))
+
+$(ENGINE_DIR)/5_route.odb: $(ENGINE_DIR)/5_route.key
+	$(call engine_stage,route.tcl,5_route,$(ENGINE_TIMED_ENV) ROUTE_STEP=detail)
+
+# The ECO stage repairs the routed database on extracted wires.
+$(ENGINE_DIR)/5_eco.key: $(ENGINE_DIR)/5_route.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/eco.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_TIMED_SETTINGS) $(RCX_RULES))
+
+$(ENGINE_DIR)/5_eco.odb: $(ENGINE_DIR)/5_eco.key
+	$(call engine_stage,eco.tcl,5_eco,$(ENGINE_TIMED_ENV) RCX_RULES=$(RCX_RULES))
+
+# --------------------------------------------------------------------------
+# 6. Final layout and GDS
+# --------------------------------------------------------------------------
+$(ENGINE_DIR)/6_final.key: $(ENGINE_DIR)/5_eco.odb $(ENGINE_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/finish.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_TIMED_SETTINGS) $(RCX_RULES))
+
+$(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.v &: $(ENGINE_DIR)/6_final.key
+	$(call engine_stage,finish.tcl,6_final,$(ENGINE_TIMED_ENV) RCX_RULES=$(RCX_RULES))
+
+# KLayout merges the kit's cell layouts into the routed DEF. The kit has no
+# layout of its fake memories, so they stay empty cells.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def flow/lib/gds_merge.py
+	@echo "$(ENGINE) gds: $@"
+	@DEF_FILE=$< GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+	    MACRO_LEFS='$(MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' ALLOW_EMPTY='fake(ram|regfile).*' \
+	    $(KLAYOUT_PYTHON) flow/lib/gds_merge.py > $(ENGINE_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { tail -20 $(ENGINE_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -3 $(ENGINE_DIR)/logs/6_final_gds.log
+
+$(ENGINE_DIR)/6_final.png: $(ENGINE_DIR)/6_final.def flow/lib/picture.tcl
+	@echo "$(ENGINE) picture: $@"
+	@$(ENGINE_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl > $(ENGINE_DIR)/logs/6_final_picture.log 2>&1 \
+	    || { tail -20 $(ENGINE_DIR)/logs/6_final_picture.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# 7. Hand-off views
+# --------------------------------------------------------------------------
+# Abstract, timing model and SPEF of each corner, one session a corner. The
+# models' constraints are the engine's without set_driving_cell.
+ENGINE_VIEWS     := $(ENGINE_DIR)/views
+ENGINE_VIEWS_SDC := $(ENGINE_VIEWS)/rimu_engine_views.sdc
+ENGINE_CORNERS   := slow typical fast
+
+$(ENGINE_VIEWS_SDC): $(ENGINE_SDC)
+	@mkdir -p $(@D)
+	@grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
+	@if grep -q set_driving_cell $@ || ! grep -q set_driving_cell $<; then \
+	    echo "views: set_driving_cell not taken out of $<"; rm -f $@; exit 1; fi
+
+ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/rimu_engine.lef \
+    $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rimu_engine_$(corner).lib $(ENGINE_VIEWS)/rimu_engine_$(corner).spef)
+
+$(ENGINE_VIEW_FILES) &: $(ENGINE_DIR)/6_final.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/views.tcl
+	$(call engine_stage,views.tcl,7_views_slow,VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_SDC=$(ENGINE_VIEWS_SDC) RCX_RULES=$(RCX_RULES) CORNER=slow)
+	$(call engine_stage,views.tcl,7_views_typical,VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_SDC=$(ENGINE_VIEWS_SDC) RCX_RULES=$(RCX_RULES) CORNER=typical LIB_FILES='$(TT_LIBS)')
+	$(call engine_stage,views.tcl,7_views_fast,VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_SDC=$(ENGINE_VIEWS_SDC) RCX_RULES=$(RCX_RULES) CORNER=fast LIB_FILES='$(FF_LIBS)')
+	@cp $(ENGINE_SDC) $(ENGINE_VIEWS)/rimu_engine.sdc
+	@cp $(ENGINE_DIR)/6_final.v $(ENGINE_VIEWS)/rimu_engine.v
+
+# --------------------------------------------------------------------------
+# 8. Sign-off
+# --------------------------------------------------------------------------
+signoff-engine: $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/$(ENGINE).toml
+
+# --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 .PHONY: synth-engine floorplan-engine place-engine ir-engine ci-engine
+.PHONY: cts-engine route-engine eco-engine gds-engine views-engine signoff-engine
+
+cts-engine: $(ENGINE_DIR)/4_cts.odb
+route-engine: $(ENGINE_DIR)/5_route.odb
+eco-engine: $(ENGINE_DIR)/5_eco.odb
+gds-engine: $(ENGINE_DIR)/6_final.gds $(ENGINE_DIR)/6_final.png
+views-engine: $(ENGINE_VIEW_FILES)
 
 synth-engine: $(ENGINE_DIR)/1_synth.v
 floorplan-engine: $(ENGINE_DIR)/2_2_pdn.odb

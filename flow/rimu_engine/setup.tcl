@@ -85,3 +85,50 @@ set ir_macro_power [dict create \
     $post_master  1.0e-3 \
     $msg_master   1.4e-3 \
     $sched_master 0.6e-3]
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Clock wires are estimated as M5, where the router takes the tree's long
+# runs; the kit's default values are those of the thin lower layers.
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew    25
+
+# Macro clock pins by master, whose drivers the clock tree stage reports.
+set macro_clock_pins [dict create \
+    $post_master  {rclk wclk} \
+    $msg_master   {rclk wclk} \
+    $sched_master {clk}]
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Modes timed by the layout stages. Capture and memory test time the same
+# paths as func, since test_mode reaches no cell of the engine and scan_en
+# is held low in all three.
+set timing_modes {func shift}
+
+# Setup margin for routing, and hold margin for the top's flat timing, which
+# read hold inside a partition a few ps worse than the partition alone.
+set setup_margin 10
+set hold_margin  10
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# The engine routes on M2 to M6, with M1 left to the cells' pins and rails.
+# M7 and above belong to the top.
+set route_bottom M2
+set route_top    M6
+
+# Detailed routing starts only from a global route without overflow and
+# within this much of the period at the slow corner.
+set route_setup_floor -20
+
+# Fill of each threshold, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
