@@ -134,7 +134,10 @@ module rimu_config_master (
                     end
                 end
                 M_DECODE: begin
-                    if (issue && !write) begin
+                    // An engine write is acknowledged only once it has
+                    // reached the engine, so a core reset can't drop a write
+                    // that the ring has already reported as done.
+                    if (issue) begin
                         state <= M_WAIT;
                     end else if (request_seen) begin
                         ring_ack <= 1'b1;
@@ -219,7 +222,7 @@ module rimu_config_master (
     always_ff @(posedge clk) begin
         if (state == M_IDLE && fresh && request_seen) begin
             read_value <= REFUSED_DATA;
-        end else if (state == M_WAIT && wait_count == '0) begin
+        end else if (state == M_WAIT && wait_count == '0 && (for_bist || !write)) begin
             read_value <= read_return;
         end else if (state == M_DECODE && !issue) begin
             read_value <= is_top ? reg_rdata :
