@@ -64,9 +64,11 @@ the reset before the core leaves it (section 4.3). After ``rst_n`` rises,
 pipeline (``RELEASE_DELAY`` clk cycles, given in the Rimu-BPD Specification,
 section 6.3); a word
 offered in the first cycle in which ``syn_ready`` is high again is taken
-normally. A ring frame that starts in the first ring_clk cycle after
-``ring_rst_n`` rises is decoded normally, and a TAP instruction can be loaded
-from the first tck cycle after ``trst_n`` rises.
+normally. The ring and TAP resets are released through two-stage
+synchronizers, so each ends on the second edge of its clock after the pin
+rises. A ring frame that starts in the first ring_clk cycle after that edge
+is decoded normally, and a TAP instruction can be loaded from the first tck
+cycle after it.
 
 ``test_mode`` is static. With ``test_mode`` high the reset synchronizers are
 bypassed so that resets are controlled from the pins during scan.

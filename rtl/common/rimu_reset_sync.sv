@@ -22,7 +22,22 @@ module rimu_reset_sync #(
         end
     end
 
-    // Scan takes the reset straight from the pin
-    assign rst_n = test_mode ? async_rst_n : chain[STAGES-1];
+    // Scan takes the reset straight from the pin. The bypass is built from
+    // kit cells so that synthesis can't merge it into the logic it resets,
+    // which would let the raw pin reach core registers with test_mode low.
+    logic functional;
+
+    INVx1_ASAP7_75t_R u_mode_invert (
+        .A  (test_mode),
+        .Y  (functional)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (async_rst_n),
+        .B1 (functional),
+        .B2 (chain[STAGES-1]),
+        .Y  (rst_n)
+    );
 
 endmodule

@@ -58,12 +58,8 @@ module rimu_bpd (
         .rst_n       (core_rst_n)
     );
 
-    // One stage only, so that a frame starting in the first ring_clk cycle
-    // after ring_rst_n rises is decoded. At 100 MHz the stage has a whole
-    // cycle to settle.
-    rimu_reset_sync #(
-        .STAGES (1)
-    ) u_ring_reset_sync (
+    // Ring node reset, released on the second ring_clk edge
+    rimu_reset_sync u_ring_reset_sync (
         .clk         (ring_clk),
         .async_rst_n (ring_rst_n),
         .test_mode   (test_mode),
@@ -275,9 +271,19 @@ module rimu_bpd (
     logic        bist_clear;
     logic [3:0][21:0] bist_tap;
 
+    // TAP reset, released on the second tck edge
+    logic tap_rst_n;
+
+    rimu_reset_sync u_tap_reset_sync (
+        .clk         (tck),
+        .async_rst_n (trst_n),
+        .test_mode   (test_mode),
+        .rst_n       (tap_rst_n)
+    );
+
     rimu_tap u_tap (
         .tck           (tck),
-        .trst_n        (trst_n),
+        .trst_n        (tap_rst_n),
         .tms           (tms),
         .tdi           (tdi),
         .tdo           (tdo),
