@@ -381,10 +381,13 @@ module rimu_bpd_tb;
     hold_reset(clk_edges, ring_edges, 0);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    // The reset ends on the second ring_clk edge after the pin rises
+    repeat (2) @(posedge ring_clk);
   endtask
 
-  // trst_n rises just after a rising edge of tck, so that the next rising
-  // edge is the first tck cycle after the reset
+  // trst_n rises just after a rising edge of tck. The reset ends on the
+  // second tck edge after that, and the next edge is the first tck cycle
+  // after the reset.
   task automatic tap_reset_pulse(input int tck_edges);
     @(posedge tck);
     #(tck_period_ns * 0.1);
@@ -393,6 +396,8 @@ module rimu_bpd_tb;
     hold_reset(0, 0, tck_edges);
     #(tck_period_ns * 0.1);
     trst_n = 1'b1;
+    repeat (2) @(posedge tck);
+    #(tck_period_ns * 0.1);
     u_tap.abort = 1'b0;
   endtask
 
@@ -408,11 +413,13 @@ module rimu_bpd_tb;
       begin
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
       end
       begin
         @(posedge tck);
         #(tck_period_ns * 0.1);
         trst_n = 1'b1;
+        repeat (2) @(posedge tck);
       end
     join
     release_core_reset();
@@ -1370,11 +1377,14 @@ module rimu_bpd_tb;
               hold_reset(8, 4, 0);
               @(negedge ring_clk);
               ring_rst_n = 1'b1;
+              repeat (2) @(posedge ring_clk);
             end
             begin
               hold_reset(0, 0, 2);
               #(tck_period_ns * 0.1);
               trst_n = 1'b1;
+              repeat (2) @(posedge tck);
+              #(tck_period_ns * 0.1);
               u_tap.abort = 1'b0;
             end
             begin
@@ -1454,6 +1464,7 @@ module rimu_bpd_tb;
                 hold_reset(8, 4, 0);
                 @(negedge ring_clk);
                 ring_rst_n = 1'b1;
+                repeat (2) @(posedge ring_clk);
               end
               begin
                 hold_reset(63, 4, 0);
