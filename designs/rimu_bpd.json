@@ -19,7 +19,16 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=framing",
+                 "+test=codes",
+                 "+test=overrun",
+                 "+test=registers",
+                 "+test=resets",
+                 "+test=reset_all +seed=1",
+                 "+test=reset_sweep",
+                 "+test=mbist",
+                 "+test=mbist +fault_engine=u_engine_5 +fault_macro=u_msg_1"]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",
