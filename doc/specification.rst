@@ -430,19 +430,27 @@ the selector chain and the output pipeline together.
 6.3 Figures fixed by the RTL
 ----------------------------
 
-Three figures are fixed by the RTL and filled in here at integration. They
-are given in the following table.
+Three figures are fixed by the RTL. They are given in the following table.
 
-================  ==============================================================
-Name              Meaning
-================  ==============================================================
-SLOT_DELAY        Cycles from the edge that takes a window's last word to the
-                  start of its slot.
-DECODE_LATENCY    Cycles from the edge that takes a window's last word to the
-                  cycle in which ``corr_last`` is high.
-RELEASE_DELAY     Cycles from the rise of ``rst_n`` until ``syn_ready`` can be
-                  high again, set by the reset synchronizer and pipeline.
-================  ==============================================================
+================  =======  ======================================================
+Name              Cycles   Meaning
+================  =======  ======================================================
+SLOT_DELAY        5        From the edge that takes a window's last word to the
+                           edge at which ``slot_start`` is high at the engine
+                           ports (one input register and four spine stages).
+DECODE_LATENCY    2,246    From the edge that takes a window's last word to the
+                           cycle in which ``corr_last`` is high: 1 input, 4
+                           spine, 2,194 engine, 4 selector, 3 start, 4 engine
+                           stream, 4 candidate bus and 1 output register
+                           stages, and 31 further words.
+RELEASE_DELAY     7        From the first clk edge with ``rst_n`` high to the
+                           first edge at which ``syn_ready`` can be high (two
+                           synchronizer and four spine stages, and the ready
+                           register). The engines leave reset on the same edge.
+================  =======  ======================================================
+
+The testbench measures DECODE_LATENCY on every window and checks that it is
+the same for all of them.
 
 
 7. Formats
@@ -493,8 +501,12 @@ Total                                  39,328                     8,183.5
 At 46% the core is 8,183.5 / 0.46 = 17,790 um2, a square of 133.4 um. The
 flop count is the earlier 7,150 less the 3,584 flops of an 8-entry FIFO plus
 the 448-flop write register. The posterior column is 112 um high, so a square
-leaves room for its halos, and the aspect ratio stays within 1.5. Trial
-synthesis replaces the counts in this table.
+leaves room for its halos, and the aspect ratio stays within 1.5.
+
+Trial synthesis replaced these counts. The engine came out at about 52,000
+cells, 7,204 flops and 9,180 latches, on a core of 156.6 x 150.1 um at 46.9%
+(run r8 of the run records). The logic cells are about 35,000, so the
+estimate of 22,434 was low by half, and the engine is about 157 um wide.
 
 8.2 Top
 -------
@@ -513,7 +525,7 @@ a spine s of at most 12 um, the die is::
 
 The following table gives the die for a = 133 um (estimate). The top
 floorplan takes the engine's size from its LEF view, so the die follows trial
-synthesis.
+synthesis: with the engine of run r8 it is 700.92 x 350.46 um (top run r1).
 
 ===================================  ===========
 Item                                 um
