@@ -28,13 +28,16 @@ module fakeregfile_64x64 (
 
   reg [63:0] memory [0:63];
   reg        stuck_bit;
+  reg        disturb_bit;
 
   // ==========================================================================
   // Fault hook
   // ==========================================================================
 
   // Bit 0 of every read word is stuck at 1 when both plusargs are given and
-  // both strings occur in this instance's path.
+  // both strings occur in this instance's path. With +fault_kind=write_disturb
+  // bit 0 is instead inverted on reads made while the write port writes, a
+  // fault that only a test using both ports in one cycle can see.
   function contains;
     input [8*256-1:0] text;
     input [8*64-1:0]  pattern;
@@ -70,6 +73,7 @@ module fakeregfile_64x64 (
     reg [8*64-1:0]  engine_name;
     reg [8*64-1:0]  macro_name;
     stuck_bit   = 1'b0;
+    disturb_bit = 1'b0;
     path        = 0;
     engine_name = 0;
     macro_name  = 0;
@@ -78,6 +82,9 @@ module fakeregfile_64x64 (
       $sformat(path, "%m");
       stuck_bit = contains(path, engine_name) && contains(path, macro_name);
     end
+    disturb_bit = stuck_bit && $test$plusargs("fault_kind=write_disturb");
+    if (disturb_bit)
+      stuck_bit = 1'b0;
   end
 
   // ==========================================================================
@@ -86,7 +93,7 @@ module fakeregfile_64x64 (
 
   always @(posedge rclk)
     if (ren_in)
-      rdata_out <= memory[raddr_in] | {63'd0, stuck_bit};
+      rdata_out <= (memory[raddr_in] | {63'd0, stuck_bit}) ^ {63'd0, disturb_bit & wen_in};
 
   always @(posedge wclk)
     if (wen_in)

@@ -1193,7 +1193,12 @@ module rimu_bpd_tb;
     end
     march_bits = {1'b1, elements[7], elements[6], elements[5], elements[4], elements[3], elements[2], elements[1], elements[0]};
     load_program(march_bits);
-    bist_run(1'b1, 64'h0, march_operations(march_bits), cycles_taken);
+    // A stuck-at-1 bit passes up(w1); down(r1). A read disturbed by a write
+    // in the same cycle fails it, through the read made during each write.
+    if ($test$plusargs("fault_kind=write_disturb"))
+      bist_run(1'b1, fault_bits, march_operations(march_bits), cycles_taken);
+    else
+      bist_run(1'b1, 64'h0, march_operations(march_bits), cycles_taken);
     note($sformatf("program of %0d operations took %0d cycles", march_operations(march_bits), cycles_taken));
   endtask
 
