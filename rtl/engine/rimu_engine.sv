@@ -722,10 +722,17 @@ module rimu_engine (
       fifo_held <= fifo_held + 6'(fifo_write) - 6'(update);
   end
 
-  // The checks hold once the reset pin has reached the engine's own reset
+  // The checks start once the engine has been in reset. The top's reset
+  // pipeline is unknown for the first clk edges, and an unknown disable
+  // condition would not hold them off.
+  bit   reset_seen = 1'b0;
   logic checking;
 
-  assign checking = rst_n & engine_rst_n;
+  always_ff @(posedge clk)
+    if (!engine_rst_n)
+      reset_seen <= 1'b1;
+
+  assign checking = reset_seen & rst_n & engine_rst_n;
 
   assert property (@(posedge clk) disable iff (!checking)
                    !fifo_write || (fifo_held + 6'd1 <= 6'd19));
