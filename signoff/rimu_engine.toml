@@ -101,3 +101,8 @@ reason = "the message FIFO is a latch array, each entry written through its own 
 what   = "latch"
 names  = ["*lockup*"]
 reason = "a lockup latch at the entry of each engine chain, against the top's clock skew"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the engine's resets are synchronous from the top's pipeline and it has no synchronizer to bypass, so test_mode is a port of the interface that no engine cell reads"
