@@ -202,8 +202,12 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE_DIR)/6_final.odb $(ENGINE_VIEWS_SDC) $(ENGINE_F
 # --------------------------------------------------------------------------
 # 8. Sign-off
 # --------------------------------------------------------------------------
+# A whole run of the engine took more memory than the machine had free
+# beside other work, so its jobs can be capped.
+SIGNOFF_JOBS ?= 4
+
 signoff-engine: $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.gds
-	$(SIGNOFF) run signoff/$(ENGINE).toml
+	$(SIGNOFF) run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS)
 
 # --------------------------------------------------------------------------
 # Targets

@@ -8,6 +8,15 @@ flow::read_kit_corners
 read_db $::env(BUILD_DIR)/3_place.odb
 flow::read_modes [lindex $timing_modes 0]
 set_wire_rc -clock -layer $clock_wire_layer
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+# Every switching input gets a buffer of its own ahead of the logic. The
+# placement's repairs left 88 inputs wired straight to the enable muxes of
+# their boundary registers, which sign-off refuses.
+buffer_ports -inputs
+detailed_placement
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
