@@ -1,0 +1,93 @@
+# ==========================================================================
+#  equiv.mk : equivalence of the placed engine with its RTL
+# ==========================================================================
+
+include tools/equiv.mk
+
+EQUIV_DIR := $(BUILD)/equiv
+
+# --------------------------------------------------------------------------
+#  Engine
+# --------------------------------------------------------------------------
+# The last netlist of the CI flow is the placed engine, written from its
+# database. Scan enable is held low, because scan flops and chains come in
+# after synthesis. The flow's stages are named by path here, since this file
+# is read before the engine's own.
+EQUIV_ENGINE      := $(EQUIV_DIR)/engine
+EQUIV_ENGINE_IN   := $(EQUIV_ENGINE)/in
+EQUIV_ENGINE_FLOW := $(BUILD)/rimu_engine
+
+EQUIV_ENGINE_CLOCKS := clk
+EQUIV_ENGINE_HELD   := scan_en=0
+EQUIV_ENGINE_CUT    := scan_out
+EQUIV_ENGINE_LOCKUP := scan_lockup_*
+
+# The synthesis run is made again with its stages and must give the flow's
+# netlist byte for byte, or the stages would guide the check through another
+# netlist.
+$(EQUIV_ENGINE)/1_synth.v: $(EQUIV_ENGINE_FLOW)/1_synth.v tools/synth_stages.tcl
+	@mkdir -p $(EQUIV_ENGINE)/reports $(EQUIV_ENGINE_IN)
+	@rm -rf $(EQUIV_ENGINE_IN)/stages
+	@echo "$(ENGINE) synthesis stages: $(EQUIV_ENGINE)/1_synth.log"
+	@$(ENGINE_ENV) REPORT_DIR=$(EQUIV_ENGINE)/reports NETLIST=$@ STAGES_DIR=$(EQUIV_ENGINE_IN)/stages \
+	    RTL_FILES='$(ENGINE_SYNTH_RTL)' RTL_INCLUDE='$(ENGINE_INC)' \
+	    DONT_USE='$(DONT_USE)' THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(SYNTH_STAGES_RUN) > $(EQUIV_ENGINE)/1_synth.log 2>&1 \
+	    || { tail -30 $(EQUIV_ENGINE)/1_synth.log; rm -f $@; exit 1; }
+	@cmp -s $@ $< || { echo "equivalence: synthesis with stages gave another netlist than $<"; rm -f $@; exit 1; }
+
+# The reference follows the content key of synthesis, which holds the RTL.
+$(EQUIV_ENGINE_IN)/ref.v: $(EQUIV_ENGINE_FLOW)/1_synth.key
+	@mkdir -p $(EQUIV_ENGINE_IN)
+	@echo "$(ENGINE) reference: $(EQUIV_ENGINE)/ref.log"
+	@$(call equiv_reference,$(ENGINE),$(SS_LIBS),,$(EQUIV_ENGINE_CUT),$@,$(ENGINE_SYNTH_RTL)) \
+	    > $(EQUIV_ENGINE)/ref.log 2>&1 || { tail -30 $(EQUIV_ENGINE)/ref.log; rm -f $@; exit 1; }
+
+# The placed netlist, the copy that is checked, and the copy with the
+# planted fault.
+EQUIV_FAULT_CASE := tests/cases/equiv_fault
+
+$(EQUIV_ENGINE)/3_place.v $(EQUIV_ENGINE_IN)/placed.v $(EQUIV_ENGINE_IN)/fault.v &: \
+        $(EQUIV_ENGINE_FLOW)/3_place.odb flow/lib/equiv_netlist.tcl $(EQUIV_FAULT_CASE)/fault.tcl
+	@mkdir -p $(EQUIV_ENGINE_IN)
+	@echo "$(ENGINE) netlists: $(EQUIV_ENGINE)/netlist.log"
+	@DB_FILE=$< NETLIST=$(EQUIV_ENGINE)/3_place.v CHECK_NETLIST=$(EQUIV_ENGINE_IN)/placed.v \
+	    CUT_PORTS='$(EQUIV_ENGINE_CUT)' LOCKUP_PATTERN='$(EQUIV_ENGINE_LOCKUP)' \
+	    FAULT_SCRIPT=$(EQUIV_FAULT_CASE)/fault.tcl FAULT_NETLIST=$(EQUIV_ENGINE_IN)/fault.v \
+	    $(PNR_RUN) flow/lib/equiv_netlist.tcl > $(EQUIV_ENGINE)/netlist.log 2>&1 \
+	    || { tail -30 $(EQUIV_ENGINE)/netlist.log; exit 1; }
+	@grep -E '^(equivalence copy|fault):' $(EQUIV_ENGINE)/netlist.log
+
+$(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE)/fault.yaml: $(EQUIV_ENGINE)/%.yaml: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk flow/equiv.mk
+	@mkdir -p $(EQUIV_ENGINE)
+	@$(call equiv_job,$@,$*,$(ENGINE),$*.v,$(SS_LIBS),$(EQUIV_ENGINE_CLOCKS),$(EQUIV_ENGINE_HELD))
+
+EQUIV_ENGINE_INPUTS := $(EQUIV_ENGINE)/1_synth.v $(EQUIV_ENGINE_IN)/ref.v
+
+# The proof must end equivalent. No answer within the budget is a failure.
+$(EQUIV_ENGINE)/placed.pass: $(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE_IN)/placed.v $(EQUIV_ENGINE_INPUTS)
+	@rm -f $@ $(EQUIV_ENGINE)/placed.json
+	@echo "$(ENGINE) equivalence, placed netlist: $(EQUIV_ENGINE)/placed.log"
+	@status=0; ( $(call equiv_run,$(EQUIV_ENGINE),placed) ) > $(EQUIV_ENGINE)/placed.out 2>&1 || status=$$?; \
+	$(call equiv_summary,$(EQUIV_ENGINE),placed) || tail -5 $(EQUIV_ENGINE)/placed.out; \
+	if [ $$status -ne $(EQUIV_EQUAL) ]; then echo "equivalence: placed engine not proved (exit $$status)"; exit 1; fi
+	@touch $@
+
+# The faulty copy must end not equivalent, at every point that the case
+# expects.
+$(EQUIV_ENGINE)/fault.caught: $(EQUIV_ENGINE)/fault.yaml $(EQUIV_ENGINE_IN)/fault.v $(EQUIV_ENGINE_INPUTS) \
+        $(EQUIV_FAULT_CASE)/expected.txt
+	@rm -f $@ $(EQUIV_ENGINE)/fault.json
+	@echo "$(ENGINE) equivalence, planted fault: $(EQUIV_ENGINE)/fault.log"
+	@status=0; ( $(call equiv_run,$(EQUIV_ENGINE),fault) ) > $(EQUIV_ENGINE)/fault.out 2>&1 || status=$$?; \
+	$(call equiv_summary,$(EQUIV_ENGINE),fault) || tail -5 $(EQUIV_ENGINE)/fault.out; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then echo "equivalence: the planted fault was not found (exit $$status)"; exit 1; fi
+	@$(call equiv_points,$(EQUIV_ENGINE),fault) > $(EQUIV_ENGINE)/fault.points
+	@missing=0; while read -r point; do \
+	    if grep -qxF "$$point" $(EQUIV_ENGINE)/fault.points; then echo "caught: $$point"; \
+	    else echo "missed: $$point"; missing=1; fi; \
+	done < $(EQUIV_FAULT_CASE)/expected.txt; exit $$missing
+	@touch $@
+
+.PHONY: equiv-engine
+equiv-engine: $(EQUIV_ENGINE)/placed.pass $(EQUIV_ENGINE)/fault.caught
