@@ -1,5 +1,5 @@
 # ==========================================================================
-#  equiv.mk : equivalence of the placed engine with its RTL
+#  equiv.mk : equivalence of the engine and top netlists with the RTL
 # ==========================================================================
 
 include tools/equiv.mk
@@ -91,3 +91,52 @@ $(EQUIV_ENGINE)/fault.caught: $(EQUIV_ENGINE)/fault.yaml $(EQUIV_ENGINE_IN)/faul
 
 .PHONY: equiv-engine
 equiv-engine: $(EQUIV_ENGINE)/placed.pass $(EQUIV_ENGINE)/fault.caught
+
+# --------------------------------------------------------------------------
+#  Top
+# --------------------------------------------------------------------------
+# The top's synthesized netlist, with the engines as black boxes compared
+# at their pins. Scan chains come in after synthesis, so nothing is held.
+EQUIV_TOP      := $(EQUIV_DIR)/top
+EQUIV_TOP_IN   := $(EQUIV_TOP)/in
+EQUIV_TOP_FLOW := $(BUILD)/rimu_bpd
+
+EQUIV_TOP_CLOCKS := clk ring_clk tck
+EQUIV_TOP_BOXES  := rimu_engine
+
+$(EQUIV_TOP)/1_synth.v: $(EQUIV_TOP_FLOW)/1_synth.v tools/synth_stages.tcl
+	@mkdir -p $(EQUIV_TOP)/reports $(EQUIV_TOP_IN)
+	@rm -rf $(EQUIV_TOP_IN)/stages
+	@echo "$(TOP) synthesis stages: $(EQUIV_TOP)/1_synth.log"
+	@$(TOP_ENV) LIB_FILES='$(call cell_libs,SS)' REPORT_DIR=$(EQUIV_TOP)/reports NETLIST=$@ \
+	    STAGES_DIR=$(EQUIV_TOP_IN)/stages RTL_FILES='$(TOP_RTL)' RTL_INCLUDE='' \
+	    DONT_USE='$(TOP_DONT_USE)' THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    $(TOP_SYNTH_STAGES_RUN) > $(EQUIV_TOP)/1_synth.log 2>&1 \
+	    || { tail -30 $(EQUIV_TOP)/1_synth.log; rm -f $@; exit 1; }
+	@cmp -s $@ $< || { echo "equivalence: synthesis with stages gave another netlist than $<"; rm -f $@; exit 1; }
+
+$(EQUIV_TOP_IN)/ref.v: $(EQUIV_TOP_FLOW)/1_synth.key
+	@mkdir -p $(EQUIV_TOP_IN)
+	@echo "$(TOP) reference: $(EQUIV_TOP)/ref.log"
+	@$(call equiv_reference,$(TOP),$(call cell_libs,SS),$(EQUIV_TOP_BOXES),,$@,$(TOP_RTL)) \
+	    > $(EQUIV_TOP)/ref.log 2>&1 || { tail -30 $(EQUIV_TOP)/ref.log; rm -f $@; exit 1; }
+
+$(EQUIV_TOP_IN)/synthesized.v: $(EQUIV_TOP_FLOW)/1_synth.v
+	@mkdir -p $(EQUIV_TOP_IN)
+	@cp $< $@
+
+$(EQUIV_TOP)/synthesized.yaml: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk flow/equiv.mk
+	@mkdir -p $(EQUIV_TOP)
+	@$(call equiv_job,$@,synthesized,$(TOP),synthesized.v,$(call cell_libs,SS),$(EQUIV_TOP_CLOCKS),)
+
+$(EQUIV_TOP)/synthesized.pass: $(EQUIV_TOP)/synthesized.yaml $(EQUIV_TOP_IN)/synthesized.v \
+        $(EQUIV_TOP)/1_synth.v $(EQUIV_TOP_IN)/ref.v
+	@rm -f $@ $(EQUIV_TOP)/synthesized.json
+	@echo "$(TOP) equivalence, synthesized netlist: $(EQUIV_TOP)/synthesized.log"
+	@status=0; ( $(call equiv_run,$(EQUIV_TOP),synthesized) ) > $(EQUIV_TOP)/synthesized.out 2>&1 || status=$$?; \
+	$(call equiv_summary,$(EQUIV_TOP),synthesized) || tail -5 $(EQUIV_TOP)/synthesized.out; \
+	if [ $$status -ne $(EQUIV_EQUAL) ]; then echo "equivalence: synthesized top not proved (exit $$status)"; exit 1; fi
+	@touch $@
+
+.PHONY: equiv-top
+equiv-top: $(EQUIV_TOP)/synthesized.pass
