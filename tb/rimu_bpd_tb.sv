@@ -611,6 +611,82 @@ module rimu_bpd_tb;
   int     streams_checked = 0;
   int     words_checked   = 0;
 
+  // Engine whose candidate is made to win, or -1
+  int forced_engine = -1;
+  int own_checked   = 0;
+
+  function automatic logic [31:0] rotate(input logic [31:0] value, input logic [4:0] amount);
+    return (value >> amount) | (value << (6'd32 - 6'(amount)));
+  endfunction
+
+  function automatic int ones(input logic [31:0] value);
+    int count;
+
+    count = 0;
+    for (int i = 0; i < 32; i++)
+      count += int'(value[i]);
+    return count;
+  endfunction
+
+  // The weight and the unsatisfied checks of one engine's correction, from
+  // its own schedule and syndrome transform, against the case's engine line
+  function automatic void check_own_result(input int engine, input int tag, input logic [31:0] correction [32]);
+    logic [31:0] line;
+    logic [31:0] syndrome [32];
+    logic [31:0] residual;
+    logic [31:0] block;
+    logic [31:0] word;
+    int          entries;
+    int          columns;
+    int          weight;
+    int          unsat;
+    bit          layer_open;
+
+    line    = expect_lines[41 * tag + 33 + engine];
+    entries = wanted[engine][LOCAL_CODE][15:8];
+    columns = wanted[engine][LOCAL_CODE][5:0];
+    if (line[30])
+      return;
+
+    foreach (syndrome[r]) syndrome[r] = 32'h0;
+    for (int m = 0; m < 2 * case_length; m++) begin
+      block = window_words[16 * tag + m / 2][32 * (m % 2) +: 32];
+      for (int j = 0; j < 4; j++) begin
+        word = wanted[engine][128 + 4 * m + j];
+        if (word[10])
+          syndrome[word[4:0]] ^= rotate(block, word[9:5]);
+      end
+    end
+
+    weight     = 0;
+    unsat      = 0;
+    layer_open = 1'b0;
+    residual   = 32'h0;
+    for (int k = 0; k < entries; k++) begin
+      word = wanted[engine][k];
+      if (int'(word[4:0]) >= columns) begin
+        fail($sformatf("case %s engine %0d entry %0d: column %0d at or beyond NCOLS, so its result cannot be read from the corrections",
+                       case_name, engine, k, word[4:0]));
+        return;
+      end
+      if (!layer_open)
+        residual = syndrome[word[24:20]];
+      layer_open = 1'b1;
+      residual ^= rotate(correction[word[4:0]], word[9:5]);
+      if (word[11])
+        weight += ones(correction[word[4:0]]);
+      if (word[10]) begin
+        unsat += ones(residual);
+        layer_open = 1'b0;
+      end
+    end
+
+    if (weight != int'(line[26:16]) || unsat != int'(line[10:0]))
+      fail($sformatf("case %s window %0d engine %0d alone: weight %0d and unsat %0d, model %0d and %0d",
+                     case_name, tag, engine, weight, unsat, line[26:16], line[10:0]));
+    own_checked++;
+  endfunction
+
   // Every completed correction stream is matched, in order, with the oldest
   // accepted window that has not sent its corrections.
   always @(negedge clk) begin
@@ -621,6 +697,7 @@ module rimu_bpd_tb;
       int          tag;
       longint      latency;
       logic        expected_ok;
+      bit          compare_words;
 
       info = u_corrections.stream_info.pop_front();
       for (int c = 0; c < 32; c++)
@@ -647,16 +724,21 @@ module rimu_bpd_tb;
         continue;
       end
       expected_ok = expect_lines[41 * tag + 32][0];
+      if (forced_engine >= 0)
+        expected_ok = expect_lines[41 * tag + 33 + forced_engine][31];
+      compare_words = (forced_engine < 0) || (int'(expect_lines[41 * tag + 32][6:4]) == forced_engine);
       if (info[64] != expected_ok)
         fail($sformatf("case %s window %0d: corr_ok %0b, expected %0b", case_name, tag, info[64], expected_ok));
       for (int c = 0; c < 32; c++) begin
-        if (received[c] !== expect_lines[41 * tag + c])
+        if (compare_words && received[c] !== expect_lines[41 * tag + c])
           fail($sformatf("case %s window %0d word %0d: corr_data %08h, expected %08h",
                          case_name, tag, c, received[c], expect_lines[41 * tag + c]));
         if (c >= case_ncols && received[c] != 0)
           fail($sformatf("case %s window %0d word %0d beyond NCOLS %0d is %08h", case_name, tag, c, case_ncols, received[c]));
         words_checked++;
       end
+      if (forced_engine >= 0)
+        check_own_result(forced_engine, tag, received);
       streams_checked++;
       windows_since_reset++;
     end
@@ -738,23 +820,93 @@ module rimu_bpd_tb;
     end
   endtask
 
+  // ==========================================================================
+  // One engine alone
+  // ==========================================================================
+
+  localparam logic [31:0] REPEAT_BIT = 32'h0000_1000;
+
+  // An entry whose REPEAT bit breaks the schedule rules: it follows an entry
+  // of another column in the same layer
+  function automatic int rule_breaker(input int engine);
+    int entries;
+
+    entries = wanted[engine][LOCAL_CODE][15:8];
+    for (int k = 1; k < entries; k++) begin
+      if (!wanted[engine][k - 1][10] && !wanted[engine][k][12] && wanted[engine][k][4:0] != wanted[engine][k - 1][4:0])
+        return k;
+    end
+    return -1;
+  endfunction
+
+  task automatic break_schedule(input int engine, input bit broken);
+    int          entry;
+    logic [31:0] word;
+
+    entry = rule_breaker(engine);
+    if (entry < 0) begin
+      fail($sformatf("case %s engine %0d: no entry can carry a bad REPEAT", case_name, engine));
+      return;
+    end
+    word = wanted[engine][entry] | (broken ? REPEAT_BIT : 32'h0);
+    if (known_valid[engine][entry] && known[engine][entry] == word)
+      return;
+    u_ring.write(engine_address(engine, 9'(entry)), word);
+    known[engine][entry]       = word;
+    known_valid[engine][entry] = 1'b1;
+  endtask
+
+  // Every other engine is given a REPEAT that follows another column, so it
+  // sets CFG_ERR and reports 2,047, and this engine wins whatever its result.
+  // Its correction then gives its own weight and unsatisfied count.
+  task automatic run_engine_alone(input int engine, input int tag);
+    logic [31:0] value;
+
+    for (int e = 0; e < 8; e++)
+      break_schedule(e, e != engine);
+    enable_decoding();
+    forced_engine = engine;
+    send_window(tag, 0, case_length - 1);
+    u_syndrome.stop();
+    wait_corrections();
+    disable_decoding();
+    forced_engine = -1;
+    for (int e = 0; e < 8; e++) begin
+      u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
+      if (value[1:0] != {e != engine, 1'b0})
+        fail($sformatf("engine %0d alone: ESTATUS of engine %0d is %08h, CFG_ERR expected %0b",
+                       engine, e, value, e != engine));
+    end
+    u_ring.write(broadcast_address(LOCAL_ECLEAR), 32'h1);
+  endtask
+
+  task automatic restore_schedules();
+    logic [31:0] value;
+
+    for (int e = 0; e < 8; e++)
+      break_schedule(e, 1'b0);
+    u_ring.read(engine_address(7, LOCAL_ESTATUS), value);
+    if (value[1:0] != 0)
+      fail($sformatf("engine 7: ESTATUS %08h after a broadcast ECLEAR", value));
+  endtask
+
   realtime window_start_ns = 0.0;
   realtime window_end_ns   = 0.0;
 
   // A whole case: configure, enable, windows back to back, idle, engine
   // status. The first window after a reset is dropped, so a one-word
   // window is sent first when the framing is not yet known.
-  task automatic run_case(input string name, input int windows, input int gap_max, inout int iteration_max);
+  task automatic run_case(input string name, input int first, input int windows, input int gap_max, inout int iteration_max);
     load_case(name);
-    if (windows > case_windows)
-      windows = case_windows;
+    if (first + windows > case_windows)
+      windows = case_windows - first;
     configure_case(1'b0);
     enable_decoding();
     if (u_syndrome.discarding)
       send_resync();
     clear_sticky(CONFIGURED | ENABLE);
     window_start_ns = $realtime;
-    for (int w = 0; w < windows; w++)
+    for (int w = first; w < first + windows; w++)
       send_window(w, gap_max, case_length - 1);
     u_syndrome.stop();
     wait_corrections();
@@ -798,28 +950,60 @@ module rimu_bpd_tb;
       fail($sformatf("MBIST_PROG captured %025h, loaded %025h", captured[96:0], march_bits));
   endtask
 
+  // Times that bound a run from outside: the scan that sets START, the last
+  // poll that found no DONE and the poll that found it
+  realtime start_scan_begin = 0.0;
+  realtime start_scan_end   = 0.0;
+  realtime poll_before_done = -1.0;
+  realtime done_poll_end    = 0.0;
+
   // Update with START set; returns the MBIST_CTRL value captured next
   task automatic bist_start(input bit use_program, output logic [3:0] control);
     logic [127:0] captured;
 
     u_tap.load_ir(IR_MBIST_CTRL);
+    start_scan_begin = $realtime;
     u_tap.shift_dr(4, 128'({use_program, 1'b1}), captured);
+    start_scan_end   = $realtime;
+    poll_before_done = -1.0;
     u_tap.shift_dr(4, 128'h0, captured);
     control = captured[3:0];
   endtask
 
   task automatic bist_wait(output logic [3:0] control);
     logic [127:0] captured;
+    realtime      poll_begin;
 
     control = 4'h0;
     u_tap.load_ir(IR_MBIST_CTRL);
     for (int poll = 0; poll < 400; poll++) begin
+      poll_begin = $realtime;
       u_tap.shift_dr(4, 128'h0, captured);
       control = captured[3:0];
-      if (control[1] && !control[0])
+      if (control[1] && !control[0]) begin
+        done_poll_end = $realtime;
         return;
+      end
+      poll_before_done = poll_begin;
     end
     fail("MBIST_CTRL never showed DONE");
+  endtask
+
+  // The cycle count of STATUS against the bench's own view of the run. DONE
+  // reaches the TAP through a two-stage synchronizer, and START reaches the
+  // core through another, so the lower bound allows three tck and eight clk
+  // cycles.
+  task automatic check_bist_time(input int cycles_taken);
+    int most;
+    int least;
+
+    most  = int'((done_poll_end - start_scan_begin) / clk_period_ns) + 1;
+    least = 0;
+    if (poll_before_done > start_scan_end)
+      least = int'((poll_before_done - 3.0 * tck_period_ns - start_scan_end) / clk_period_ns) - 8;
+    if (cycles_taken > most || cycles_taken < least)
+      fail($sformatf("BIST cycle count %0d outside %0d to %0d, the clk cycles seen from START to DONE",
+                     cycles_taken, least, most));
   endtask
 
   task automatic bist_status(output logic [95:0] status);
@@ -866,6 +1050,7 @@ module rimu_bpd_tb;
       fail($sformatf("TAP STATUS bits 79:67 are %04h", status[79:67]));
     if (cycles_taken < operations)
       fail($sformatf("BIST took %0d cycles for %0d operations", cycles_taken, operations));
+    check_bist_time(cycles_taken);
     for (int e = 0; e < 8; e++) begin
       u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
       if (value[15:8] != expected_fail[8*e +: 8])
@@ -931,8 +1116,8 @@ module rimu_bpd_tb;
   // Back-to-back windows of the surface-code and hypergraph-product cases;
   // the second is the sustained workload for power
   task automatic test_workload();
-    run_case("surface", 2, 0, iteration_max);
-    run_case("hgp", 3, 0, iteration_max);
+    run_case("surface", 0, 2, 0, iteration_max);
+    run_case("hgp", 0, 3, 0, iteration_max);
     if (u_syndrome.min_interval > SLOT_CYCLES)
       fail($sformatf("windows offered back to back were taken every %0d cycles, over %0d", u_syndrome.min_interval, SLOT_CYCLES));
     if (iteration_max > ITERATION_LIMIT)
@@ -1021,18 +1206,26 @@ module rimu_bpd_tb;
     disable_decoding();
     check_engines(1'b1, iteration_max);
     check_sticky("end of framing");
+
+    // Each engine decodes one window alone, engines 0 to 3 on windows in
+    // which every engine is consistent
+    for (int e = 0; e < 8; e++)
+      run_engine_alone(e, (e >= 4) ? e : ((e % 2 == 0) ? 7 : 4));
+    restore_schedules();
+    check_sticky("after engines alone");
+    note($sformatf("%0d results of an engine alone compared", own_checked));
   endtask
 
-  // The set with a 14-entry layer
+  // The set with a 14-entry layer, engine 1, wins window 6
   task automatic test_codes();
-    run_case("rowsum", 2, 0, iteration_max);
+    run_case("rowsum", 6, 2, 0, iteration_max);
   endtask
 
   task automatic test_overrun();
     int unused;
 
     unused = 0;
-    run_case("stall", 2, 0, unused);
+    run_case("stall", 0, 2, 0, unused);
   endtask
 
   // ==========================================================================
@@ -1141,6 +1334,32 @@ module rimu_bpd_tb;
   // Memory BIST tests
   // ==========================================================================
 
+  // Both values of every data bit of an engine write, through each engine's
+  // own address and the broadcast address, read back from every engine
+  task automatic check_write_data();
+    localparam logic [31:0] PATTERN = 32'hA5C3_3C5A;
+
+    u_ring.write(broadcast_address(9'h0FE), PATTERN);
+    u_ring.write(broadcast_address(LOCAL_CODE), 32'h0000_7F1F);
+    u_ring.write(broadcast_address(LOCAL_NORM), 32'h0000_00A5);
+    for (int e = 0; e < 8; e++)
+      u_ring.write(engine_address(e, 9'h0FF), ~PATTERN);
+    for (int e = 0; e < 8; e++) begin
+      u_ring.expect_read(engine_address(e, 9'h0FE), PATTERN, 32'hFFFF_FFFF, "schedule word written by broadcast");
+      u_ring.expect_read(engine_address(e, 9'h0FF), ~PATTERN, 32'hFFFF_FFFF, "schedule word written alone");
+      u_ring.expect_read(engine_address(e, LOCAL_CODE), 32'h0000_7F1F, 32'hFF3F, "CODE written by broadcast");
+      u_ring.expect_read(engine_address(e, LOCAL_NORM), 32'h0000_00A5, 32'hFF, "NORM written by broadcast");
+    end
+    for (int e = 0; e < 8; e++) begin
+      u_ring.write(engine_address(e, LOCAL_CODE), 32'h0000_8020);
+      u_ring.write(engine_address(e, LOCAL_NORM), 32'h0000_005A);
+    end
+    for (int e = 0; e < 8; e++) begin
+      u_ring.expect_read(engine_address(e, LOCAL_CODE), 32'h0000_8020, 32'hFF3F, "CODE written alone");
+      u_ring.expect_read(engine_address(e, LOCAL_NORM), 32'h0000_005A, 32'hFF, "NORM written alone");
+    end
+  endtask
+
   // A failing program, March C- after it, a passing program other than
   // March C-, and ENABLE refused until CONFIGURED is set. With a fault
   // plusarg only that macro fails, and a program that writes and reads ones
@@ -1154,6 +1373,7 @@ module rimu_bpd_tb;
     fault_bits = expected_fault();
 
     if (fault_bits == 0) begin
+      check_write_data();
       foreach (elements[i]) elements[i] = 12'h0;
       elements[0] = march_element(1'b0, 1, W0, R0, R0, R0);
       elements[1] = march_element(1'b0, 1, R1, R0, R0, R0);

@@ -147,17 +147,42 @@ module ring_frame_driver (
       fail($sformatf("command %0h at %04h: status %02h", command, address, status));
   endtask
 
+  // Back-to-back writes are paced, so that the next frame arrives about when
+  // the handshake of the last one has ended and few frames are refused. The
+  // gap grows after a refused first attempt and shrinks after a run of
+  // taken ones, so no handshake length is assumed.
+  localparam int PACE_MAX    = 64;
+  localparam int PACE_STREAK = 16;
+
+  longint ring_cycle  = 0;
+  longint taken_cycle = 0;
+  int     pace        = 0;
+  int     streak      = 0;
+
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
   // A refusal while the handshake is busy is normal, so the request is
   // repeated a bounded number of times.
   task automatic serve_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] data_back;
     logic [7:0]  status;
 
+    while (ring_cycle < taken_cycle + pace)
+      @(negedge ring_clk);
     for (int attempt = 0; attempt < RETRIES; attempt++) begin
       addressed_frame(CMD_WRITE, address, data, data_back, status);
-      if (status == ST_TAKEN)
+      if (status == ST_TAKEN) begin
+        taken_cycle = ring_cycle;
+        streak = (attempt == 0) ? streak + 1 : 0;
+        if (streak == PACE_STREAK && pace > 0) begin
+          pace--;
+          streak = 0;
+        end
         return;
+      end
       refusals++;
+      if (attempt == 0 && pace < PACE_MAX)
+        pace++;
       repeat (retry_gap) @(negedge ring_clk);
     end
     fail($sformatf("WRITE %04h refused %0d times", address, RETRIES));
