@@ -12,6 +12,7 @@ CI_STEPS := \
     function-top \
     place-engine \
     equiv-engine \
+    equiv-top \
     early-engine \
     check-floorplan-engine \
     check-floorplan-faults \
@@ -19,7 +20,7 @@ CI_STEPS := \
     early-top \
     check-floorplan-top
 
-.PHONY: ci $(filter-out place-engine place-top equiv-engine,$(CI_STEPS))
+.PHONY: ci $(filter-out place-engine place-top equiv-engine equiv-top,$(CI_STEPS))
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -27,12 +28,12 @@ ci:
 # --------------------------------------------------------------------------
 #  Sign-off of the sources
 # --------------------------------------------------------------------------
-# The design's description, the lock and the bench at each level.
+# The design's description, the lock, the bench and its mutants at each level.
 function-engine:
-	$(SIGNOFF) run signoff/rimu_engine.toml --only lock,design,bench --out $(CI_DIR)/function_rimu_engine
+	$(SIGNOFF) run signoff/rimu_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_rimu_engine
 
 function-top:
-	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench --out $(CI_DIR)/function_rimu_bpd
+	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_rimu_bpd
 
 # --------------------------------------------------------------------------
 #  Early sign-off
