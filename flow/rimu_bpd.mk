@@ -24,11 +24,14 @@ $(TOP_DIR)/%: PNR_THREADS := $(TOP_THREADS)
 # --------------------------------------------------------------------------
 #  Engine views
 # --------------------------------------------------------------------------
-# Until the routed engine has its own views, the top is planned against an
-# abstract and timing models written from the placed engine, one session a
-# corner. Its size and pins are fixed by the engine's floorplan, so only
-# the timing is early.
-TOP_ENGINE_VIEWS ?= $(TOP_DIR)/engine_views
+# Up to placement, as in CI, the top is planned against an abstract and
+# timing models written from the placed engine, one session a corner. Its
+# size and pins are fixed by the engine's floorplan, so only the timing is
+# early. A build that goes on to the clock tree and beyond takes the routed
+# engine's views from the floorplan on, so that the whole layout is made
+# with the abstract that sign-off reads.
+TOP_ROUTED_GOALS := cts-top route-top gds-top signoff-top signoff-layout-top bumps-top
+TOP_ENGINE_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),$(BUILD)/rimu_engine/views,$(TOP_DIR)/engine_views)
 TOP_ENGINE_LEF   := $(TOP_ENGINE_VIEWS)/rimu_engine.lef
 TOP_ENGINE_LIB   := $(TOP_ENGINE_VIEWS)/rimu_engine_slow.lib
 
@@ -154,3 +157,93 @@ $(TOP_DIR)/reports/3_place_ir.rpt: $(TOP_DIR)/3_place.odb $(TOP_FLOW) flow/$(TOP
 
 .PHONY: ir-top
 ir-top: $(TOP_DIR)/reports/3_place_ir.rpt
+
+# --------------------------------------------------------------------------
+#  4. Clock tree
+# --------------------------------------------------------------------------
+# From here on every stage times its modes at the slow and fast corners,
+# with the engine's model of each corner. Layout repairs keep to the cells
+# of synthesis, but may size the scan flops.
+TOP_LAYOUT_DONT_USE := $(filter-out SDF*,$(TOP_DONT_USE))
+TOP_ENGINE_FAST_LIB := $(TOP_ENGINE_VIEWS)/rimu_engine_fast.lib
+
+TOP_TIMED_ENV = DONT_USE='$(TOP_LAYOUT_DONT_USE)' FAST_LIB_FILES='$(call cell_libs,FF) $(TOP_ENGINE_FAST_LIB)'
+TOP_TIMED_INPUTS := $(TOP_SDC) $(TOP_FLOW) $(LAYOUT_EXTRAS) $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) $(TOP_ENGINE_FAST_LIB)
+TOP_TIMED_SETTINGS = $(PNR_VERSION) $(call cell_libs,SS) $(call cell_libs,FF) $(CELL_LEFS) $(TOP_LAYOUT_DONT_USE)
+
+$(TOP_DIR)/4_cts.key: $(TOP_DIR)/3_place.odb $(TOP_TIMED_INPUTS) flow/$(TOP)/cts.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_TIMED_SETTINGS))
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.key
+	$(call top_stage,cts.tcl,4_cts,$(TOP_TIMED_ENV))
+
+# --------------------------------------------------------------------------
+#  5. Routing
+# --------------------------------------------------------------------------
+# The global route is judged for overflow and timing before the detailed
+# route starts, which refuses a route that fails either.
+TOP_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(TOP_DIR)/5_1_grt.key: $(TOP_DIR)/4_cts.odb $(TOP_TIMED_INPUTS) flow/$(TOP)/route.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_TIMED_SETTINGS))
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.key
+	$(call top_stage,route.tcl,5_1_grt,$(TOP_TIMED_ENV) ROUTE_STEP=global)
+
+$(TOP_DIR)/5_route.key: $(TOP_DIR)/5_1_grt.odb $(TOP_TIMED_INPUTS) flow/$(TOP)/route.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_TIMED_SETTINGS))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.key
+	$(call top_stage,route.tcl,5_route,$(TOP_TIMED_ENV) ROUTE_STEP=detail)
+
+# The ECO stage repairs the routed database on extracted wires.
+$(TOP_DIR)/5_eco.key: $(TOP_DIR)/5_route.odb $(TOP_TIMED_INPUTS) flow/$(TOP)/eco.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_TIMED_SETTINGS) $(TOP_RCX_RULES))
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_eco.key
+	$(call top_stage,eco.tcl,5_eco,$(TOP_TIMED_ENV) RCX_RULES=$(TOP_RCX_RULES))
+
+# --------------------------------------------------------------------------
+#  6. Final layout and GDS
+# --------------------------------------------------------------------------
+$(TOP_DIR)/6_final.key: $(TOP_DIR)/5_eco.odb $(TOP_TIMED_INPUTS) flow/$(TOP)/finish.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_TIMED_SETTINGS) $(TOP_RCX_RULES))
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/6_final.key
+	$(call top_stage,finish.tcl,6_final,$(TOP_TIMED_ENV) RCX_RULES=$(TOP_RCX_RULES))
+
+# The engine's routed GDS fills its eight instances, and the kit's layouts
+# the cells. The kit has no layout of the engine's fake memories, so they
+# stay empty cells.
+TOP_ENGINE_GDS := $(BUILD)/rimu_engine/6_final.gds
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_ENGINE_GDS) flow/lib/gds_merge.py
+	DEF_FILE=$< GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+	    MACRO_LEFS='$(TOP_ENGINE_LEF)' BLOCK_GDS='$(TOP_ENGINE_GDS)' CELL_GDS='$(CELL_GDS)' \
+	    ALLOW_EMPTY='fake(ram|regfile).*' \
+	    $(KLAYOUT_PYTHON) flow/lib/gds_merge.py > $(TOP_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -4 $(TOP_DIR)/logs/6_final_gds.log
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def flow/lib/picture.tcl
+	$(TOP_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
+	    > $(TOP_DIR)/logs/6_final_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_final_picture.log; exit 1; }
+
+# --------------------------------------------------------------------------
+#  7. Sign-off
+# --------------------------------------------------------------------------
+# The whole run needs the engine's own whole run to have passed on the
+# same GDS. The layout checks alone run apart, into their own folder.
+TOP_LAYOUT_CHECKS := slack,electrical,clocks,placement,routing,grid,ir,macros
+
+signoff-top: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml
+
+signoff-layout-top: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(TOP_LAYOUT_CHECKS) -j 4 --out $(TOP_DIR)/so_layout
+
+.PHONY: cts-top route-top gds-top signoff-top signoff-layout-top
+
+cts-top: $(TOP_DIR)/4_cts.odb
+route-top: $(TOP_DIR)/5_route.odb
+gds-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png

@@ -39,9 +39,12 @@ proc flow::read_constraints {sdc {mode ""}} {
     # takes the first one, and that a new mode has no scene until
     # flow::read_modes gives it its own. The fast corner's libraries lack a
     # few arcs of the slow ones (STA-1122), which shows when the first
-    # constraint links them. None of these is a fault of the file.
+    # constraint links them. At the top, one net that feeds a pin of two
+    # engines (a column's shared bus) draws a note on the engines' model
+    # (STA-3792) once the tree is timed. None of these is a fault of the
+    # file.
     set faults [lsearch -all -inline -regexp [split $log "\n"] {(?i)warning|error}]
-    set faults [lsearch -all -inline -not -regexp $faults {STA-(1122|1556|3373)}]
+    set faults [lsearch -all -inline -not -regexp $faults {STA-(1122|1556|3373|3792)}]
     if {[llength $faults]} {
         error "constraints: $sdc gives [llength $faults] warnings:\n[join $faults \n]"
     }

@@ -310,3 +310,68 @@ set ir_layer_rc     {M8 8.4e-3 M9 8.9e-3}
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m7_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
+
+# --------------------------------------------------------------------------
+#  Clock tree
+# --------------------------------------------------------------------------
+# The engines' clock pins are sinks with the insertion delay of their
+# models, so the tree reaches them early by that much and their boundary
+# registers line up with the top's registers. Clock wires are estimated as
+# M5, where the router takes the long runs of the tree.
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew    25
+
+# Sign-off allows 60 ps of clock slew at the typical corner. The tree aims
+# at 50 ps at the slow corner, where slews are longer.
+set clock_max_slew 50
+
+# --------------------------------------------------------------------------
+#  Timing repair
+# --------------------------------------------------------------------------
+# Memory test times the same paths as func. Capture differs from func in
+# the reset bypass that test_mode selects, and shift in the chains.
+set timing_modes {func shift capture}
+
+set setup_margin 10
+set hold_margin  10
+
+# --------------------------------------------------------------------------
+#  Routing
+# --------------------------------------------------------------------------
+# Signals and the clock route on M2 to M7. M8 and M9 carry the mesh alone.
+set route_bottom $min_signal_layer
+set route_top    $max_signal_layer
+
+# Detailed routing starts only from a global route without overflow and
+# within this much of the period at the slow corner.
+set route_setup_floor -20
+
+# Fill of each threshold, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# The clk tree seen from the engines' registers: the arrival at each
+# engine's pin in the first scene, then latency and skew in each corner
+# with every engine's internal insertion delay added at its pin.
+proc report_engine_clocks {stage} {
+    upvar #0 engine_master master
+    set file $::env(REPORT_DIR)/${stage}_engine_clocks.rpt
+    set out [open $file w]
+    puts $out "Arrival at the engines' clk pins, scene [get_name [lindex [get_scenes] 0]] (ps)"
+    foreach inst [flow::macros $master] {
+        set pin [get_pins [$inst getName]/clk]
+        puts $out [format "  %-10s late %6.1f  early %6.1f" [$inst getName] \
+                       [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    close $out
+    foreach corner $flow::corners {
+        report_clock_latency -clocks clk -scenes $corner -include_internal_latency -digits 1 >> $file
+        report_clock_skew -clocks clk -scenes $corner -include_internal_latency -digits 1 >> $file
+        report_clock_skew -hold -clocks clk -scenes $corner -include_internal_latency -digits 1 >> $file
+    }
+    puts [flow::read_file $file]
+}
