@@ -2,7 +2,7 @@
 # rimu_bpd_bumps.toml : bump feed points, written by bumps.tcl
 # ==========================================================================
 
-# Die 700.920 x 350.460 um, 49 VDD and 49 VSS bumps.
+# Die 702.000 x 351.000 um, 49 VDD and 49 VSS bumps.
 
 [power]
 sources.VDD = [
