@@ -24,14 +24,16 @@ $(TOP_DIR)/%: PNR_THREADS := $(TOP_THREADS)
 # --------------------------------------------------------------------------
 #  Engine views
 # --------------------------------------------------------------------------
-# Up to placement, as in CI, the top is planned against an abstract and
-# timing models written from the placed engine, one session a corner. Its
-# size and pins are fixed by the engine's floorplan, so only the timing is
-# early. A build that goes on to the clock tree and beyond takes the routed
-# engine's views from the floorplan on, so that the whole layout is made
-# with the abstract that sign-off reads.
+# The top is made with the routed engine's views from the floorplan on, so
+# that the whole layout has the abstract and models that sign-off reads.
+# They are taken whenever they exist, and always for a goal beyond
+# placement, which then builds the engine first. Without them, as in CI,
+# the top is placed against an abstract and timing models written from the
+# placed engine, one session a corner. Its size and pins are fixed by the
+# engine's floorplan, so only the timing is early.
+TOP_ROUTED_VIEWS := $(BUILD)/rimu_engine/views
 TOP_ROUTED_GOALS := cts-top route-top gds-top signoff-top signoff-layout-top bumps-top
-TOP_ENGINE_VIEWS ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),$(BUILD)/rimu_engine/views,$(TOP_DIR)/engine_views)
+TOP_ENGINE_VIEWS ?= $(if $(or $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),$(wildcard $(TOP_ROUTED_VIEWS)/rimu_engine.lef)),$(TOP_ROUTED_VIEWS),$(TOP_DIR)/engine_views)
 TOP_ENGINE_LEF   := $(TOP_ENGINE_VIEWS)/rimu_engine.lef
 TOP_ENGINE_LIB   := $(TOP_ENGINE_VIEWS)/rimu_engine_slow.lib
 
