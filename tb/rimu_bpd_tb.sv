@@ -42,6 +42,7 @@ module rimu_bpd_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'h2;
   localparam logic [3:0] IR_MBIST_PROG = 4'h3;
   localparam logic [3:0] IR_STATUS     = 4'h4;
+  localparam logic [3:0] IR_SCAN_SETUP = 4'h5;
   localparam logic [3:0] IR_BYPASS     = 4'hF;
 
   // March operations, {data, write}
@@ -1328,6 +1329,20 @@ module rimu_bpd_tb;
     u_tap.shift_dr(32, 128'h0, captured);
     if (captured[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE after a TMS reset %08h", captured[31:0]));
+
+    // Scans through Pause-IR and Pause-DR give the same result
+    u_tap.load_ir_paused(IR_IDCODE, 2);
+    u_tap.shift_dr_paused(32, 128'h0, 13, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE in a paused scan %08h", captured[31:0]));
+
+    // SCAN_SETUP is one bit long; SERIAL is set and cleared again
+    u_tap.load_ir(IR_SCAN_SETUP);
+    u_tap.shift_dr(9, 128'h0AD, captured);
+    if (captured[8:1] != 8'hAD)
+      fail($sformatf("SCAN_SETUP shifted %03h for %03h, expected one bit of delay", captured[8:0], 9'h0AD));
+    u_tap.shift_dr(1, 128'h0, captured);
+    u_tap.load_ir(IR_IDCODE);
   endtask
 
   // ==========================================================================
@@ -1407,6 +1422,10 @@ module rimu_bpd_tb;
       elements[1] = march_element(1'b1, 2, R1, W0, R0, R0);
       elements[2] = march_element(1'b0, 3, R0, W1, R1, R0);
       elements[3] = march_element(1'b0, 1, R1, R0, R0, R0);
+      elements[4] = march_element(1'b1, 1, W0, R0, R0, R0);
+      elements[5] = march_element(1'b0, 1, R0, R0, R0, R0);
+      elements[6] = march_element(1'b1, 1, W1, R0, R0, R0);
+      elements[7] = march_element(1'b0, 1, R1, R0, R0, R0);
     end else begin
       elements[0] = march_element(1'b0, 1, W1, R0, R0, R0);
       elements[1] = march_element(1'b1, 1, R1, R0, R0, R0);

@@ -44,49 +44,57 @@ module tap_driver (
     @(posedge tck);
   endtask
 
+  // A scan with pause_at above 0 leaves Shift after that many bits and
+  // returns through Exit1, Pause (two cycles) and Exit2.
   task automatic shift(input int length, input logic [DR_MAX-1:0] value,
-                       output logic [DR_MAX-1:0] captured);
+                       input int pause_at, output logic [DR_MAX-1:0] captured);
     captured = '0;
     for (int i = 0; i < length; i++) begin
       if (abort)
         return;
       @(negedge tck);
-      tms <= (i == length - 1);
+      tms <= (i == length - 1) || (i == pause_at - 1);
       tdi <= value[i];
       @(posedge tck);
       captured[i] = tdo;
+      if (i == pause_at - 1 && i != length - 1) begin
+        step(1'b0);
+        step(1'b0);
+        step(1'b1);
+        step(1'b0);
+      end
     end
   endtask
 
   // Each scan starts and ends in Run-Test/Idle
   task automatic scan(input bit instruction, input int length, input logic [DR_MAX-1:0] value,
-                      output logic [DR_MAX-1:0] captured);
+                      input int pause_at, output logic [DR_MAX-1:0] captured);
     step(1'b1);
     if (instruction)
       step(1'b1);
     step(1'b0);
     step(1'b0);
-    shift(length, value, captured);
+    shift(length, value, pause_at, captured);
     step(1'b1);
     step(1'b0);
   endtask
 
-  logic [DR_MAX+10:0] requests [$];
+  logic [DR_MAX+18:0] requests [$];
   int                 issued   = 0;
   int                 finished = 0;
   logic [DR_MAX-1:0]  answer   = '0;
 
-  // Request: {kind, length, value}
+  // Request: {kind, pause_at, length, value}
   always begin : tap_process
-    logic [DR_MAX+10:0] request;
+    logic [DR_MAX+18:0] request;
     logic [DR_MAX-1:0]  captured;
 
     wait (requests.size() != 0);
     request  = requests.pop_front();
     captured = '0;
-    case (request[DR_MAX+10 -: 3])
-      DO_IR: scan(1'b1, 4, request[DR_MAX-1:0], captured);
-      DO_DR: scan(1'b0, int'(request[DR_MAX+7 -: 8]), request[DR_MAX-1:0], captured);
+    case (request[DR_MAX+18 -: 3])
+      DO_IR: scan(1'b1, 4, request[DR_MAX-1:0], int'(request[DR_MAX+15 -: 8]), captured);
+      DO_DR: scan(1'b0, int'(request[DR_MAX+7 -: 8]), request[DR_MAX-1:0], int'(request[DR_MAX+15 -: 8]), captured);
       DO_RESET: begin
         repeat (5) step(1'b1);
         step(1'b0);
@@ -98,10 +106,11 @@ module tap_driver (
     finished++;
   end
 
-  task automatic request_and_wait(input logic [2:0] kind, input int length, input logic [DR_MAX-1:0] value);
+  task automatic request_and_wait(input logic [2:0] kind, input int length, input logic [DR_MAX-1:0] value,
+                                  input int pause_at = 0);
     int ticket;
 
-    requests.push_back({kind, 8'(length), value});
+    requests.push_back({kind, 8'(pause_at), 8'(length), value});
     issued++;
     ticket = issued;
     wait (finished >= ticket);
@@ -120,6 +129,18 @@ module tap_driver (
                           output logic [DR_MAX-1:0] captured);
     request_and_wait(DO_DR, length, value);
     captured = answer;
+  endtask
+
+  task automatic shift_dr_paused(input int length, input logic [DR_MAX-1:0] value, input int pause_at,
+                                 output logic [DR_MAX-1:0] captured);
+    request_and_wait(DO_DR, length, value, pause_at);
+    captured = answer;
+  endtask
+
+  task automatic load_ir_paused(input logic [3:0] code, input int pause_at);
+    request_and_wait(DO_IR, 4, DR_MAX'(code), pause_at);
+    if (answer[3:0] != 4'b0101)
+      fail($sformatf("IR captured %04b in a paused scan, expected 0101", answer[3:0]));
   endtask
 
   task automatic load_ir(input logic [3:0] code);
