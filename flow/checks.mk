@@ -1,0 +1,248 @@
+# ==========================================================================
+#  checks.mk : the project's own checks beside sign-off
+# ==========================================================================
+
+include tools/checks.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_ENV  = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)'
+
+$(CHECK_DIR)/%: PNR_THREADS := $(CHECK_THREADS)
+check-%: PNR_THREADS := $(CHECK_THREADS)
+
+# Each level is checked at its final layout once that exists, else at its
+# placement. The checks never build a layout: the layout files are not
+# prerequisites, so that a check can't start a flow run, and a missing one
+# fails the check. What they derive here is written afresh at every run.
+ENGINE_CHECK_STAGE ?= $(if $(wildcard $(BUILD)/rimu_engine/6_final.def),final,place)
+TOP_CHECK_STAGE    ?= $(if $(wildcard $(BUILD)/rimu_bpd/6_final.def),final,place)
+
+# --------------------------------------------------------------------------
+#  Netlists, layouts and parasitics of each level
+# --------------------------------------------------------------------------
+ENGINE_CHECK_DEF := $(BUILD)/rimu_engine/$(if $(filter final,$(ENGINE_CHECK_STAGE)),6_final,3_place).def
+TOP_CHECK_DEF    := $(BUILD)/rimu_bpd/$(if $(filter final,$(TOP_CHECK_STAGE)),6_final,3_place).def
+
+ENGINE_CHECK_NETLIST := $(if $(filter final,$(ENGINE_CHECK_STAGE)),$(BUILD)/rimu_engine/6_final.v,$(CHECK_DIR)/rimu_engine_place.v)
+TOP_CHECK_NETLIST    := $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILD)/rimu_bpd/6_final.v,$(CHECK_DIR)/rimu_bpd_place.v)
+
+# The routed engine's own views; the top placed against them or against
+# the placed engine's early views, as its flow chose.
+CHECK_MACRO_LEFS := $(MACRO_LEFS)
+TOP_CHECK_VIEWS  := $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILD)/rimu_engine/views,$(BUILD)/rimu_bpd/engine_views)
+
+# $(call require,FILES) stops a recipe on the first file that is missing.
+require = @for file in $(1); do test -e $$file || { echo "FAIL  cannot run: $$file is missing"; exit 1; }; done
+
+$(CHECK_DIR)/rimu_engine_place.v: scripts/def_netlist.tcl FORCE
+	$(call require,$(BUILD)/rimu_engine/3_place.def)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) MACRO_LEFS='$(CHECK_MACRO_LEFS)' DEF_FILE=$(BUILD)/rimu_engine/3_place.def NETLIST=$@ \
+	    $(PNR_RUN) scripts/def_netlist.tcl > $(CHECK_DIR)/rimu_engine_place_netlist.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/rimu_engine_place_netlist.log; exit 1; }
+
+$(CHECK_DIR)/rimu_bpd_place.v: scripts/def_netlist.tcl FORCE
+	$(call require,$(BUILD)/rimu_bpd/3_place.def $(TOP_CHECK_VIEWS)/rimu_engine.lef)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) MACRO_LEFS='$(TOP_CHECK_VIEWS)/rimu_engine.lef' DEF_FILE=$(BUILD)/rimu_bpd/3_place.def NETLIST=$@ \
+	    $(PNR_RUN) scripts/def_netlist.tcl > $(CHECK_DIR)/rimu_bpd_place_netlist.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/rimu_bpd_place_netlist.log; exit 1; }
+
+# Parasitics: the routed engine's hand-off SPEF of each corner, and for
+# every other layout one file from this folder, extracted when routed and
+# estimated when placed.
+ENGINE_CHECK_SPEF_SLOW := $(if $(filter final,$(ENGINE_CHECK_STAGE)),$(BUILD)/rimu_engine/views/rimu_engine_slow.spef,$(CHECK_DIR)/rimu_engine_place.spef)
+ENGINE_CHECK_SPEF_FAST := $(if $(filter final,$(ENGINE_CHECK_STAGE)),$(BUILD)/rimu_engine/views/rimu_engine_fast.spef,$(CHECK_DIR)/rimu_engine_place.spef)
+TOP_CHECK_SPEF         := $(CHECK_DIR)/rimu_bpd_$(TOP_CHECK_STAGE).spef
+
+$(CHECK_DIR)/rimu_engine_place.spef: scripts/level_spef.tcl FORCE
+	$(call require,$(BUILD)/rimu_engine/3_place.def)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) MACRO_LEFS='$(CHECK_MACRO_LEFS)' LIB_FILES='$(SS_LIBS)' DEF_FILE=$(BUILD)/rimu_engine/3_place.def RC_FILE=$(RC_FILE) \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_FILE=$@ \
+	    $(PNR_RUN) scripts/level_spef.tcl > $(CHECK_DIR)/rimu_engine_place_spef.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/rimu_engine_place_spef.log; exit 1; }
+
+$(TOP_CHECK_SPEF): scripts/level_spef.tcl FORCE
+	$(call require,$(TOP_CHECK_DEF) $(TOP_CHECK_VIEWS)/rimu_engine.lef $(TOP_CHECK_VIEWS)/rimu_engine_slow.lib)
+	@mkdir -p $(@D)
+	$(CHECK_ENV) MACRO_LEFS='$(TOP_CHECK_VIEWS)/rimu_engine.lef' \
+	    LIB_FILES='$(call cell_libs,SS) $(TOP_CHECK_VIEWS)/rimu_engine_slow.lib' DEF_FILE=$(TOP_CHECK_DEF) RC_FILE=$(RC_FILE) \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_FILE=$@ \
+	    $(PNR_RUN) scripts/level_spef.tcl > $(CHECK_DIR)/rimu_bpd_spef.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/rimu_bpd_spef.log; exit 1; }
+
+# --------------------------------------------------------------------------
+#  Cell models and chain tables
+# --------------------------------------------------------------------------
+KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_MODELS    := $(MACROS:%=macros/%.v)
+CELL_MODELS     := $(CHECK_DIR)/cell_models.v
+
+$(CELL_MODELS): scripts/cell_models.py $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS)
+
+# Chains traced from each scan_out back to its scan_in: flops, lockup
+# latches, inversions and the flops inside engines.
+$(CHECK_DIR)/rimu_engine_chains.txt: $(CELL_MODELS) scripts/scan_chains.py $(filter $(CHECK_DIR)/%,$(ENGINE_CHECK_NETLIST)) FORCE
+	$(call require,$(ENGINE_CHECK_NETLIST))
+	python3 scripts/scan_chains.py --top rimu_engine --out $@ --models $(CELL_MODELS) $(MACRO_MODELS) -- $(ENGINE_CHECK_NETLIST)
+
+$(CHECK_DIR)/rimu_bpd_chains.txt: $(CELL_MODELS) scripts/scan_chains.py $(filter $(CHECK_DIR)/%,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST)) FORCE
+	$(call require,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST))
+	python3 scripts/scan_chains.py --top rimu_bpd --out $@ --models $(CELL_MODELS) $(MACRO_MODELS) -- \
+	    $(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST)
+
+# --------------------------------------------------------------------------
+#  Unknown control outputs after reset
+# --------------------------------------------------------------------------
+CHECK_RTL := $(foreach pattern,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rimu_bpd.json"))["files"]))'),$(sort $(wildcard $(pattern))))
+RESET_X_FILES = $(CELL_MODELS) $(MACRO_MODELS) $(1) scripts/reset_x_tb.sv
+RESET_X_CASE := tests/cases/reset_x_fault
+
+.PHONY: check-reset-x check-reset-x-fault
+
+check-reset-x: $(CELL_MODELS)
+	$(call sim_rtl,reset_x_tb,$(call RESET_X_FILES,$(CHECK_RTL))) > $(CHECK_DIR)/reset_x.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/reset_x.log; exit 1; }
+	@grep -E '^PASS  checks\.reset_x ' $(CHECK_DIR)/reset_x.log
+
+# The case's patch applied to a copy of the RTL
+check-reset-x-fault: $(CELL_MODELS) $(RESET_X_CASE)/rtl.patch $(RESET_X_CASE)/expected.txt
+	@rm -rf $(CHECK_DIR)/reset_x_fault && mkdir -p $(CHECK_DIR)/reset_x_fault
+	@cp -r rtl $(CHECK_DIR)/reset_x_fault/
+	@patch -s -d $(CHECK_DIR)/reset_x_fault -p1 < $(RESET_X_CASE)/rtl.patch
+	@bash scripts/expect_fault.sh $(RESET_X_CASE)/expected.txt $(CHECK_DIR)/reset_x_fault/run.log \
+	    $(call sim_rtl,reset_x_tb,$(call RESET_X_FILES,$(CHECK_RTL:%=$(CHECK_DIR)/reset_x_fault/%)))
+
+# --------------------------------------------------------------------------
+#  Scan shift and capture through every chain
+# --------------------------------------------------------------------------
+SCAN_TB := scripts/scan_check_pkg.sv scripts/scan_capture_probe.sv
+SCAN_CASE := tests/cases/scan_fault
+
+# $(call scan_sim,CHAINS,TABLE,LEVEL,NETLISTS,HARNESS)
+scan_sim = $(call sim_netlist,scan_shift_tb,CHAINS=$(1),+chains=$(2) +level=$(3) \
+    $(CELL_MODELS) $(MACRO_MODELS) $(4) $(SCAN_TB) $(5) scripts/scan_shift_tb.sv)
+
+.PHONY: check-scan-engine check-scan-top check-scan-fault
+
+check-scan-engine: $(CHECK_DIR)/rimu_engine_chains.txt $(CELL_MODELS)
+	$(call scan_sim,3,$<,rimu_engine,$(ENGINE_CHECK_NETLIST),scripts/scan_engine_harness.sv) \
+	    > $(CHECK_DIR)/scan_rimu_engine.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_rimu_engine.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  checks\.' $(CHECK_DIR)/scan_rimu_engine.log
+
+check-scan-top: $(CHECK_DIR)/rimu_bpd_chains.txt $(CELL_MODELS)
+	$(call scan_sim,24,$<,rimu_bpd,$(ENGINE_CHECK_NETLIST) $(TOP_CHECK_NETLIST),scripts/scan_top_harness.sv) \
+	    > $(CHECK_DIR)/scan_rimu_bpd.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_rimu_bpd.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  checks\.' $(CHECK_DIR)/scan_rimu_bpd.log
+
+# The case damages two scan enables of the engine netlist, which the chain
+# trace does not see.
+check-scan-fault: $(CELL_MODELS) $(SCAN_CASE)/damage.py $(SCAN_CASE)/expected.txt $(filter $(CHECK_DIR)/%,$(ENGINE_CHECK_NETLIST))
+	$(call require,$(ENGINE_CHECK_NETLIST))
+	@mkdir -p $(CHECK_DIR)/scan_fault
+	python3 $(SCAN_CASE)/damage.py $(ENGINE_CHECK_NETLIST) $(CHECK_DIR)/scan_fault/rimu_engine.v
+	python3 scripts/scan_chains.py --top rimu_engine --out $(CHECK_DIR)/scan_fault/chains.txt \
+	    --models $(CELL_MODELS) $(MACRO_MODELS) -- $(CHECK_DIR)/scan_fault/rimu_engine.v
+	@bash scripts/expect_fault.sh $(SCAN_CASE)/expected.txt $(CHECK_DIR)/scan_fault/run.log \
+	    $(call scan_sim,3,$(CHECK_DIR)/scan_fault/chains.txt,rimu_engine,$(CHECK_DIR)/scan_fault/rimu_engine.v,scripts/scan_engine_harness.sv)
+
+# --------------------------------------------------------------------------
+#  Flat timing across the hierarchy
+# --------------------------------------------------------------------------
+# Clocks are propagated once the top has its tree, and the parasitics are
+# sign-off's only when both levels are routed.
+FLAT_MODES := func shift capture mbist
+FLAT_CASE  := tests/cases/flat_timing_fault
+comma := ,
+FLAT_PARASITICS := $(if $(filter place,$(ENGINE_CHECK_STAGE) $(TOP_CHECK_STAGE)),parasitics estimated where placed (engine $(ENGINE_CHECK_STAGE)$(comma) top $(TOP_CHECK_STAGE)),extracted)
+
+# Port registers of the engines and the top may differ in clock arrival by
+# the skew that the engine's port budgets allow.
+PORT_SKEW_LIMIT_PS := 30
+
+# $(call flat_timing,MODE,ENGINE_SPEF_SLOW,ENGINE_SPEF_FAST,CLOCKS,REPORTS)
+flat_timing = LIB_FILES='$(SS_LIBS)' FAST_LIB_FILES='$(FF_LIBS)' \
+    ENGINE_NETLIST=$(ENGINE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) \
+    ENGINE_SPEF_SLOW=$(2) ENGINE_SPEF_FAST=$(3) TOP_SPEF_SLOW=$(TOP_CHECK_SPEF) TOP_SPEF_FAST=$(TOP_CHECK_SPEF) \
+    SDC_FILE=constraints/rimu_bpd.sdc MODE=$(1) CLOCKS=$(4) PARASITICS='$(FLAT_PARASITICS)' \
+    REPORT_DIR=$(5) SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS) $(PNR_RUN) scripts/flat_timing.tcl
+
+FLAT_FILES  := $(ENGINE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(ENGINE_CHECK_SPEF_SLOW) $(ENGINE_CHECK_SPEF_FAST) $(TOP_CHECK_SPEF)
+FLAT_INPUTS := $(sort $(filter $(CHECK_DIR)/%,$(FLAT_FILES))) constraints/rimu_bpd.sdc scripts/flat_timing.tcl
+FLAT_CLOCKS := $(if $(filter final,$(TOP_CHECK_STAGE)),propagated,ideal)
+
+.PHONY: $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
+
+# One session a mode, one mode after the other
+$(FLAT_MODES:%=check-flat-timing-%): check-flat-timing-%: $(FLAT_INPUTS)
+	$(call require,$(FLAT_FILES))
+	$(call flat_timing,$*,$(ENGINE_CHECK_SPEF_SLOW),$(ENGINE_CHECK_SPEF_FAST),$(FLAT_CLOCKS),$(CHECK_DIR)/flat_timing) \
+	    > $(CHECK_DIR)/flat_timing_$*.log 2>&1 || { grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/flat_timing_$*.log || tail -20 $(CHECK_DIR)/flat_timing_$*.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/flat_timing_$*.log
+
+# The case's engine parasitics carry twenty times their capacitance, and
+# the clocks are propagated whether the top has a tree or not.
+check-flat-timing-fault: $(FLAT_INPUTS) $(FLAT_CASE)/scale_caps.awk $(FLAT_CASE)/expected.txt
+	$(call require,$(FLAT_FILES))
+	@mkdir -p $(CHECK_DIR)/flat_timing_fault
+	awk -v factor=20 -f $(FLAT_CASE)/scale_caps.awk $(ENGINE_CHECK_SPEF_SLOW) > $(CHECK_DIR)/flat_timing_fault/engine.spef
+	@bash scripts/expect_fault.sh $(FLAT_CASE)/expected.txt $(CHECK_DIR)/flat_timing_fault/run.log \
+	    env $(call flat_timing,func,$(CHECK_DIR)/flat_timing_fault/engine.spef,$(CHECK_DIR)/flat_timing_fault/engine.spef,propagated,$(CHECK_DIR)/flat_timing_fault)
+
+# --------------------------------------------------------------------------
+#  Layout targets
+# --------------------------------------------------------------------------
+TARGETS_CASE := tests/cases/targets_fault
+
+# $(call check_targets,LEVEL,DEF,MACRO_LEFS,CHAIN_TABLE)
+check_targets = $(CHECK_ENV) LEVEL=$(1) DEF_FILE=$(2) MACRO_LEFS='$(3)' CHAIN_TABLE=$(4) \
+    $(PNR_RUN) scripts/check_targets.tcl
+
+.PHONY: check-targets-engine check-targets-top check-targets-fault
+
+check-targets-engine: $(CHECK_DIR)/rimu_engine_chains.txt scripts/check_targets.tcl
+	$(call require,$(ENGINE_CHECK_DEF))
+	$(call check_targets,rimu_engine,$(ENGINE_CHECK_DEF),$(CHECK_MACRO_LEFS),$(CHECK_DIR)/rimu_engine_chains.txt) \
+	    > $(CHECK_DIR)/targets_rimu_engine.log 2>&1 || { grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_engine.log || tail -20 $(CHECK_DIR)/targets_rimu_engine.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_engine.log
+
+check-targets-top: $(CHECK_DIR)/rimu_bpd_chains.txt scripts/check_targets.tcl
+	$(call require,$(TOP_CHECK_DEF) $(TOP_CHECK_VIEWS)/rimu_engine.lef)
+	$(call check_targets,rimu_bpd,$(TOP_CHECK_DEF),$(TOP_CHECK_VIEWS)/rimu_engine.lef,$(CHECK_DIR)/rimu_bpd_chains.txt) \
+	    > $(CHECK_DIR)/targets_rimu_bpd.log 2>&1 || { grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_bpd.log || tail -20 $(CHECK_DIR)/targets_rimu_bpd.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_bpd.log
+
+# The case swaps half the engine's cells to SLVT and moves an engine of the
+# top east, and its chain tables hold chains too long, too uneven and too
+# many.
+check-targets-fault: $(wildcard $(TARGETS_CASE)/*)
+	$(call require,$(ENGINE_CHECK_DEF) $(TOP_CHECK_DEF) $(TOP_CHECK_VIEWS)/rimu_engine.lef)
+	@mkdir -p $(CHECK_DIR)/targets_fault
+	$(CHECK_ENV) MACRO_LEFS='$(CHECK_MACRO_LEFS)' DEF_FILE=$(ENGINE_CHECK_DEF) BAD_DEF=$(CHECK_DIR)/targets_fault/rimu_engine.def \
+	    $(PNR_RUN) $(TARGETS_CASE)/damage.tcl > $(CHECK_DIR)/targets_fault/damage_engine.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/targets_fault/damage_engine.log; exit 1; }
+	$(CHECK_ENV) MACRO_LEFS='$(TOP_CHECK_VIEWS)/rimu_engine.lef' DEF_FILE=$(TOP_CHECK_DEF) BAD_DEF=$(CHECK_DIR)/targets_fault/rimu_bpd.def \
+	    $(PNR_RUN) $(TARGETS_CASE)/damage.tcl > $(CHECK_DIR)/targets_fault/damage_top.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/targets_fault/damage_top.log; exit 1; }
+	@bash scripts/expect_fault.sh $(TARGETS_CASE)/expected_engine.txt $(CHECK_DIR)/targets_fault/engine.log \
+	    env $(call check_targets,rimu_engine,$(CHECK_DIR)/targets_fault/rimu_engine.def,$(CHECK_MACRO_LEFS),$(TARGETS_CASE)/engine_chains.txt)
+	@bash scripts/expect_fault.sh $(TARGETS_CASE)/expected_top.txt $(CHECK_DIR)/targets_fault/top.log \
+	    env $(call check_targets,rimu_bpd,$(CHECK_DIR)/targets_fault/rimu_bpd.def,$(TOP_CHECK_VIEWS)/rimu_engine.lef,$(TARGETS_CASE)/top_chains.txt)
+
+# --------------------------------------------------------------------------
+#  All checks
+# --------------------------------------------------------------------------
+# One at a time, each with its planted fault. CHECKS_CI are quick enough
+# for every landing.
+CHECKS := check-reset-x check-reset-x-fault \
+          check-targets-engine check-targets-top check-targets-fault \
+          check-scan-engine check-scan-top check-scan-fault \
+          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
+CHECKS_CI := check-reset-x check-reset-x-fault
+
+.PHONY: checks
+checks: $(CELL_MODELS)
+	bash scripts/run_checks.sh $(CHECK_DIR)/logs $(CHECKS)

@@ -1,0 +1,282 @@
+# ==========================================================================
+#  check_targets.tcl : layout targets that sign-off does not measure
+# ==========================================================================
+
+set level $::env(LEVEL)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+
+set results {}
+
+proc item {name passed figure} {
+    global results level
+    lappend results [list checks.$name.$level $passed $figure]
+}
+
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+proc is_physical {master} {
+    regexp {^(TAPCELL|FILLER|DECAP)} $master
+}
+
+# --------------------------------------------------------------------------
+#  Threshold mix
+# --------------------------------------------------------------------------
+# Cells are the standard cells that carry logic, as the layout stages count
+# them: taps, fill, decap and macros stay out.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+if {!$cells} {
+    error "check_targets: no standard cell in $::env(DEF_FILE)"
+}
+set share [expr {100.0 * $slvt / $cells}]
+item slvt [expr {$share <= 32.0}] [format "%.1f%% SLVT (%d of %d cells), at most 32%%" $share $slvt $cells]
+
+# --------------------------------------------------------------------------
+#  Engine utilization
+# --------------------------------------------------------------------------
+# Cells, taps and macros over the core. The specification gives 46% with
+# no tolerance; the 3 points that repair adds after sizing are allowed, as
+# in the floorplan check.
+if {$level eq "rimu_engine"} {
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core [$block getCoreArea]
+    set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+    item utilization [expr {abs($utilization - 46.0) <= 3.0}] [format "%.2f%%, 46%% +- 3" $utilization]
+}
+
+# --------------------------------------------------------------------------
+#  Top channels
+# --------------------------------------------------------------------------
+# The gaps between engines side by side in a row, and between the rows.
+if {$level eq "rimu_bpd"} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "rimu_engine"} {
+            set box [$inst getBBox]
+            lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    if {[llength $boxes] != 8} {
+        error "check_targets: [llength $boxes] engines in $::env(DEF_FILE), 8 expected"
+    }
+    set channels {}
+    foreach a $boxes {
+        lassign $a ax0 ay0 ax1 ay1
+        set east inf
+        set north inf
+        foreach b $boxes {
+            lassign $b bx0 by0 bx1 by1
+            if {$bx0 >= $ax1 && $by0 < $ay1 && $by1 > $ay0} {
+                set east [expr {min($east, $bx0 - $ax1)}]
+            }
+            if {$by0 >= $ay1 && $bx0 < $ax1 && $bx1 > $ax0} {
+                set north [expr {min($north, $by0 - $ay1)}]
+            }
+        }
+        foreach gap [list $east $north] {
+            if {$gap ne "inf"} {
+                lappend channels $gap
+            }
+        }
+    }
+    set widest [tcl::mathfunc::max {*}$channels]
+    item channels [expr {[llength $channels] >= 7 && $widest <= 12.0 + 1e-6}] \
+        [format "widest of %d channels %.3f um, at most 12" [llength $channels] $widest]
+}
+
+# --------------------------------------------------------------------------
+#  Scan chains
+# --------------------------------------------------------------------------
+# From the chain table traced through this level's netlist. At the top
+# every chain at the boundary runs through an engine chain.
+set in [open $::env(CHAIN_TABLE)]
+set lengths {}
+foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]]} {
+        error "check_targets: unreadable chain row '$line' in $::env(CHAIN_TABLE)"
+    }
+    lappend lengths [lindex $line 1]
+}
+close $in
+if {![llength $lengths]} {
+    error "check_targets: no chain in $::env(CHAIN_TABLE)"
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$level eq "rimu_bpd"} {
+    item chain_count [expr {[llength $lengths] <= 26}] "[llength $lengths] chains at the boundary, at most 26"
+}
+item chain_length [expr {$longest <= 2800}] "longest chain $longest flops, at most 2800"
+item chain_balance [expr {$shortest >= 0.9 * $longest}] \
+    [format "shortest %d against longest %d flops (%.1f%%), within 10%%" $shortest $longest \
+         [expr {100.0 * ($longest - $shortest) / $longest}]]
+
+# --------------------------------------------------------------------------
+#  Scan wire
+# --------------------------------------------------------------------------
+# A net is scan wire when it feeds only scan pins (SI, SE, a lockup latch,
+# a scan port or an engine's scan pin), directly or through buffers. A
+# functional net that also feeds an SI pin carries a scan branch, which is
+# not measured: adding a pin to a tree costs at most the distance to the
+# nearest other pin, so the branches are bounded by that distance, and
+# never more than the net's own wire. The target passes only when the
+# bound does, and an undecided share fails.
+proc scan_load {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin in {SI SE}} {
+        return 1
+    }
+    if {[regexp {^(DLL|DHL)} $master] && [string match *lockup* [$inst getName]] && $pin eq "D"} {
+        return 1
+    }
+    if {[[$inst getMaster] isBlock] && [regexp {^(scan_in|scan_en)} $pin]} {
+        return 1
+    }
+    return 0
+}
+
+array set scan_only {}
+proc scan_only {net} {
+    global scan_only
+    set key [$net getId]
+    if {[info exists scan_only($key)]} {
+        return $scan_only($key)
+    }
+    set scan_only($key) 0
+    set loads 0
+    set other 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+            if {![string match scan_out* [$bterm getName]]} {
+                incr other
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        if {[scan_load $iterm]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [scan_only [$output getNet]]} {
+                continue
+            }
+        }
+        incr other
+    }
+    set scan_only($key) [expr {$loads > 0 && !$other}]
+    return $scan_only($key)
+}
+
+proc pin_xy {term} {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        return {}
+    }
+    list $x $y
+}
+
+set total 0.0
+set scan 0.0
+set branches 0.0
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed
+    set length [um [$wire getLength]]
+    set total [expr {$total + $length}]
+    if {[scan_only $net]} {
+        set scan [expr {$scan + $length}]
+        continue
+    }
+    set branch 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![scan_load $iterm]} {
+            continue
+        }
+        set here [pin_xy $iterm]
+        if {![llength $here]} {
+            continue
+        }
+        set nearest inf
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            if {$term eq $iterm} {
+                continue
+            }
+            set there [pin_xy $term]
+            if {[llength $there]} {
+                set distance [expr {abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
+                set nearest [expr {min($nearest, $distance)}]
+            }
+        }
+        if {$nearest ne "inf"} {
+            set branch [expr {$branch + [um $nearest]}]
+        }
+    }
+    set branches [expr {$branches + min($branch, $length)}]
+}
+if {!$routed} {
+    item scan_wire 0 "not measured: $::env(DEF_FILE) has no routed signal wire"
+} else {
+    set low [expr {100.0 * $scan / $total}]
+    set high [expr {100.0 * ($scan + $branches) / $total}]
+    item scan_wire [expr {$high < 4.0}] \
+        [format "%.2f%% to %.2f%% of routed signal wire (%.0f um scan nets, up to %.0f um of branches, of %.0f um), under 4%%%s" \
+             $low $high $scan $branches $total [expr {$low < 4.0 && $high >= 4.0 ? ", undecided" : ""}]]
+}
+
+# --------------------------------------------------------------------------
+#  Verdict
+# --------------------------------------------------------------------------
+set passed 0
+set failed 0
+foreach result $results {
+    lassign $result key ok figure
+    puts [format "%-4s  %-32s %s" [expr {$ok ? "PASS" : "FAIL"}] $key $figure]
+    incr [expr {$ok ? "passed" : "failed"}]
+}
+puts "check_targets $level: $passed passed, $failed failed"
+if {$failed} {
+    error "check_targets: $failed targets failed"
+}

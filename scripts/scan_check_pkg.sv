@@ -1,0 +1,38 @@
+// ==========================================================================
+// scan_check_pkg.sv : shared counters of the scan capture check
+// ==========================================================================
+
+package scan_check_pkg;
+
+    // Capture window, raised by the testbench around the at-speed pulses
+    bit   capturing;
+    event capture_done;
+
+    // Census of the scan flops, by partition
+    int engine_flops;
+    int top_flops;
+
+    // Capture results
+    int    engine_captures;
+    int    top_captures;
+    int    faults;
+    string first_fault;
+
+    function automatic bit in_engine(string path);
+        string part = "u_engine_";
+        for (int start = 0; start + part.len() <= path.len(); start++) begin
+            if (path.substr(start, start + part.len() - 1) == part) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void fault(string path, string text);
+        if (faults == 0) begin
+            first_fault = {path, ": ", text};
+        end
+        faults++;
+    endfunction
+
+endpackage

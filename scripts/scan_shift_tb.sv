@@ -1,0 +1,253 @@
+// ==========================================================================
+// scan_shift_tb.sv : scan shift and capture through every chain
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module scan_shift_tb #(
+    parameter int CHAINS = 3
+);
+
+    import scan_check_pkg::*;
+
+    localparam int PATTERN   = 256;
+    localparam int MAX_CHAIN = 4096;
+
+    // ----------------------------------------------------------------------
+    // Design under test
+    // ----------------------------------------------------------------------
+    logic              clk       = 1'b0;
+    logic              ring_clk  = 1'b0;
+    logic              rst_n     = 1'b1;
+    logic              test_mode = 1'b1;
+    logic              scan_en   = 1'b1;
+    logic [CHAINS-1:0] scan_in   = '0;
+    logic [CHAINS-1:0] scan_out;
+
+    scan_dut #(.CHAINS(CHAINS)) u_dut (
+        .clk       (clk),
+        .ring_clk  (ring_clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    // Capture monitor in every scan flop of the kit
+    bind SDFHx1_ASAP7_75t_R  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx2_ASAP7_75t_R  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx3_ASAP7_75t_R  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx4_ASAP7_75t_R  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx1_ASAP7_75t_L  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx2_ASAP7_75t_L  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx3_ASAP7_75t_L  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx4_ASAP7_75t_L  scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx1_ASAP7_75t_SL scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx2_ASAP7_75t_SL scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx3_ASAP7_75t_SL scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+    bind SDFHx4_ASAP7_75t_SL scan_capture_probe u_capture_probe (.CLK(CLK), .D(D), .SE(SE), .SI(SI), .QN(QN));
+
+    // ----------------------------------------------------------------------
+    // Chain table
+    // ----------------------------------------------------------------------
+    string level;
+    int    length      [CHAINS];
+    int    inversions  [CHAINS];
+    int    block_flops [CHAINS];
+    int    longest;
+    int    shortest;
+    int    expected_engine_flops;
+    int    expected_top_flops;
+
+    task automatic read_table();
+        string file_name;
+        string line;
+        int    file;
+        int    chain;
+        int    flops;
+        int    latches;
+        int    inverted;
+        int    inner;
+        int    rows;
+
+        if (!$value$plusargs("chains=%s", file_name) || !$value$plusargs("level=%s", level)) begin
+            $fatal(1, "scan_shift_tb: +chains=FILE and +level=NAME are required");
+        end
+        file = $fopen(file_name, "r");
+        if (file == 0) begin
+            $fatal(1, "scan_shift_tb: cannot read %s", file_name);
+        end
+        rows = 0;
+        while ($fgets(line, file)) begin
+            if (line.len() == 0 || line.substr(0, 0) == "#") begin
+                continue;
+            end
+            if ($sscanf(line, "%d %d %d %d %d", chain, flops, latches, inverted, inner) != 5
+                || chain < 0 || chain >= CHAINS || flops < 1 || flops > MAX_CHAIN) begin
+                $fatal(1, "scan_shift_tb: unreadable row in %s: %s", file_name, line);
+            end
+            length[chain]      = flops;
+            inversions[chain]  = inverted;
+            block_flops[chain] = inner;
+            rows++;
+        end
+        $fclose(file);
+        if (rows != CHAINS) begin
+            $fatal(1, "scan_shift_tb: %s has %0d chains, %0d expected", file_name, rows, CHAINS);
+        end
+
+        longest  = 0;
+        shortest = MAX_CHAIN;
+        expected_engine_flops = 0;
+        expected_top_flops    = 0;
+        for (int k = 0; k < CHAINS; k++) begin
+            longest  = (length[k] > longest) ? length[k] : longest;
+            shortest = (length[k] < shortest) ? length[k] : shortest;
+            if (level == "rimu_engine") begin
+                expected_engine_flops += length[k];
+            end else begin
+                expected_engine_flops += block_flops[k];
+                expected_top_flops    += length[k] - block_flops[k];
+            end
+        end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Clocks
+    // ----------------------------------------------------------------------
+    // Shift runs clk and ring_clk at 100 MHz in phase. Inputs change and
+    // outputs are read while both clocks are low.
+    task automatic shift_cycle();
+        #5.0;
+        clk      = 1'b1;
+        ring_clk = 1'b1;
+        #5.0;
+        clk      = 1'b0;
+        ring_clk = 1'b0;
+    endtask
+
+    // Two clk pulses 909 ps apart, ring_clk still
+    task automatic capture_pulses();
+        repeat (2) begin
+            clk = 1'b1;
+            #0.454;
+            clk = 1'b0;
+            #0.455;
+        end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Shift check
+    // ----------------------------------------------------------------------
+    // Chain k of L flops gives the bit shifted in at cycle n - L + 1 on
+    // scan_out after cycle n, inverted when the path inverts an odd number
+    // of times. From an unknown start its output stays unknown until then.
+    bit sent       [CHAINS][MAX_CHAIN + PATTERN + 1];
+    int first_known[CHAINS];
+    int matched    [CHAINS];
+    int mismatched [CHAINS];
+    int first_miss [CHAINS];
+
+    task automatic observe(int chain, int cycle, logic value);
+        logic expected;
+
+        if (!$isunknown(value) && first_known[chain] == 0) begin
+            first_known[chain] = cycle;
+        end
+        if (cycle >= length[chain]) begin
+            expected = sent[chain][cycle - length[chain] + 1] ^ inversions[chain][0];
+            if (value === expected) begin
+                matched[chain]++;
+            end else begin
+                mismatched[chain]++;
+                if (first_miss[chain] == 0) begin
+                    first_miss[chain] = cycle;
+                end
+            end
+        end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Test
+    // ----------------------------------------------------------------------
+    int seed;
+    int cycles;
+    int failed_chains;
+    int capture_misses;
+
+    initial begin
+        read_table();
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+
+        // Load: every chain shifts a random pattern through its whole length
+        cycles = longest + PATTERN;
+        for (int cycle = 1; cycle <= cycles; cycle++) begin
+            for (int k = 0; k < CHAINS; k++) begin
+                sent[k][cycle] = 1'($urandom_range(1, 0));
+                scan_in[k]     = sent[k][cycle];
+            end
+            shift_cycle();
+            for (int k = 0; k < CHAINS; k++) begin
+                observe(k, cycle, scan_out[k]);
+            end
+        end
+
+        failed_chains = 0;
+        for (int k = 0; k < CHAINS; k++) begin
+            bit good;
+            good = first_known[k] == length[k] && mismatched[k] == 0
+                   && matched[k] == cycles - length[k] + 1;
+            $display("chain %0d: %0d flops, %0d inversions, first known output after cycle %0d, %0d of %0d bits matched%s",
+                     k, length[k], inversions[k], first_known[k], matched[k], cycles - length[k] + 1,
+                     good ? "" : $sformatf(", first miss after cycle %0d", first_miss[k]));
+            if (!good) begin
+                failed_chains++;
+            end
+        end
+
+        // Capture: scan_en falls, two at-speed clk pulses, scan_en rises
+        #5.0;
+        scan_en = 1'b0;
+        #5.0;
+        capturing = 1'b1;
+        #1.0;
+        capture_pulses();
+        #1.0;
+        capturing = 1'b0;
+        -> capture_done;
+        #1.0;
+        scan_en = 1'b1;
+        #5.0;
+
+        capture_misses = faults;
+        if (engine_flops != expected_engine_flops) begin
+            capture_misses++;
+            $display("capture: %0d engine scan flops in the netlist, %0d on the chains", engine_flops, expected_engine_flops);
+        end
+        if (top_flops != expected_top_flops) begin
+            capture_misses++;
+            $display("capture: %0d top scan flops in the netlist, %0d on the chains", top_flops, expected_top_flops);
+        end
+        if (engine_captures != 2 * engine_flops) begin
+            capture_misses++;
+        end
+        if (faults != 0) begin
+            $display("capture: %0d faults, the first %s", faults, first_fault);
+        end
+
+        // Verdicts
+        $display("%s  checks.scan_shift.%s  %0d chains of %0d to %0d flops, %0d out after exactly their length, pattern %0d bits, seed %0d",
+                 failed_chains ? "FAIL" : "PASS", level, CHAINS, shortest, longest, CHAINS - failed_chains, PATTERN, seed);
+        $display("%s  checks.scan_capture.%s  %0d of %0d engine flop captures with scan_en low (2 at-speed pulses), %0d top captures, %0d faults",
+                 capture_misses ? "FAIL" : "PASS", level, engine_captures, 2 * expected_engine_flops, top_captures, faults);
+        if (failed_chains != 0 || capture_misses != 0) begin
+            $error("scan_shift_tb: %0d chains and %0d capture checks failed", failed_chains, capture_misses);
+        end
+        $finish;
+    end
+
+endmodule
