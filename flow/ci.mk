@@ -18,7 +18,8 @@ CI_STEPS := \
     check-floorplan-faults \
     place-top \
     early-top \
-    check-floorplan-top
+    check-floorplan-top \
+    $(CHECKS_CI)
 
 .PHONY: ci $(filter-out place-engine place-top equiv-engine equiv-top,$(CI_STEPS))
 
