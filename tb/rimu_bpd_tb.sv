@@ -616,6 +616,9 @@ module rimu_bpd_tb;
   int forced_engine = -1;
   int own_checked   = 0;
 
+  // Set while every engine overruns, which leaves the words undefined
+  bit all_overrun = 1'b0;
+
   function automatic logic [31:0] rotate(input logic [31:0] value, input logic [4:0] amount);
     return (value >> amount) | (value << (6'd32 - 6'(amount)));
   endfunction
@@ -728,6 +731,10 @@ module rimu_bpd_tb;
       if (forced_engine >= 0)
         expected_ok = expect_lines[41 * tag + 33 + forced_engine][31];
       compare_words = (forced_engine < 0) || (int'(expect_lines[41 * tag + 32][6:4]) == forced_engine);
+      if (all_overrun) begin
+        expected_ok   = 1'b0;
+        compare_words = 1'b0;
+      end
       if (info[64] != expected_ok)
         fail($sformatf("case %s window %0d: corr_ok %0b, expected %0b", case_name, tag, info[64], expected_ok));
       for (int c = 0; c < 32; c++) begin
@@ -1117,8 +1124,8 @@ module rimu_bpd_tb;
   // Back-to-back windows of the surface-code and hypergraph-product cases;
   // the second is the sustained workload for power
   task automatic test_workload();
-    run_case("surface", 0, 2, 0, iteration_max);
-    run_case("hgp", 0, 3, 0, iteration_max);
+    run_case("surface", 1, 2, 0, iteration_max);
+    run_case("hgp", 3, 3, 0, iteration_max);
     if (u_syndrome.min_interval > SLOT_CYCLES)
       fail($sformatf("windows offered back to back were taken every %0d cycles, over %0d", u_syndrome.min_interval, SLOT_CYCLES));
     if (iteration_max > ITERATION_LIMIT)
@@ -1223,10 +1230,46 @@ module rimu_bpd_tb;
   endtask
 
   task automatic test_overrun();
-    int unused;
+    int          unused;
+    logic [31:0] value;
 
     unused = 0;
-    run_case("stall", 0, 2, 0, unused);
+    run_case("stall", 6, 2, 0, unused);
+
+    // Engine 4's schedule in every engine: all overrun, corr_ok is low and
+    // ITIME reads 0xFFFFF in each
+    for (int a = 0; a < 128; a++) begin
+      bit same;
+
+      same = 1'b1;
+      for (int e = 0; e < 8; e++)
+        same &= known_valid[e][a] && known[e][a] == wanted[4][a];
+      if (same)
+        continue;
+      u_ring.write(broadcast_address(9'(a)), wanted[4][a]);
+      for (int e = 0; e < 8; e++) begin
+        known[e][a]       = wanted[4][a];
+        known_valid[e][a] = 1'b1;
+      end
+    end
+    u_ring.write(broadcast_address(LOCAL_CODE), wanted[4][LOCAL_CODE]);
+    enable_decoding();
+    all_overrun = 1'b1;
+    send_window(0, 0, case_length - 1);
+    u_syndrome.stop();
+    wait_corrections();
+    disable_decoding();
+    all_overrun = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
+      if (value[1:0] != 2'b01)
+        fail($sformatf("engine %0d with an overrunning schedule: ESTATUS %08h", e, value));
+      u_ring.read(engine_address(e, LOCAL_ITIME), value);
+      if (value[19:0] != 20'hFFFFF)
+        fail($sformatf("engine %0d with an overrunning schedule: ITIME %05h, expected FFFFF", e, value[19:0]));
+    end
+    u_ring.write(broadcast_address(LOCAL_ECLEAR), 32'h1);
+    u_ring.expect_read(engine_address(2, LOCAL_ESTATUS), 32'h0, 32'h3, "ESTATUS after a broadcast ECLEAR");
   endtask
 
   // ==========================================================================
@@ -1336,12 +1379,18 @@ module rimu_bpd_tb;
     if (captured[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE in a paused scan %08h", captured[31:0]));
 
-    // SCAN_SETUP is one bit long; SERIAL is set and cleared again
+    // SCAN_SETUP is one bit long and captures SERIAL; SERIAL is set and
+    // cleared again
     u_tap.load_ir(IR_SCAN_SETUP);
-    u_tap.shift_dr(9, 128'h0AD, captured);
+    u_tap.shift_dr(9, 128'h1AD, captured);
     if (captured[8:1] != 8'hAD)
-      fail($sformatf("SCAN_SETUP shifted %03h for %03h, expected one bit of delay", captured[8:0], 9'h0AD));
+      fail($sformatf("SCAN_SETUP shifted %03h for %03h, expected one bit of delay", captured[8:0], 9'h1AD));
     u_tap.shift_dr(1, 128'h0, captured);
+    if (captured[0] != 1'b1)
+      fail("SCAN_SETUP captured SERIAL 0 after an update with 1");
+    u_tap.shift_dr(1, 128'h0, captured);
+    if (captured[0] != 1'b0)
+      fail("SCAN_SETUP captured SERIAL 1 after an update with 0");
     u_tap.load_ir(IR_IDCODE);
   endtask
 
