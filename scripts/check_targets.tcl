@@ -143,11 +143,8 @@ item chain_balance [expr {$shortest >= 0.9 * $longest}] \
 # --------------------------------------------------------------------------
 # A net is scan wire when it feeds only scan pins (SI, SE, a lockup latch,
 # a scan port or an engine's scan pin), directly or through buffers. A
-# functional net that also feeds an SI pin carries a scan branch, which is
-# not measured: adding a pin to a tree costs at most the distance to the
-# nearest other pin, so the branches are bounded by that distance, and
-# never more than the net's own wire. The target passes only when the
-# bound does, and an undecided share fails.
+# functional net that also feeds an SI pin counts its branch to that pin:
+# the routed wire from the pin back to the first fork or other pin.
 proc scan_load {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -211,6 +208,77 @@ proc pin_xy {term} {
     list $x $y
 }
 
+# The routed wire of a net as a graph of points, from its wire paths.
+proc wire_graph {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set graph [dict create]
+    set last ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            set last ""
+            continue
+        }
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+            continue
+        }
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && $point ne $last} {
+            dict lappend graph $last $point
+            dict lappend graph $point $last
+        } elseif {![dict exists $graph $point]} {
+            dict set graph $point {}
+        }
+        set last $point
+    }
+    return $graph
+}
+
+proc nearest_point {graph xy} {
+    set best ""
+    set distance inf
+    foreach point [dict keys $graph] {
+        set here [expr {abs([lindex $point 0] - [lindex $xy 0]) + abs([lindex $point 1] - [lindex $xy 1])}]
+        if {$here < $distance} {
+            set best $point
+            set distance $here
+        }
+    }
+    list $best $distance
+}
+
+# Wire from an SI pin back to the first fork or the point of another pin.
+proc branch_length {net iterm} {
+    set graph [wire_graph $net]
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        if {$term ne $iterm && [llength [set xy [pin_xy $term]]]} {
+            dict set pins [lindex [nearest_point $graph $xy] 0] 1
+        }
+    }
+    lassign [nearest_point $graph [pin_xy $iterm]] point distance
+    if {$point eq "" || $distance > [ord::microns_to_dbu 2.0]} {
+        error "check_targets: [$net getName] has no wire at its SI pin"
+    }
+    set length 0
+    set previous ""
+    while {![dict exists $pins $point]} {
+        set next [lsearch -all -inline -not -exact [lsort -unique [dict get $graph $point]] $previous]
+        if {[llength $next] != 1 || ($previous ne "" && [llength [lsort -unique [dict get $graph $point]]] > 2)} {
+            break
+        }
+        set next [lindex $next 0]
+        incr length [expr {abs([lindex $next 0] - [lindex $point 0]) + abs([lindex $next 1] - [lindex $point 1])}]
+        set previous $point
+        set point $next
+    }
+    return $length
+}
+
 set total 0.0
 set scan 0.0
 set branches 0.0
@@ -230,40 +298,19 @@ foreach net [$block getNets] {
         set scan [expr {$scan + $length}]
         continue
     }
-    set branch 0.0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![scan_load $iterm]} {
-            continue
-        }
-        set here [pin_xy $iterm]
-        if {![llength $here]} {
-            continue
-        }
-        set nearest inf
-        foreach term [concat [$net getITerms] [$net getBTerms]] {
-            if {$term eq $iterm} {
-                continue
-            }
-            set there [pin_xy $term]
-            if {[llength $there]} {
-                set distance [expr {abs([lindex $here 0] - [lindex $there 0]) + abs([lindex $here 1] - [lindex $there 1])}]
-                set nearest [expr {min($nearest, $distance)}]
-            }
-        }
-        if {$nearest ne "inf"} {
-            set branch [expr {$branch + [um $nearest]}]
+        if {![$iterm isOutputSignal] && [scan_load $iterm]} {
+            set branches [expr {$branches + [um [branch_length $net $iterm]]}]
         }
     }
-    set branches [expr {$branches + min($branch, $length)}]
 }
 if {!$routed} {
     item scan_wire 0 "not measured: $::env(DEF_FILE) has no routed signal wire"
 } else {
-    set low [expr {100.0 * $scan / $total}]
-    set high [expr {100.0 * ($scan + $branches) / $total}]
-    item scan_wire [expr {$high < 4.0}] \
-        [format "%.2f%% to %.2f%% of routed signal wire (%.0f um scan nets, up to %.0f um of branches, of %.0f um), under 4%%%s" \
-             $low $high $scan $branches $total [expr {$low < 4.0 && $high >= 4.0 ? ", undecided" : ""}]]
+    set share [expr {100.0 * ($scan + $branches) / $total}]
+    item scan_wire [expr {$share < 4.0}] \
+        [format "%.2f%% of routed signal wire (%.0f um scan nets and %.0f um of SI branches, of %.0f um), under 4%%" \
+             $share $scan $branches $total]
 }
 
 # --------------------------------------------------------------------------
