@@ -26,10 +26,10 @@ TOP_CHECK_DEF    := $(BUILD)/rimu_bpd/$(if $(filter final,$(TOP_CHECK_STAGE)),6_
 ENGINE_CHECK_NETLIST := $(if $(filter final,$(ENGINE_CHECK_STAGE)),$(BUILD)/rimu_engine/6_final.v,$(CHECK_DIR)/rimu_engine_place.v)
 TOP_CHECK_NETLIST    := $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILD)/rimu_bpd/6_final.v,$(CHECK_DIR)/rimu_bpd_place.v)
 
-# The routed engine's own views; the top placed against them or against
-# the placed engine's early views, as its flow chose.
+# The engine views that the top's flow takes: the routed engine's once
+# they exist, else the early ones written from the placed engine.
 CHECK_MACRO_LEFS := $(MACRO_LEFS)
-TOP_CHECK_VIEWS  := $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILD)/rimu_engine/views,$(BUILD)/rimu_bpd/engine_views)
+TOP_CHECK_VIEWS  := $(if $(wildcard $(BUILD)/rimu_engine/views/rimu_engine.lef),$(BUILD)/rimu_engine/views,$(BUILD)/rimu_bpd/engine_views)
 
 # $(call require,FILES) stops a recipe on the first file that is missing.
 require = @for file in $(1); do test -e $$file || { echo "FAIL  cannot run: $$file is missing"; exit 1; }; done
