@@ -41,6 +41,19 @@ sdc  = ["constraints/rimu_bpd.sdc"]
 vars = { RIMU_MODE = "mbist" }
 
 # --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# The workload's run gives the activity for power and static drop. It runs
+# the ring and TAP clocks at their nominal 10 and 40 ns, as the modes sign
+# them off, so its configuration takes longer than the bench's own watchdog
+# allows. The window is the sustained decoding that the bench reports.
+
+[power]
+workload = "test=workload +ring_ns=10 +tck_ns=40 +watchdog_cycles=600000"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
+
+# --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
 # Outside shift the tester neither drives nor strobes the scan ports at
