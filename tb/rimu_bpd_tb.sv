@@ -1298,6 +1298,7 @@ module rimu_bpd_tb;
     u_ring.write(16'h00FF, 32'hFFFF_FFFF);
     u_ring.expect_read(16'h00FF, 32'h0, 32'hFFFF_FFFF, "unused top address after a write");
     u_ring.expect_read(16'h3000, REFUSED_READ, 32'hFFFF_FFFF, "read of the broadcast range");
+    u_ring.expect_read(16'h4000, 32'h0, 32'hFFFF_FFFF, "read of an unused address");
 
     // Frames for other nodes, NOP and an unknown command
     u_ring.frame(4'h1, 4'h3, REG_WINDOW, 32'h5, 8'h5A, returned, complete);
@@ -1391,6 +1392,18 @@ module rimu_bpd_tb;
     u_tap.shift_dr(1, 128'h0, captured);
     if (captured[0] != 1'b0)
       fail("SCAN_SETUP captured SERIAL 1 after an update with 0");
+    u_tap.load_ir(IR_IDCODE);
+
+    // Scans that pass from Capture straight to Exit1. An empty IR scan
+    // updates the IR with its capture value, 0b0101, which is SCAN_SETUP.
+    u_tap.shift_dr(0, 128'h0, captured);
+    u_tap.shift_dr(32, 128'h0, captured);
+    if (captured[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE after an empty DR scan %08h", captured[31:0]));
+    u_tap.empty_ir();
+    u_tap.shift_dr(9, 128'h0AD, captured);
+    if (captured[8:1] != 8'hAD)
+      fail($sformatf("after an empty IR scan the DR shifted %03h, expected the one-bit SCAN_SETUP", captured[8:0]));
     u_tap.load_ir(IR_IDCODE);
   endtask
 

@@ -73,8 +73,13 @@ module tap_driver (
     if (instruction)
       step(1'b1);
     step(1'b0);
-    step(1'b0);
-    shift(length, value, pause_at, captured);
+    if (length == 0) begin
+      captured = '0;
+      step(1'b1);
+    end else begin
+      step(1'b0);
+      shift(length, value, pause_at, captured);
+    end
     step(1'b1);
     step(1'b0);
   endtask
@@ -93,7 +98,7 @@ module tap_driver (
     request  = requests.pop_front();
     captured = '0;
     case (request[DR_MAX+18 -: 3])
-      DO_IR: scan(1'b1, 4, request[DR_MAX-1:0], int'(request[DR_MAX+15 -: 8]), captured);
+      DO_IR: scan(1'b1, int'(request[DR_MAX+7 -: 8]), request[DR_MAX-1:0], int'(request[DR_MAX+15 -: 8]), captured);
       DO_DR: scan(1'b0, int'(request[DR_MAX+7 -: 8]), request[DR_MAX-1:0], int'(request[DR_MAX+15 -: 8]), captured);
       DO_RESET: begin
         repeat (5) step(1'b1);
@@ -149,6 +154,11 @@ module tap_driver (
     shift_ir(code, captured);
     if (captured != 4'b0101)
       fail($sformatf("IR captured %04b, expected 0101", captured));
+  endtask
+
+  // From Capture-IR straight to Exit1-IR
+  task automatic empty_ir();
+    request_and_wait(DO_IR, 0, '0);
   endtask
 
   // Test-Logic-Reset by TMS, then Run-Test/Idle
