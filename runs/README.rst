@@ -10,16 +10,18 @@ Rimu-BPD Run Table
 Every run of the implementation flow that decided something is listed here,
 with its record beside this file. Figures are at SS (0.63 V, 100 C) with
 5% OCV, 27 ps of setup and 8 ps of hold uncertainty, and ideal clocks before
-the clock tree. WNS is the worst slack at a flop, a macro pin or an output;
-the FIFO latches borrow and are reported apart. Paths through the macros rest on typical-only models derated
-by 10%, so they are estimates.
+the clock tree. From the clock tree on, hold is the worst of func and shift
+at FF, and routed figures rest on extracted wires. WNS is the worst slack at
+a flop, a macro pin or an output; the FIFO latches borrow and are reported
+apart. Paths through the macros rest on typical-only models derated by 10%,
+so they are estimates.
 
 1. Runs
 =======
 
 The runs are given in the following table. Area is the standard-cell area
-(LEF outlines, without taps and macros) over the core area. Overflow and DRC
-count come from global and detailed routing, which no run has reached yet.
+(LEF outlines, without taps and macros) over the core area. Overflow comes
+from the global route and the DRC count from the detailed router.
 
 =====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 Run    RTL        Settings                          Stage        WNS ps   TNS ps    Hold    Overflow  DRC    Area um2
@@ -35,6 +37,9 @@ r5     0a5d42e    r2 placement DEF                  early s/o    --       --    
 r6     0a5d42e    r2 with chains stitched           placement    -11.3    -124.4    -3.0    --        --     9,178.6 / 24,185.3
 r7     df1ab7b    as r6                             placement    -13.1    -27.2     -3.0    --        --     8,730.3 / 23,351.3
 r8     85c2dc6    as r6                             placement    +7.8     0.0       -3.0    --        --     8,801.7 / 23,508.8
+r9     f27accf    macros as tree sinks              routed       +40.2    0.0       +11.9   0         0      9,133.0 / 23,269.7
+r10    1bfd9d1    as r9                             sign-off     +45.6    0.0       +12.9   0         0      9,088.4 / 23,269.7
+r11    1bfd9d1    r10 with input buffers            sign-off     +47.6    0.0       +12.3   0         0      9,130.5 / 23,269.7
 =====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -53,4 +58,7 @@ r5     ``rimu_engine_r5_early``          port table missing from the sign-off se
 r6     ``rimu_engine_r6_chains``         three chains by placement, each behind a latch
 r7     ``rimu_engine_r7_rebalanced``     lane paths cut; message read to lane is next
 r8     ``rimu_engine_r8_pipelined``      the placed engine meets 909 ps at an ideal clock
+r9     ``rimu_engine_r9_macro_clocks``   macro clock pins stay sinks of the tree
+r10    ``rimu_engine_r10_routed``        input buffers, test_mode allowed, four jobs
+r11    ``rimu_engine_r11_signoff``       the routed engine's sign-off verdict
 =====  ================================  ==============================================
