@@ -62,7 +62,8 @@ Closed:
   matches the model bit for bit on every case.
 - Full RTL of both levels at full size (32 lanes, 64 macros).
 - The testbench: ten runs, all passing in the sign-off command's `bench`
-  check; mutants at the engine level pass their bars.
+  check; mutants and coverage at the engine level pass their bars (engine
+  run r11).
 - Both levels synthesized, placed, routed to GDS with no overflow and no
   router DRC marker, setup and hold met at SS and FF in every mode.
 - Equivalence of the placed engine netlist and of the synthesized top netlist
@@ -73,10 +74,10 @@ Closed:
 
 Open (each stands in `signoff/pending` or in `tb/README.rst`):
 
-- No whole sign-off run has finished at either level, so neither level is
-  signed off. A first whole engine run stopped when the machine ran out of
-  memory beside other work; a second was still running when these figures
-  were taken.
+- Neither level is signed off. The engine's whole sign-off run (r11)
+  passed every check but gate simulation, power and drop, whose gate-level
+  bench build did not finish within its hour, and the record of its
+  figures. No whole run of the top has been made yet.
 - Top-level mutants are below the bars at the last recorded count; the
   testbench has since gained checks aimed at the survivors.
 - Scan wire is over 4% at both levels, and the port-register skew at the
