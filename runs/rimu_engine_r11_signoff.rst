@@ -90,8 +90,11 @@ list. Their next try is the same run with the time-outs raised
 (``patience``), on a machine without other heavy work. The drop is the
 larger risk: the placement estimates of runs r4 to r8 put the worst cell
 17.8 to 48.5 mV down at the FIFO's clock gates, against the engine's share
-of 2.8 mV, and the routed layout has not been judged. A record run
-(``--record``) writes the engine's row of ``runs/signoff.csv``.
+of 2.8 mV, and the routed layout has not been judged. A slack and
+electrical run with ``--record`` (19 minutes, the same 72 slack items
+passed) then wrote the engine's period and slack figures to
+``runs/signoff.csv``. The other main figures are written by the next whole
+run with ``--record``.
 
 5. Not checked
 ==============
