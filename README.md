@@ -78,8 +78,10 @@ Open (each stands in `signoff/pending` or in `tb/README.rst`):
   passed every check but gate simulation, power and drop, whose gate-level
   bench build did not finish within its hour, and the record of its
   figures. No whole run of the top has been made yet.
-- Top-level mutants are below the bars at the last recorded count; the
-  testbench has since gained checks aimed at the survivors.
+- Top-level mutants: control mutants pass (15 of 20), all-modules mutants
+  are below the bar (20 of 30 in the last complete run, against 26); the
+  survivors and their reasons are in `tb/README.rst`. Coverage of the RTL
+  is 99.5% of lines and 99.4% of branches (not yet run in CI).
 - Scan wire is over 4% at both levels, and the port-register skew at the
   engine boundary is over the engine's 30 ps budget.
 - The bench takes about 70 s against the 40 s aim.
