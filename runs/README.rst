@@ -23,42 +23,50 @@ The runs are given in the following table. Area is the standard-cell area
 (LEF outlines, without taps and macros) over the core area. Overflow comes
 from the global route and the DRC count from the detailed router.
 
-=====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
-Run    RTL        Settings                          Stage        WNS ps   TNS ps    Hold    Overflow  DRC    Area um2
-=====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
-r1     0a5d42e    synthesis medium, repairs free    placement    -76.9    -1,617.3  +4.9    --        --     9,129.9 / 24,439.0
-r1b    0a5d42e    synthesis medium, cells as synth  placement    -90.3    -4,442.0  -1.9    --        --     9,269.3 / 24,439.0
-r2a    0a5d42e    synthesis medium, leakage 0.01    placement    -62.9    -1,240.3  -4.2    --        --     9,204.1 / 24,269.9
-r2b    0a5d42e    synthesis high, leakage 0.01      placement    -81.4    -2,802.4  +14.6   --        --     9,120.5 / 24,143.0
-r2     0a5d42e    synthesis high                    placement    -17.1    -209.1    +9.2    --        --     9,174.0 / 24,185.3
-r3     0a5d42e    planted faults, r2 databases      global pl.   --       --        --      --        --     --
-r4     0a5d42e    r2 placement, typical corner      IR estimate  --       --        --      --        --     --
-r5     0a5d42e    r2 placement DEF                  early s/o    --       --        --      --        --     --
-r6     0a5d42e    r2 with chains stitched           placement    -11.3    -124.4    -3.0    --        --     9,178.6 / 24,185.3
-r7     df1ab7b    as r6                             placement    -13.1    -27.2     -3.0    --        --     8,730.3 / 23,351.3
-r8     85c2dc6    as r6                             placement    +7.8     0.0       -3.0    --        --     8,801.7 / 23,508.8
-r9     f27accf    macros as tree sinks              routed       +40.2    0.0       +11.9   0         0      9,133.0 / 23,269.7
-r10    1bfd9d1    as r9                             sign-off     +45.6    0.0       +12.9   0         0      9,088.4 / 23,269.7
-r11    1bfd9d1    r10 with input buffers            sign-off     +47.6    0.0       +12.3   0         0      9,130.5 / 23,269.7
-=====  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
+=======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
+Run      RTL        Settings                          Stage        WNS ps   TNS ps    Hold    Overflow  DRC    Area um2
+=======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
+r1       0a5d42e    synthesis medium, repairs free    placement    -76.9    -1,617.3  +4.9    --        --     9,129.9 / 24,439.0
+r1b      0a5d42e    synthesis medium, cells as synth  placement    -90.3    -4,442.0  -1.9    --        --     9,269.3 / 24,439.0
+r2a      0a5d42e    synthesis medium, leakage 0.01    placement    -62.9    -1,240.3  -4.2    --        --     9,204.1 / 24,269.9
+r2b      0a5d42e    synthesis high, leakage 0.01      placement    -81.4    -2,802.4  +14.6   --        --     9,120.5 / 24,143.0
+r2       0a5d42e    synthesis high                    placement    -17.1    -209.1    +9.2    --        --     9,174.0 / 24,185.3
+r3       0a5d42e    planted faults, r2 databases      global pl.   --       --        --      --        --     --
+r4       0a5d42e    r2 placement, typical corner      IR estimate  --       --        --      --        --     --
+r5       0a5d42e    r2 placement DEF                  early s/o    --       --        --      --        --     --
+r6       0a5d42e    r2 with chains stitched           placement    -11.3    -124.4    -3.0    --        --     9,178.6 / 24,185.3
+r7       df1ab7b    as r6                             placement    -13.1    -27.2     -3.0    --        --     8,730.3 / 23,351.3
+r8       85c2dc6    as r6                             placement    +7.8     0.0       -3.0    --        --     8,801.7 / 23,508.8
+r9       f27accf    macros as tree sinks              routed       +40.2    0.0       +11.9   0         0      9,133.0 / 23,269.7
+r10      1bfd9d1    as r9                             sign-off     +45.6    0.0       +12.9   0         0      9,088.4 / 23,269.7
+r11      1bfd9d1    r10 with input buffers            sign-off     +47.6    0.0       +12.3   0         0      9,130.5 / 23,269.7
+top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
+top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
+top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
+top r2c  0040016    routed engine, second views       sign-off     +66.4    0.0       +12.3   0         0      2,146.6 / 244,132.2
+top r2d  0040016    r2c, engines at 42.9 mW           IR estimate  --       --        --      --        --     --
+=======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
 ==========
 
 The record of each run is listed in the following table.
 
-=====  ================================  ==============================================
-Run    Record                            Decided
-=====  ================================  ==============================================
-r1     ``rimu_engine_r1_first_place``    layout repairs keep to synthesis's cells
-r2     ``rimu_engine_r2_synth_effort``   synthesis at high effort, leakage price as is
-r3     ``rimu_engine_r3_checks``         the placement checks fail on planted faults
-r4     ``rimu_engine_r4_ir``             strap pitch kept at 5.4 um
-r5     ``rimu_engine_r5_early``          port table missing from the sign-off setup
-r6     ``rimu_engine_r6_chains``         three chains by placement, each behind a latch
-r7     ``rimu_engine_r7_rebalanced``     lane paths cut; message read to lane is next
-r8     ``rimu_engine_r8_pipelined``      the placed engine meets 909 ps at an ideal clock
-r9     ``rimu_engine_r9_macro_clocks``   macro clock pins stay sinks of the tree
-r10    ``rimu_engine_r10_routed``        input buffers, test_mode allowed, four jobs
-r11    ``rimu_engine_r11_signoff``       the routed engine's sign-off verdict
-=====  ================================  ==============================================
+=======  ================================  ==============================================
+Run      Record                            Decided
+=======  ================================  ==============================================
+r1       ``rimu_engine_r1_first_place``    layout repairs keep to synthesis's cells
+r2       ``rimu_engine_r2_synth_effort``   synthesis at high effort, leakage price as is
+r3       ``rimu_engine_r3_checks``         the placement checks fail on planted faults
+r4       ``rimu_engine_r4_ir``             strap pitch kept at 5.4 um
+r5       ``rimu_engine_r5_early``          port table missing from the sign-off setup
+r6       ``rimu_engine_r6_chains``         three chains by placement, each behind a latch
+r7       ``rimu_engine_r7_rebalanced``     lane paths cut; message read to lane is next
+r8       ``rimu_engine_r8_pipelined``      the placed engine meets 909 ps at an ideal clock
+r9       ``rimu_engine_r9_macro_clocks``   macro clock pins stay sinks of the tree
+r10      ``rimu_engine_r10_routed``        input buffers, test_mode allowed, four jobs
+r11      ``rimu_engine_r11_signoff``       the routed engine's sign-off verdict
+top r1   ``rimu_bpd_r1_place``             rst_n beside clk, engine columns on one pitch
+top r2   ``rimu_bpd_r2_route``             routed engine views whenever they exist; drop
+                                           estimate over the top's share
+=======  ================================  ==============================================

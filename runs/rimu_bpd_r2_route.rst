@@ -14,7 +14,7 @@ The top was taken from synthesis to GDS with ``make gds-top`` against the
 routed engine's views (abstract, and timing models of the slow, typical and
 fast corners with the clock pin's insertion delay), and judged with ``make
 signoff-layout-top``. The top RTL is that of 0040016. Three runs decided
-what follows.
+what follows, and a fourth estimated the static drop.
 
 ======  ==========================================  ==================================
 Run     Engine views                                Result
@@ -25,6 +25,8 @@ r2b     placed engine, by the make default          stopped before detailed rout
                                                     setup -1,350.4 ps at global route
 r2c     routed engine, second hand-off              routed clean, all eight layout
                                                     checks pass
+r2d     r2c, each engine at 42.9 mW                 static drop 3.99% on VDD, over
+                                                    the top's 2.0% share
 ======  ==========================================  ==================================
 
 The figures below are those of r2c.
@@ -74,8 +76,23 @@ decoding.
 The check then passed at 2.37 mV (0.34%), but with the eight engines at
 0 mW: the engine's own whole run has no power yet (its workload simulation
 timed out), and the top takes the engines' power from that run alone. The
-figure covers the top's own cells only. The estimate of section 6 puts each
-engine at its placed estimate.
+figure covers the top's own cells only.
+
+Run r2d repeated the check on the r2c layout from a copy of the
+configuration that sets each engine to 42.9 mW, its placed estimate of
+engine run r4 (349 mW in all). It failed on both rails::
+
+    fail drop/VDD: 3.9911 % (at most 2), 27.9 mV at u_engine_7 (607.176, 267.213)
+    fail drop/VSS: 3.0549 % (at most 2), 21.4 mV at u_engine_6 (442.152, 267.597)
+
+The top's own cells see up to 21 mV (3.0%) on VDD, so most of the drop lies
+in the mesh between the bumps and the engines' M6 straps, not inside the
+engines. The grid's derivation counts only the spreading in M8 and M9 under
+each bump (about 6 mV at the 10 mA a bump that 349 mW draws), and leaves out
+M7 and the via stacks. The placement's own estimate gave 0.74% for the same
+power with the flow's M8 and M9 resistances, so that estimate understates
+the drop about fourfold. The engine's power is itself an estimate, and the
+sign-off figure needs the engine's own power from a whole run.
 
 5. Result
 =========
@@ -98,7 +115,8 @@ Global route overflow                 --                 0
 Router violations, antennas           --                 0, 0
 Clock latency (SS), skew              --                 442.5 ps, 7.4 ps
 Clock slew at registers (TT)          --                 27.0 ps
-Static drop, top cells alone          0.74% (estimate)   0.34% (2.37 mV)
+Static drop, engines at 0 mW          --                 0.34% (2.37 mV)
+Static drop, engines at 42.9 mW       0.74% (r1, flow)   3.99% VDD, 3.05% VSS
 Cells, taps apart                     11,460             14,043
 Utilization (cells, taps, macros)     79.4%              79.5%
 Signal wire, vias                     --                 168,706 um, 139,411
@@ -119,9 +137,10 @@ cross the engines and 361 hold buffers. Detailed routing took 17 s.
 6. Open
 =======
 
-- The static drop with the engines' power is an estimate only (section 4).
-  A run with each engine at 42.9 mW, its placed estimate of engine run r4,
-  is recorded in the Rimu-BPD Run Table.
+- The static drop misses the top's 2.0% share by about a factor of two
+  with the engines at their placed estimate (section 4). The power grid
+  needs more metal between the bumps and the engines, and the flow's own
+  estimate needs the sign-off resistances of M7 to M9.
 - drc, lvs and the whole sign-off run were not run on the top; they need the
   engine's own whole run to pass first, which it has not (gatesim, power and
   ir timed out).
