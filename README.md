@@ -35,7 +35,7 @@ the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine +47.6 ps setup; top +59.7 ps setup (extracted, 5% OCV, 27 ps uncertainty) | engine r11, top r2 |
+| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine +47.6 ps setup; top +66.4 ps setup (extracted, 5% OCV, 27 ps uncertainty) | engine r11, top r2c |
 | Hold, with 8 ps uncertainty, also at FF | met | engine +12.3 ps; top +12.1 ps at FF in every mode | engine r11, top r2 |
 | Flat timing across the hierarchy | met | setup +47.6 ps, hold +12.3 ps in every mode | `make checks`, flat_timing |
 | Port budgets: syndrome in 410 ps, corrections out 365 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the top's slack | top r2 |
@@ -44,7 +44,7 @@ the following table.
 | Engine utilization, aspect | 46%, at most 1.5 | 48.7% (46% at floorplan, grown by repair), 153.4 x 156.3 um | engine r11 |
 | Top channels | at most 12 um | widest 11.88 um (spine) | `make checks` |
 | Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow, 0 DRC markers at both levels | engine r11, top r2 |
-| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | top 0.34% (a run of the ir check alone; engine share not yet run to its end) | top so_ir |
+| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | top 3.99% on VDD, 3.05% on VSS with each engine at its placed estimate of 42.9 mW (open, over the 2.0% share); the sign-off ir check reads 0.34% only because it counts the engines at 0 mW; engine drop not measured | top r2d |
 | Window interval | one window every 2,200 cycles | 2,200 | bench, workload |
 | Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench |
 | Iteration time | at most 160 cycles, 12 iterations | 160 at most (hgp case, engine 1) | bench, ITIME |
@@ -82,6 +82,8 @@ Open (each stands in `signoff/pending` or in `tb/README.rst`):
   are below the bar (20 of 30 in the last complete run, against 26); the
   survivors and their reasons are in `tb/README.rst`. Coverage of the RTL
   is 99.5% of lines and 99.4% of branches (not yet run in CI).
+- The top's static drop misses its 2.0% share (3.99%, run r2d), mostly in
+  the mesh between the bumps and the engines' M6 straps.
 - Scan wire is over 4% at both levels, and the port-register skew at the
   engine boundary is over the engine's 30 ps budget.
 - The bench takes about 70 s against the 40 s aim.
