@@ -31,6 +31,12 @@ TOP_CHECK_NETLIST    := $(if $(filter final,$(TOP_CHECK_STAGE)),$(BUILD)/rimu_bp
 CHECK_MACRO_LEFS := $(MACRO_LEFS)
 TOP_CHECK_VIEWS  := $(if $(wildcard $(BUILD)/rimu_engine/views/rimu_engine.lef),$(BUILD)/rimu_engine/views,$(BUILD)/rimu_bpd/engine_views)
 
+# Wall-clock limits, past which a check fails: a simulator can stand on one
+# time step without end.
+SCAN_LIMIT_ENGINE := 40m
+SCAN_LIMIT_TOP    := 4h
+FLAT_LIMIT        := 30m
+
 # $(call require,FILES) stops a recipe on the first file that is missing.
 require = @for file in $(1); do test -e $$file || { echo "FAIL  cannot run: $$file is missing"; exit 1; }; done
 
@@ -129,13 +135,13 @@ scan_sim = $(call sim_netlist,scan_shift_tb,CHAINS=$(1),+chains=$(2) +level=$(3)
 .PHONY: check-scan-engine check-scan-top check-scan-fault
 
 check-scan-engine: $(CHECK_DIR)/rimu_engine_chains.txt $(CELL_MODELS)
-	$(call scan_sim,3,$<,rimu_engine,$(ENGINE_CHECK_NETLIST),scripts/scan_engine_harness.sv) \
-	    > $(CHECK_DIR)/scan_rimu_engine.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_rimu_engine.log; exit 1; }
+	timeout $(SCAN_LIMIT_ENGINE) $(call scan_sim,3,$<,rimu_engine,$(ENGINE_CHECK_NETLIST),scripts/scan_engine_harness.sv) \
+	    > $(CHECK_DIR)/scan_rimu_engine.log 2>&1 || { echo "exit $$? (124: past $(SCAN_LIMIT_ENGINE))"; tail -20 $(CHECK_DIR)/scan_rimu_engine.log; exit 1; }
 	@grep -E '^(PASS|FAIL)  checks\.' $(CHECK_DIR)/scan_rimu_engine.log
 
 check-scan-top: $(CHECK_DIR)/rimu_bpd_chains.txt $(CELL_MODELS)
-	$(call scan_sim,24,$<,rimu_bpd,$(ENGINE_CHECK_NETLIST) $(TOP_CHECK_NETLIST),scripts/scan_top_harness.sv) \
-	    > $(CHECK_DIR)/scan_rimu_bpd.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_rimu_bpd.log; exit 1; }
+	timeout $(SCAN_LIMIT_TOP) $(call scan_sim,24,$<,rimu_bpd,$(ENGINE_CHECK_NETLIST) $(TOP_CHECK_NETLIST),scripts/scan_top_harness.sv) \
+	    > $(CHECK_DIR)/scan_rimu_bpd.log 2>&1 || { echo "exit $$? (124: past $(SCAN_LIMIT_TOP))"; tail -20 $(CHECK_DIR)/scan_rimu_bpd.log; exit 1; }
 	@grep -E '^(PASS|FAIL)  checks\.' $(CHECK_DIR)/scan_rimu_bpd.log
 
 # The case damages two scan enables of the engine netlist, which the chain
@@ -147,7 +153,7 @@ check-scan-fault: $(CELL_MODELS) $(SCAN_CASE)/damage.py $(SCAN_CASE)/expected.tx
 	python3 scripts/scan_chains.py --top rimu_engine --out $(CHECK_DIR)/scan_fault/chains.txt \
 	    --models $(CELL_MODELS) $(MACRO_MODELS) -- $(CHECK_DIR)/scan_fault/rimu_engine.v
 	@bash scripts/expect_fault.sh $(SCAN_CASE)/expected.txt $(CHECK_DIR)/scan_fault/run.log \
-	    $(call scan_sim,3,$(CHECK_DIR)/scan_fault/chains.txt,rimu_engine,$(CHECK_DIR)/scan_fault/rimu_engine.v,scripts/scan_engine_harness.sv)
+	    timeout $(SCAN_LIMIT_ENGINE) $(call scan_sim,3,$(CHECK_DIR)/scan_fault/chains.txt,rimu_engine,$(CHECK_DIR)/scan_fault/rimu_engine.v,scripts/scan_engine_harness.sv)
 
 # --------------------------------------------------------------------------
 #  Flat timing across the hierarchy
@@ -179,7 +185,7 @@ FLAT_CLOCKS := $(if $(filter final,$(TOP_CHECK_STAGE)),propagated,ideal)
 # One session a mode, one mode after the other
 $(FLAT_MODES:%=check-flat-timing-%): check-flat-timing-%: $(FLAT_INPUTS)
 	$(call require,$(FLAT_FILES))
-	$(call flat_timing,$*,$(ENGINE_CHECK_SPEF_SLOW),$(ENGINE_CHECK_SPEF_FAST),$(FLAT_CLOCKS),$(CHECK_DIR)/flat_timing) \
+	timeout $(FLAT_LIMIT) env $(call flat_timing,$*,$(ENGINE_CHECK_SPEF_SLOW),$(ENGINE_CHECK_SPEF_FAST),$(FLAT_CLOCKS),$(CHECK_DIR)/flat_timing) \
 	    > $(CHECK_DIR)/flat_timing_$*.log 2>&1 || { grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/flat_timing_$*.log || tail -20 $(CHECK_DIR)/flat_timing_$*.log; exit 1; }
 	@grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/flat_timing_$*.log
 
@@ -190,7 +196,7 @@ check-flat-timing-fault: $(FLAT_INPUTS) $(FLAT_CASE)/scale_caps.awk $(FLAT_CASE)
 	@mkdir -p $(CHECK_DIR)/flat_timing_fault
 	awk -v factor=20 -f $(FLAT_CASE)/scale_caps.awk $(ENGINE_CHECK_SPEF_SLOW) > $(CHECK_DIR)/flat_timing_fault/engine.spef
 	@bash scripts/expect_fault.sh $(FLAT_CASE)/expected.txt $(CHECK_DIR)/flat_timing_fault/run.log \
-	    env $(call flat_timing,func,$(CHECK_DIR)/flat_timing_fault/engine.spef,$(CHECK_DIR)/flat_timing_fault/engine.spef,propagated,$(CHECK_DIR)/flat_timing_fault)
+	    timeout $(FLAT_LIMIT) env $(call flat_timing,func,$(CHECK_DIR)/flat_timing_fault/engine.spef,$(CHECK_DIR)/flat_timing_fault/engine.spef,propagated,$(CHECK_DIR)/flat_timing_fault)
 
 # --------------------------------------------------------------------------
 #  Layout targets
