@@ -6,8 +6,8 @@ CHECK_THREADS ?= 4
 
 # $(call sim_rtl,TOP,FILES) runs the RTL in four states, from unknown, and
 # exits non-zero on $error or a failed assertion.
-sim_rtl = $(SIM) sim --top $(1) --threads $(CHECK_THREADS) $(2)
+sim_rtl = $(SIM) sim --top $(1) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(2)
 
 # $(call sim_netlist,TOP,PARAMETERS,FILES) runs a gate-level netlist from
 # unknown with the kit's cell models, specify paths and timing checks off.
-sim_netlist = $(SIM) sim --top $(1) -nospecify --threads $(CHECK_THREADS) $(foreach parameter,$(2),-G $(parameter)) $(3)
+sim_netlist = $(SIM) sim --top $(1) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(foreach parameter,$(2),-G $(parameter)) $(3)
