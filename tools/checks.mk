@@ -10,4 +10,7 @@ sim_rtl = $(SIM) sim --top $(1) --threads $(CHECK_THREADS) --build-threads $(CHE
 
 # $(call sim_netlist,TOP,PARAMETERS,FILES) runs a gate-level netlist from
 # unknown with the kit's cell models, specify paths and timing checks off.
-sim_netlist = $(SIM) sim --top $(1) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(foreach parameter,$(2),-G $(parameter)) $(3)
+# The optimized run stood on one time step of the routed top's scan shift
+# twice, at 20.8 and 23.0 us (known fault 799), while the unoptimized run
+# passed in 40 minutes on one core, so netlists run unoptimized.
+sim_netlist = POPPY_OPT=0 $(SIM) sim --top $(1) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(foreach parameter,$(2),-G $(parameter)) $(3)
