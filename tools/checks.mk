@@ -13,4 +13,4 @@ sim_rtl = $(SIM) sim --top $(1) --threads $(CHECK_THREADS) --build-threads $(CHE
 # The optimized run stood on one time step of the routed top's scan shift
 # twice, at 20.8 and 23.0 us (known fault 799), while the unoptimized run
 # passed in 40 minutes on one core, so netlists run unoptimized.
-sim_netlist = POPPY_OPT=0 $(SIM) sim --top $(1) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(foreach parameter,$(2),-G $(parameter)) $(3)
+sim_netlist = env POPPY_OPT=0 $(SIM) sim --top $(1) -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(foreach parameter,$(2),-G $(parameter)) $(3)
