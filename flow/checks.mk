@@ -8,7 +8,6 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_ENV  = TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)'
 
 $(CHECK_DIR)/%: PNR_THREADS := $(CHECK_THREADS)
-check-%: PNR_THREADS := $(CHECK_THREADS)
 
 # Each level is checked at its final layout once that exists, else at its
 # placement. The checks never build a layout: the layout files are not
@@ -248,6 +247,8 @@ CHECKS := check-reset-x check-reset-x-fault \
           check-scan-engine check-scan-top check-scan-fault \
           $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
 CHECKS_CI := check-reset-x check-reset-x-fault
+
+$(CHECKS): PNR_THREADS := $(CHECK_THREADS)
 
 .PHONY: checks
 checks: $(CELL_MODELS)
