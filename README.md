@@ -109,7 +109,7 @@ Other targets:
 |---|---|
 | `make place-engine`, `make place-top` | placed databases under `build/` |
 | `make signoff-engine` | the engine to GDS and views, then its whole sign-off run |
-| `make signoff` | both levels from a clean checkout to GDS, and every sign-off run |
+| `make checks` | the project's own checks on each level's latest layout (a `make signoff` target that rebuilds every level and runs all checks does not exist yet) |
 | `python3 model/make_cases.py` | the decoder test cases in `tests/cases/` |
 | `python3 model/selftest.py` | the reference model's own checks |
 
