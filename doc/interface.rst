@@ -180,6 +180,98 @@ the engine's port:
 - ``stream_go`` and ``cfg_re`` never come closer than 40 cycles to each other,
   and never within a window's decode (the top's rule).
 
+2.3 Engine reset, configuration and BIST
+----------------------------------------
+
+The engine registers ``rst_n`` at its boundary like its other inputs, so it
+enters and leaves reset one cycle after its port. Its behaviour around a
+reset is given in the following table, in which cycle R is the first cycle
+with ``rst_n`` low at the port and cycle S the first with ``rst_n`` high
+again.
+
+==========  ================================================================
+Cycle       Engine
+==========  ================================================================
+R - 1       Last cycle whose inputs are taken. A schedule word write
+            presented in it is made.
+R to S      Inputs are ignored.
+R + 1       The outputs may still carry a result, a stream word or read
+            data.
+from R + 2  Every output is zero until an input taken from cycle S + 1 on
+            produces one.
+S + 1       First cycle whose inputs are taken.
+==========  ================================================================
+
+After a reset the engine registers, the BIST fail bits included, read as
+zero, and no decode, stream or read is in progress. The schedule words keep
+the values written before cycle R.
+
+A decode occupies cycles T to T + 2,193, and the stream of a ``stream_go``
+in cycle G occupies cycles G to G + 35. The engine is idle in every cycle
+that belongs to neither. The rules for configuration accesses, streams and
+BIST mode are given in the following table.
+
+=====================================  =====================================
+Request                                Rule
+=====================================  =====================================
+Configuration write or read            Only while the engine is idle, and
+                                       no later than cycle T - 2 before a
+                                       ``slot_start`` in cycle T
+Two configuration writes               Allowed in consecutive cycles
+Read after a write                     Returns the written value, also in
+                                       the cycle after the write
+Write after a read                     Leaves the read's data unchanged,
+                                       also in the cycle after the read
+``cfg_we`` and ``cfg_re``              Never high in the same cycle
+Read after a read                      Once the data of the first has been
+                                       returned (from cycle C + 7 after a
+                                       read in cycle C)
+``stream_go`` after ``stream_go``      At least 40 cycles later
+``bist_mode`` high                     Only while the engine is idle, no
+                                       read is due (cycles C to C + 6 of a
+                                       read in cycle C) and no schedule word
+                                       is accessed
+First request after ``bist_mode``      Allowed in the cycle after the last
+                                       cycle with ``bist_mode`` high
+=====================================  =====================================
+
+The BIST inputs act as given in the following table, for a BIST read
+presented in cycle B and a ``bist_clear`` in cycle K.
+
+===========================  ==================================================
+Input or result              Rule
+===========================  ==================================================
+``bist_we``, ``bist_re``,    Used only in cycles with ``bist_mode`` high.
+addresses and data           ``bist_rexp`` is the expected value of the read
+                             presented in the same cycle.
+Write                        ``bist_wdata`` is written to every bit of the
+                             word at ``bist_waddr``.
+Read                         Every bit of the word at ``bist_raddr`` is
+                             compared with ``bist_rexp``.
+Read and write in one cycle  Both are made in a two-port macro. In the
+                             schedule macro only the write is made, and the
+                             read is not compared.
+Fail bit of the read in      Seen by an ``ESTATUS`` read presented in cycle
+cycle B                      B + 4 or later.
+``bist_clear`` in cycle K    Clears every fail bit, whether ``bist_mode`` is
+                             high or low. The results of reads presented up to
+                             cycle K - 3 are cleared with them, and those of
+                             reads from cycle K - 2 on are kept.
+===========================  ==================================================
+
+The outputs outside their valid cycles are given in the following table.
+
+=========================================  ===================================
+Output                                     Value
+=========================================  ===================================
+``res_ok``, ``res_weight``, ``res_unsat``  Zero in every cycle in which
+                                           ``res_valid`` is low
+``cand_data`` in the stream of a decode    Not defined. ``cand_valid`` and
+that overran or set ``CFG_ERR``            ``cand_last`` keep their cycles.
+``ITIME`` after a window that set          Not defined
+``CFG_ERR``
+=========================================  ===================================
+
 3. Syndrome and correction streams
 ==================================
 
@@ -324,6 +416,12 @@ schedule macro (0 to 127 the edge schedule, 128 to 255 the syndrome
 transform) and 0x100 to 0x1FF the engine registers (section 5.3). Unused
 addresses read as zero and ignore writes.
 
+In every register, bits outside the fields are ignored on write and read as
+zero, and the write-only fields (CLEAR and ECLEAR) read as zero. A schedule
+word keeps all 32 bits as written, including those that section 6 gives as
+zero. Unused top addresses and addresses outside the ranges of the table
+read as zero, ignore writes and set no status bit.
+
 5.2 Top registers
 -----------------
 
@@ -372,6 +470,9 @@ Local    Name        Rw    Fields
 
 BIST_FAIL bit order: bits 8 to 11 the posterior macros 0 to 3, bits 12 to 14
 the message macros 0 to 2, bit 15 the schedule macro.
+
+NCOLS and NENTRIES keep every bit written to them, also a value outside
+their ranges. Writes to ESTATUS and ITIME are ignored.
 
 6. Memory word formats
 ======================
@@ -457,6 +558,30 @@ BYPASS       0xF     1        bypass; every other code also selects BYPASS
 Data registers shift least significant bit first. A START is refused
 (REFUSED set, no run) when the block is not idle. A new instruction loaded
 while a BIST run is going on does not stop the run.
+
+A START reaches the clk domain through a four-phase handshake, and the clk
+domain answers it by starting a run or by refusing it. The values that
+MBIST_CTRL and STATUS capture are given in the following table by the state
+of the last START.
+
+=====================  =========  =========  =========  =======
+Last START             BUSY       DONE       FAIL       REFUSED
+=====================  =========  =========  =========  =======
+not answered yet       1          0          0          0
+taken, run going on    1          0          0          0
+taken, run ended       0          1          result     0
+refused                as before  as before  as before  1
+=====================  =========  =========  =========  =======
+
+The fail bits and the cycle count of STATUS read as zero whenever DONE reads
+as zero. REFUSED stays set until a START is taken or ``rst_n`` is asserted.
+A refused START is answered a few clk cycles after its request has passed
+the synchronizer, and the TAP sees the answer two tck edges later. At the
+clock frequencies of section 1 the capture of the next DR scan after the
+update therefore shows REFUSED. An update with START set is ignored while
+the previous START is unanswered or its handshake has not ended. It then
+neither starts a run nor sets REFUSED. At the same frequencies the handshake
+has ended by the update of the DR scan whose capture showed the answer.
 
 7.2 March programs
 ------------------
