@@ -16,8 +16,12 @@ of the message FIFO to a latch array.
 Severity is high when the fault gives wrong corrections, a lost window or a
 missed target in ordinary use, and medium when it needs an error, a reset, a
 corner or an unusual code to show. A test or run that does not exist yet is
-marked as not built yet. Bench runs are named by their ``+test`` name, and
-decoder cases by their folder in ``tests/cases``.
+marked as not built yet, and a check that has not run on the current layout
+as not judged yet. Runs of the Rimu-BPD Top-Level Testbench (top bench) and
+of the Rimu-BPD Engine Partition Testbench (engine bench) are named by their
+``+test`` name, and decoder cases by their folder in ``tests/cases``. A
+layout or sign-off result is named by its run and the title of the run's
+record.
 
 
 1. Review of the plan
@@ -45,8 +49,11 @@ The faults of the first review are given in the following table.
        second as REPEAT. Both read the same posterior, and phase B adds the
        second entry's message change to the first entry's new posterior and
        writes the column once. Both read the prior in iteration 0.
-     - Bench run ``workload`` on the ``surface`` case, corrections and
-       ``ITIME`` compared with the model. Passes.
+     - Top bench run ``workload`` on ``surface`` windows 1 and 2, and
+       ``framing`` on ``probe``, whose set has REPEAT pairs in every engine,
+       with corrections and ``ITIME`` compared with the model. Engine bench
+       run ``codes`` on ``surface`` engine 4, words compared bit-exact with
+       the model's decode of that engine. Pass.
    * - 2
      - Damping needs the old message in phase B, but phase A keeps the
        message macros' only read port busy in every cycle, and the FIFO held
@@ -54,9 +61,11 @@ The faults of the first review are given in the following table.
        formed.
      - high
      - Each FIFO entry holds both messages, 8 + 6 bits a lane.
-     - Bench runs ``workload``, ``framing`` and ``overrun`` on the cases
-       with BETA other than zero (``surface``, ``cols13``, ``stall``),
-       compared with the model. Pass.
+     - Top bench runs ``workload`` on ``surface`` (BETA 4) and ``framing``
+       on ``probe`` (BETA 8). Engine bench runs ``codes`` on ``surface``
+       (NORM 0x4C and 0x97), ``cols13`` (0x4C, 0x6D and 0x29),
+       ``engine/dmax16`` (BETA 5) and ``stall`` (BETA 4), and ``hazards`` on
+       ``engine/chain`` (BETA 12). All compared with the model. Pass.
    * - 3
      - With damping an engine has about 8,570 flops. Three chains and their
        top segments then reach 3,045 flops, and 8 x 8,570 + 4,500 = 73,060
@@ -64,18 +73,29 @@ The faults of the first review are given in the following table.
      - high
      - Flop ceilings of 7,500 an engine and 4,000 at the top, giving 24
        chains of at most 2,667 flops.
-     - Flop count of the first synthesis (engine run r1: 6,919 flops) in
-       the run records, and chain lengths after stitching in the floorplan
-       and scan check of CI (24 chains of about 2,520 flops). Pass.
+     - Flop count at synthesis, 6,919 in engine run r2 (Run r2: Synthesis
+       Effort and the Engine's Slack, section 2) and 7,144 in engine run r7
+       (Run r7: Placement of the Rebalanced Engine RTL). Chain lengths after
+       stitching, three engine chains of 2,306 to 2,307 flops in engine run
+       r6 (Run r6: Scan Chains Stitched by Placement) and 24 top chains of
+       2,521 to 2,523 flops in top run r1 (Run r1: First Placements of the
+       Top Level, section 4), and the floorplan and scan check of CI.
+       Pass.
    * - 4
      - A top segment's last flop sits beside an engine pin, and the engine's
        clock arrives about 85 ps later. In shift at FF, hold into the
        engine's first scan flop fails by about 70 ps.
      - medium
      - A lockup latch at the entry of each engine chain.
-     - Scan shift simulation through every chain of the routed netlists
-       (``make checks``), and the sign-off ``slack`` check in shift mode at
-       FF (top run r2: hold +12.1 ps). Pass.
+     - Sign-off ``slack`` check in shift mode at FF, +12.0 ps in every mode
+       of engine run r12 (Run r12: Engine Power Grid and Whole Sign-off,
+       section 3) and +11.2 ps as the worst of func and shift in top run
+       r3d (Run r3: Top Power Grid, Drop Estimate and Second Route, section
+       7). Pass. The lockup latch at each engine chain's entry was placed
+       in engine run r6 (Run r6: Scan Chains Stitched by Placement). The
+       scan shift simulation through every chain (``make checks``) is held
+       in no run record, so its result on the netlists of r12 and r3d is not
+       recorded.
    * - 5
      - Corrections were timed from the next slot. When the aggregator pauses
        for 500 cycles after window n, its last correction word leaves about
@@ -84,8 +104,10 @@ The faults of the first review are given in the following table.
      - high
      - Selection and streaming run on the window's own timeline, from slot
        cycle 2,192.
-     - Bench run ``framing`` with input gaps and a final window, and the
-       ``decode_latency_cycles`` figure (2,246 in every run). Pass.
+     - Top bench run ``framing`` on ``probe``, with gaps between words and a
+       final window after a pause longer than a slot, and the
+       ``decode_latency_cycles`` figure of every top bench run that decodes
+       (2,246, the same for every window). Pass.
    * - 6
      - Twelve iterations of 160 cycles left the final write-back and layer
        bubbles out. The last layer is written in cycles 2,056 to 2,063 while
@@ -96,8 +118,12 @@ The faults of the first review are given in the following table.
      - The 1,920-cycle bound includes stalls, bubbles and the final
        write-back. A decode whose last write lands after cycle 2,047 is an
        overrun and is reported as not consistent.
-     - Bench run ``workload`` on the ``hgp`` case with ``ITIME`` compared
-       with the model, and the ``overrun`` run on the ``stall`` case. Pass.
+     - Engine bench runs ``workload`` on ``hgp`` engine 1 (128 entries) and
+       ``codes`` on ``stall`` engine 3, each with an iteration of 160 cycles
+       and ``ITIME`` compared with the model, and ``overrun`` on ``stall``
+       engine 4. Top bench run ``workload`` on ``hgp``, on ``hgp_overrun``
+       (engines 4, 6 and 7 overrun) and with every engine overrunning.
+       Pass.
    * - 7
      - A code of 13 block columns reads correction words 13 to 31 from
        posterior rows that were never written, random after power-up and
@@ -105,9 +131,13 @@ The faults of the first review are given in the following table.
      - medium
      - The block-column count is configured (``CODE.NCOLS``), and the
        correction bits of unused columns are zero.
-     - Bench run ``framing`` on the ``cols13`` case. Passes. The sign-off
-       ``gatesim`` check from random starts and from all ones has not run to
-       its end yet.
+     - Engine bench run ``codes`` on ``cols13`` engine 2 at three NORM
+       values, words 13 to 31 zero. The top bench compares every word at or
+       beyond NCOLS with zero (``surface`` and ``probe`` have 23 columns).
+       Pass. The engine's sign-off ``gatesim`` check passed from three
+       random starts and from all ones in engine run r12 (Run r12: Engine
+       Power Grid and Whole Sign-off, section 3). The top's ``gatesim`` is
+       not judged yet.
    * - 8
      - Enable cleared at cycle 1,000 and schedule word 40 written at 1,010
        change the matrix between iterations 6 and 7, and the correction
@@ -119,9 +149,10 @@ The faults of the first review are given in the following table.
        Configuration writes and BIST start are taken only in idle, and are
        otherwise refused and flagged. BIST holds ``syn_ready`` and
        ``corr_valid`` low and clears ``CONFIGURED``.
-     - Bench runs ``registers`` (a configuration write and a BIST start
-       during decode refused) and ``mbist`` (ENABLE refused after BIST until
-       reconfigured). Pass.
+     - Top bench run ``framing`` on ``probe`` (engine and broadcast writes,
+       an engine read, a ``WINDOW`` write and a BIST start during decode,
+       each refused, flagged and shown to change nothing) and ``mbist``
+       (ENABLE refused after BIST until CONFIGURED is set). Pass.
    * - 9
      - The window had no framing and the syndrome port stayed open in reset.
        With ``rst_n`` low for 20 cycles after word 6, words 7 to 15 join the
@@ -132,9 +163,12 @@ The faults of the first review are given in the following table.
      - A configured window length and a checked ``syn_last``. A short, long
        or cut window is discarded through the next ``syn_last`` with a sticky
        ``FRAME_ERR`` and no slot. ``syn_ready`` is gated by the reset pin.
-     - Bench runs ``framing`` (early and late ``syn_last``) and ``resets``
-       (a reset in mid-window and a word in the first cycle after it).
-       Pass.
+     - Top bench run ``framing`` on ``probe`` (early and late ``syn_last``,
+       a late window running into a whole window, and ``rst_n`` with one
+       window in flight and the next half received, after which the word
+       held on the port is taken in the first cycle in which ``syn_ready``
+       is high again), and ``reset_all +seed=1`` (the first access on each
+       interface after all three resets). Pass.
    * - 10
      - With ``rst_n`` low for 64 cycles while a write frame passes, the write
        is neither applied nor refused. A ring reset alone leaves a toggle or
@@ -143,7 +177,12 @@ The faults of the first review are given in the following table.
      - Frames are refused while the core is in reset or the handshake is
        busy, the handshake restarts on a low acknowledge, and every reset has
        a stated minimum length.
-     - Bench runs ``resets``, ``reset_all`` and ``reset_sweep``. Pass.
+     - Top bench runs ``framing`` (each reset alone while windows decode,
+       ``ring_rst_n`` cutting a frame and after a taken write),
+       ``reset_all +seed=1`` (all three resets at their minimum lengths from
+       random traffic), ``reset_sweep`` (a WRITE with ``rst_n``,
+       ``ring_rst_n`` or both starting in each clk cycle of the frame and its
+       handshake) and ``test_mode``. Pass.
    * - 11
      - Eight parallel result and candidate buses with configuration, BIST
        and scan need about 570 east-west wires, against about 437 tracks in a
@@ -151,8 +190,10 @@ The faults of the first review are given in the following table.
      - high
      - A registered compare-select chain and one ORed candidate bus, about
        250 wires in all.
-     - Global and detailed route of the top with no overflow and no DRC
-       marker (top run r2). Passes.
+     - Global route with no overflow and detailed route with no router
+       violation, top run r3d (Run r3: Top Power Grid, Drop Estimate and
+       Second Route, section 7). Passes. The top's ``drc`` check is not
+       judged yet.
    * - 12
      - A checkerboard of bumps at 50 um gives each rail one bump every 5,000
        um2. At about 1.7 W/mm2 over the engines the top's drop was estimated
@@ -161,9 +202,12 @@ The faults of the first review are given in the following table.
      - The split is 0.4% in the engine and 2.0% at the top. Bumps are
        modelled as sources on the straps under their pads, and the mesh is
        sized from an early run of the grid alone.
-     - Sign-off ``ir`` check at the top with the bump sources, which passed
-       on the routed top. The engine's own ``ir`` check has not run to its end
-       yet.
+     - The engine's own sign-off ``ir`` check, 0.341% against 0.4% in
+       engine run r12 (Run r12: Engine Power Grid and Whole Sign-off,
+       section 3). The top's ``ir`` check with the bump sources and each
+       engine at its own 77.5 mW, 1.62% against 2.0% in top run r3d (Run
+       r3: Top Power Grid, Drop Estimate and Second Route, section 7).
+       Pass.
    * - 13
      - With 16 lanes an entry takes two cycles, so an iteration takes 256 to
        320 cycles and twelve take 3,072 to 3,840, against 1,920. Every window
@@ -171,9 +215,10 @@ The faults of the first review are given in the following table.
      - medium
      - LANES is fixed at 32 by the slot and latency targets. No further fix
        is needed because 16 lanes are only an allowance of the requirements.
-     - Cell count of the trial synthesis at 32 lanes (engine run r2: 55,928
-       cells against 26,000 estimated), in the run records. No 16-lane
-       synthesis was made, because the memory word layouts fix 32 lanes.
+     - Cell count of the trial synthesis at 32 lanes, 55,928 cells against
+       26,000 estimated in engine run r2 (Run r2: Synthesis Effort and the
+       Engine's Slack, section 2). No 16-lane synthesis was made, because
+       the memory word layouts fix 32 lanes.
 
 
 2. Second reading
@@ -199,9 +244,12 @@ change, are given in the following table.
      - high
      - DMAX is 16, and the message FIFO has 20 entries held in a latch
        array.
-     - Bench run ``codes`` on the ``rowsum`` case with its 14-entry layer,
-       on windows that the 14-entry engine wins, compared with the model.
-       Passes.
+     - Engine bench run ``codes`` on ``rowsum`` engine 1 with its 14-entry
+       layer (windows 0 and 2) and on ``engine/dmax16`` engine 3, whose
+       16-entry layers fill the FIFO, each compared bit-exact with the
+       model's decode of that engine. Top bench run ``framing`` on
+       ``probe``, with a 16-entry layer in every engine and each engine
+       decoding alone. Pass.
    * - 15
      - With ``scan_en`` registered at the engine boundary, the engines see
        it one cycle late. Both pulses of an at-speed launch and capture then
@@ -211,7 +259,7 @@ change, are given in the following table.
        that registers every engine port at the boundary.
      - Capture check in the scan simulation (``make checks``): after
        shifting, two pulses with ``scan_en`` low capture in the engines.
-       Passes.
+       Passes. The result is held in no run record.
    * - 16
      - Memory BIST ran one operation a cycle, so no two-port macro had both
        ports working in the same cycle, and a fault that shows only then was
@@ -219,13 +267,21 @@ change, are given in the following table.
      - medium
      - During every March write the two-port collars also read the address
        completed just before in the same element and compare it.
-     - Bench BIST runs: March C- on every macro, a program loaded through
-       the TAP, and a stuck bit planted in one macro and reported against its
-       engine and macro. The macro models also take a write-disturb fault
-       (``+fault_kind=write_disturb``) that inverts a read made while the
-       write port writes. March C- reports it against its engine and macro,
-       and a BIST without the read during each write missed it (seen on a
-       copy of the RTL). That run is not yet in the bench's list.
+     - Top bench runs ``mbist`` (March C- on every macro, a failing program
+       and a passing program of eight elements loaded through the TAP),
+       ``mbist +fault_engine=u_engine_5 +fault_macro=u_msg_1`` (a stuck bit
+       reported against its engine and macro) and ``mbist
+       +fault_engine=u_engine_2 +fault_macro=u_post_3
+       +fault_kind=write_disturb`` (a read inverted while the write port
+       writes, reported through the read made during each write). Engine
+       bench runs ``mbist`` with the stuck bit in ``u_msg_1``, the
+       write-disturb fault in ``u_post_2``, and both kinds in every macro at
+       once (``+fault_macro=u_macro``). Pass. A BIST without the read during
+       each write missed the write-disturb fault (seen on a copy of the
+       RTL). On the routed netlists of engine run r11 and top run r2c,
+       March C- passed and the stuck bit was reported alone (Memory BIST on
+       the Routed Netlists). The netlists of r12 and r3d are not judged
+       yet.
    * - 17
      - The FIFO became a latch array, which is itself an architecture
        change. Its latches are transparent in scan shift, where every entry
@@ -238,5 +294,8 @@ change, are given in the following table.
        latches are not on the scan chains and are not tested by BIST, so
        their faults are seen only through the write register and the read
        mux in capture.
-     - The occupancy assertion in every bench run (passes). The sign-off
-       ``gatesim`` check of the netlists has not run to its end yet.
+     - The occupancy assertion in every bench run, and engine bench run
+       ``codes`` on ``engine/dmax16``, which fills the FIFO. Pass. The
+       engine's sign-off ``gatesim`` check passed in engine run r12 (Run
+       r12: Engine Power Grid and Whole Sign-off, section 3). The top's
+       ``gatesim`` is not judged yet.
