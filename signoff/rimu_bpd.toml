@@ -100,11 +100,15 @@ lib  = { slow = "$engine_views/rimu_engine_slow.lib", typical = "$engine_views/r
 # Test logic added after synthesis
 # --------------------------------------------------------------------------
 
+# An engine's scan_in reaches only the scan inputs of its own flops, which
+# scan_en low deselects, and the engine's own comparison holds scan_en low
+# too. Behind the stitched segments it carries functional values, so the
+# functional comparison holds it at 0 in both designs.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_engine_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's scan segments and lockup latches are stitched by placement after synthesis"
+reason = "the top's scan segments and lockup latches are stitched by placement after synthesis, so each engine's scan_in is driven by a segment's lockup latch where the RTL has the scan_in port or the chain before"
 
 [[allow]]
 what   = "latch"
