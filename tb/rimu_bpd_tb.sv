@@ -445,6 +445,8 @@ module rimu_bpd_tb;
     trst_n     = 1'b0;
     ready_forbidden = 1'b1;
     u_corrections.quiet = 1'b1;
+    @(posedge clk);
+    u_corrections.armed = 1'b1;
     hold_reset(64, 4, 2);
     hold_reset(8, 0, 0);
     fork
@@ -1886,7 +1888,10 @@ module rimu_bpd_tb;
     names[0] = "rst_n";
     names[1] = "ring_rst_n";
     names[2] = "rst_n and ring_rst_n";
+    // The read waits for the write's handshake to end. A reset at offset 0
+    // would otherwise cut it, and the word would keep its power-up value.
     u_ring.write(engine_address(0, 9'h000), 32'h0000_0000);
+    u_ring.expect_read(engine_address(0, 9'h000), 32'h0, 32'hFFFF_FFFF, "schedule word 0 before the sweep");
     value_now = 32'h0;
     for (int kind = 0; kind < 3; kind++) begin
       int span;
