@@ -177,8 +177,12 @@ the engine's port:
   ``cand_valid`` high in cycle ``C + 6``, for a register or a schedule word;
 - ``cand_*`` is zero in every other cycle, so that the top can OR the
   engines' buses;
-- ``stream_go`` and ``cfg_re`` never come closer than 40 cycles to each other,
-  and never within a window's decode (the top's rule).
+- ``stream_go`` and ``cfg_re`` never come closer than 40 cycles to each
+  other (the top's rule);
+- ``cfg_re`` comes only while the engine is idle (section 2.3), and
+  ``stream_go`` no later than cycle ``T + 92`` of the next slot, so that the
+  stream's last word leaves before that window's first posterior read in
+  slot cycle 128 (the top's rule).
 
 2.3 Engine reset, configuration and BIST
 ----------------------------------------
