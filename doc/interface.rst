@@ -445,7 +445,10 @@ Address  Name        Rw    Fields
 =======  ==========  ====  =====================================================
 
 Setting ENABLE while CONFIGURED is clear is refused: ENABLE stays clear and
-``ENABLE_REFUSED`` is set. Clearing ENABLE takes effect at the next slot
+``ENABLE_REFUSED`` is set. CONFIGURED is taken as it stood before the write,
+so ENABLE must be set by a later write than the one that sets CONFIGURED.
+While a BIST runs, both bits are held clear and a write to them is ignored
+without a flag, while CLEAR still acts. Clearing ENABLE takes effect at the next slot
 boundary after the window in flight has sent its last correction word. The
 block is idle when ENABLE is clear and its clearing has taken effect, no
 window is in the buffer or in flight, and no BIST is running. Writing
