@@ -41,6 +41,17 @@ if {![llength $engines]} {
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + [ord::microns_to_dbu 5.0]}] $y
     $inst setPlacementStatus FIRM
-    puts "damage: [$inst getName] moved 5 um east"
+
+    # The moved pins leave their routed wires, so those nets lose their
+    # wires, as a layout moved before routing would have none.
+    set unrouted 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "damage: [$inst getName] moved 5 um east, $unrouted nets unrouted"
 }
 write_def $::env(BAD_DEF)
