@@ -28,9 +28,8 @@ top     ``build/rimu_bpd/6_final.v``      top r2c (0040016)     2fec0ae7f89d7d47
 ======  ================================  ====================  ================
 
 The top netlist has the engines as black boxes, and the engine netlist fills
-all eight. The top is being laid out again with a new power grid, so this
-run is a trial on r2c, and the target is to be run again on the new top
-netlist.
+all eight. This first run was a trial on r2c, before the top's new power
+grid. Section 4 gives the run on the final netlists.
 
 The two simulations ran side by side, one thread each, on the shared
 machine at a load average of about 6 to 11. The pass run is
@@ -95,7 +94,34 @@ as the fault run. Both verdicts failed, as the case expects::
     caught: FAIL  checks.mbist_gates.march_c  run 1 took 2727 cycles, over 2000; u_engine_5 u_msg_1 fails
     caught: FAIL  checks.mbist_gates.diagnosis  u_engine_5 u_msg_1 is not reported failing
 
-4. Not checked
+4. Final netlists
+=================
+
+The check ran again, unchanged, at commit 76910c1 on the netlists that the
+whole sign-off runs judge: the engine of run r12 and the top of run r4 (the
+layout of r3d, rebuilt against the engine's final views and GDS). The
+netlists are given in the following table.
+
+======  ================================  ====================  ================
+Level   Netlist                           Run                   SHA-256, first 16
+======  ================================  ====================  ================
+engine  ``build/rimu_engine/6_final.v``   r12                   160c3d97d8a9b852
+top     ``build/rimu_bpd/6_final.v``      top r4                c0cbb74426acd464
+======  ================================  ====================  ================
+
+Both runs passed with the same figures as on r11 and r2c, in 42 min for the
+pass run and 17 min for the fault run, beside a whole sign-off run of the
+top::
+
+    PASS  checks.mbist_gates.march_c  64 of 64 macros pass March C- in 2727 cycles (limit 6000), bench passed
+    PASS  checks.mbist_gates.diagnosis  March C- reports u_engine_5 u_msg_1 alone (STATUS bit 45), 2727 cycles (limit 6000), bench passed
+
+The top testbench changed after this run (commit 170aad9). The reset sweep
+is not used by the mbist runs, but the correction monitor now starts at the
+first clk edge in reset, which makes the power-on reset one cycle longer.
+The check was not repeated on that bench.
+
+5. Not checked
 ==============
 
 - One fault only was simulated on the netlists: stuck-at-1 on read bit 0 of
@@ -104,4 +130,3 @@ as the fault run. Both verdicts failed, as the case expects::
   the fail bits of two other macros would pass both runs.
 - The simulation has no delays, so timing at 1.1 GHz in the mbist mode
   rests on the static timing of that mode alone.
-- The top netlist is that of r2c, before the new power grid.
