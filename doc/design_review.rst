@@ -91,11 +91,11 @@ The faults of the first review are given in the following table.
        of engine run r12 (Run r12: Engine Power Grid and Whole Sign-off,
        section 3) and +11.2 ps as the worst of func and shift in top run
        r3d (Run r3: Top Power Grid, Drop Estimate and Second Route, section
-       7). Pass. The lockup latch at each engine chain's entry was placed
-       in engine run r6 (Run r6: Scan Chains Stitched by Placement). The
-       scan shift simulation through every chain (``make checks``) is held
-       in no run record, so its result on the netlists of r12 and r3d is not
-       recorded.
+       7), the same in top run r5 (Runs r4 and r5: Top Whole Sign-off, section 3). Pass. The lockup latch
+       at each engine chain's entry was placed in engine run r6 (Run r6:
+       Scan Chains Stitched by Placement). The scan shift simulation through
+       every chain passed on the final netlists of r12 and r5 (Runs r4 and r5: Top Whole Sign-off, section
+       3).
    * - 5
      - Corrections were timed from the next slot. When the aggregator pauses
        for 500 cycles after window n, its last correction word leaves about
@@ -136,8 +136,8 @@ The faults of the first review are given in the following table.
        beyond NCOLS with zero (``surface`` and ``probe`` have 23 columns).
        Pass. The engine's sign-off ``gatesim`` check passed from three
        random starts and from all ones in engine run r12 (Run r12: Engine
-       Power Grid and Whole Sign-off, section 3). The top's ``gatesim`` is
-       not judged yet.
+       Power Grid and Whole Sign-off, section 3), and the top's in top run
+       r5 (Runs r4 and r5: Top Whole Sign-off, section 3).
    * - 8
      - Enable cleared at cycle 1,000 and schedule word 40 written at 1,010
        change the matrix between iterations 6 and 7, and the correction
@@ -192,8 +192,8 @@ The faults of the first review are given in the following table.
        250 wires in all.
      - Global route with no overflow and detailed route with no router
        violation, top run r3d (Run r3: Top Power Grid, Drop Estimate and
-       Second Route, section 7). Passes. The top's ``drc`` check is not
-       judged yet.
+       Second Route, section 7). Passes. The top's ``drc`` check passed in
+       top run r5 on the 512 windows that it ran (Runs r4 and r5: Top Whole Sign-off, section 3).
    * - 12
      - A checkerboard of bumps at 50 um gives each rail one bump every 5,000
        um2. At about 1.7 W/mm2 over the engines the top's drop was estimated
@@ -206,8 +206,8 @@ The faults of the first review are given in the following table.
        engine run r12 (Run r12: Engine Power Grid and Whole Sign-off,
        section 3). The top's ``ir`` check with the bump sources and each
        engine at its own 77.5 mW, 1.62% against 2.0% in top run r3d (Run
-       r3: Top Power Grid, Drop Estimate and Second Route, section 7).
-       Pass.
+       r3: Top Power Grid, Drop Estimate and Second Route, section 7), the
+       same in the whole top run r5 (Runs r4 and r5: Top Whole Sign-off, section 3). Pass.
    * - 13
      - With 16 lanes an entry takes two cycles, so an iteration takes 256 to
        320 cycles and twelve take 3,072 to 3,840, against 1,920. Every window
@@ -280,8 +280,8 @@ change, are given in the following table.
        each write missed the write-disturb fault (seen on a copy of the
        RTL). On the routed netlists of engine run r11 and top run r2c,
        March C- passed and the stuck bit was reported alone (Memory BIST on
-       the Routed Netlists). The netlists of r12 and r3d are not judged
-       yet.
+       the Routed Netlists), and again on the final netlists of engine run
+       r12 and top run r4 (same record, section 4).
    * - 17
      - The FIFO became a latch array, which is itself an architecture
        change. Its latches are transparent in scan shift, where every entry
@@ -297,5 +297,5 @@ change, are given in the following table.
      - The occupancy assertion in every bench run, and engine bench run
        ``codes`` on ``engine/dmax16``, which fills the FIFO. Pass. The
        engine's sign-off ``gatesim`` check passed in engine run r12 (Run
-       r12: Engine Power Grid and Whole Sign-off, section 3). The top's
-       ``gatesim`` is not judged yet.
+       r12: Engine Power Grid and Whole Sign-off, section 3), and the top's
+       in top run r5 (Runs r4 and r5: Top Whole Sign-off, section 3).

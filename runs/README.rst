@@ -49,6 +49,8 @@ top r2d  0040016    r2c, engines at 42.9 mW           IR estimate  --       --  
 top r3b  0040016    new mesh, engines at 42.9 mW      grid         --       --        --      --        --     --
 top r3c  0040016    r3b, engine clk pins delayed      sign-off     +65.6    0.0       +10.8   0         0      2,166.3 / 244,887.4
 top r3d  0040016    r3b, no clk delay                 sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
+top r4   0040016    r3d with the final engine GDS     sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
+top r5   0040016    r4, engine scan_in held, bench    sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -78,4 +80,9 @@ top r2   ``rimu_bpd_r2_route``             routed engine views whenever they exi
 top r3   ``rimu_bpd_r3_grid``              mesh above M6 rebuilt, pads fed along their
                                            straps, estimate in the open tool; engine
                                            clk delay tried and taken out
+top r5   ``rimu_bpd_r5_signoff``           whole runs: r4 failed gatesim, equiv and rtl
+                                           on the bench and the engines' scan_in; r5
+                                           SIGNOFF PASS at 5e448be
+--       ``gate_mbist``                    March C- at gate level on the final
+                                           netlists (engine r12, top r4)
 =======  ================================  ==============================================

@@ -1,4 +1,23 @@
 name,figure,value
+rimu_bpd,bench_decode_latency_cycles,2246
+rimu_bpd,bench_iteration_cycles,160
+rimu_bpd,bench_mbist_cycles,2727
+rimu_bpd,bench_window_interval_cycles,2200
+rimu_bpd,bench_workload_from_ns,67700
+rimu_bpd,bench_workload_to_ns,73766
+rimu_bpd,cell_area_um2,2170.41
+rimu_bpd,core_area_um2,244887
+rimu_bpd,die_area_um2,247161
+rimu_bpd,excepted_endpoints,3828
+rimu_bpd,exceptions,16
+rimu_bpd,hold_slack_ns,0.011227
+rimu_bpd,max_delays_ns,0.909
+rimu_bpd,period_ns,0.909
+rimu_bpd,power_mw,626.076
+rimu_bpd,setup_slack_ns,0.057041
+rimu_bpd,synth_cells,9799
+rimu_bpd,timed_endpoints,30018
+rimu_bpd,wire_length_um,171112
 rimu_engine,bench_cycles,9264
 rimu_engine,bench_workload_from_ns,334.9
 rimu_engine,bench_workload_to_ns,8374.7
