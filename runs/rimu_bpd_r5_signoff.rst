@@ -103,8 +103,8 @@ figure of r4 equals that of r5 but the RTL simulation time of the bench
 (30.8 s in r4, 37.7 s in r5).
 
 The project's own checks ran on the same final layouts (``make`` of each
-check target through ``scripts/run_checks.sh``, at commit c29ca9e beside
-the run). Their lines are::
+check target through ``scripts/run_checks.sh``, at commit 5e448be beside
+the run, and the target check's fault case again at 5bd548d). Their lines are::
 
     PASS  checks.reset_x  no unknown on 6 control outputs over 6190 clk cycles after the resets
     PASS  checks.slvt.rimu_bpd             7.4% SLVT (1063 of 14351 cells), at most 32%

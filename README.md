@@ -13,26 +13,34 @@ March memory BIST and full scan.
 
 ![Routed top level](runs/rimu_bpd_r3_route.png)
 
-The routed top level (run r3d): eight engine partitions in two rows facing the
-central spine, syndromes entering on the west edge, corrections leaving on
-the east edge, and ring, TAP and scan pins on the south edge.
+The routed top level (run r3d, rebuilt unchanged as r5): eight engine
+partitions in two rows facing the central spine, syndromes entering on the
+west edge, corrections leaving on the east edge, and ring, TAP and scan
+pins on the south edge.
 
 ## Status
 
 The figures below name the run that gave each one: engine run r12
-(`runs/rimu_engine_r12_signoff.rst`, whole sign-off run at commit 68aab87),
-top run r3d (`runs/rimu_bpd_r3_grid.rst`, layout checks at commit 6418aa1),
-and the testbenches at commit c044248. This README was last brought up to
-date at commit c044248 and then at the commit that declares the freeze.
-Figures that rest on the fake SRAM
-models (every path through a macro, and the macros' power) are estimates.
+(`runs/rimu_engine_r12_signoff.rst`, whole sign-off run at commit 68aab87)
+and its rerun r13 on the eleven-run bench
+(`runs/rimu_engine_r13_signoff.rst`, commit c29ca9e, same layout and figures
+but the mutants), top run r5 (`runs/rimu_bpd_r5_signoff.rst`, whole sign-off
+run at commit 5e448be, on the layout of r3d in `runs/rimu_bpd_r3_grid.rst`),
+the own checks on those layouts at commit 5e448be (the target check's fault
+case again at 5bd548d), and the testbenches at
+commit 170aad9. This README was brought up to date at the commit that adds
+this sentence. Figures that rest on the fake SRAM models (every path through
+a macro, and the macros' power) are estimates.
 
-The engine partition is **signed off**: its whole sign-off run gave
-`SIGNOFF PASS rimu_engine: 27 passed` (run r12). The top level is **not
-signed off**: no whole sign-off run of the top has been made on its routed
-layout r3d, so the design as a whole is not signed off. What is open is
-listed below, and every miss of an own check stands in `signoff/pending`
-with its figure.
+Both levels pass the sign-off command's whole run in all four modes: the
+engine partition gave `SIGNOFF PASS rimu_engine: 27 passed` (runs r12 and
+r13) and the top `SIGNOFF PASS rimu_bpd: 29 passed` (run r5), whose levels
+check read the engine's run as passed on the same GDS. Three of the
+project's own checks miss the specification's targets (scan wire at both
+levels and the port-register skew across the engine boundary), so the design
+is **not yet accepted** against every target. Each miss stands in
+`signoff/pending` with its figure and cause, and the open items are listed
+below.
 
 The RTL is frozen. RTL freeze is declared at the commit that adds this
 sentence; the RTL files are those of commit 5cba30f and have not changed
@@ -44,25 +52,26 @@ the following table.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine +44.8 ps setup at flops (sign-off slack 0 ps, the FIFO latches borrow); top +57.0 ps (extracted, 5% OCV, 27 ps uncertainty) | engine r12, top r3d |
-| Hold, with 8 ps uncertainty, also at FF | met | engine +12.0 ps at FF in every mode; top +11.2 ps at FF | engine r12, top r3d |
-| Flat timing across the hierarchy | met | setup +44.8 ps, hold +11.3 ps in func | top r3d, own check flat_timing |
-| Port budgets: syndrome in 410 ps, corrections out 365 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the top's slack | top r3d |
-| Port-register skew | within the engine's 30 ps port budget | engine's own port skew 4.0 ps (sign-off); across the boundary 84.6 ps, both derates counted without the common path's credit (open) | engine r12, top r3d, own check port_skew |
-| SLVT share | at most 32% | engine 6.0%, top 5.3% | engine r12, own check slvt |
+| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine +44.8 ps setup at flops (sign-off slack 0 ps, the FIFO latches borrow); top +57.0 ps (extracted, 5% OCV, 27 ps uncertainty) | engine r12, top r5 |
+| Hold, with 8 ps uncertainty, also at FF | met | engine +12.0 ps at FF in every mode; top +11.2 ps at FF | engine r12, top r5 |
+| Flat timing across the hierarchy | met | setup +44.8 ps, hold +11.3 ps in func, capture and mbist; shift setup +201.1 ps | top r5 layout, own check flat_timing |
+| Port budgets: syndrome in 410 ps, corrections out 365 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the top's slack | top r5 |
+| Port-register skew | within the engine's 30 ps port budget | engine's own port skew 4.0 ps and the top's 6.6 ps (sign-off); across the boundary 84.6 ps, both derates counted without the common path's credit (open) | engine r12, top r5, own check port_skew |
+| SLVT share | at most 32% | engine 6.0%, top 7.4% | engine r12, top r5 layout, own check slvt |
 | Engine utilization, aspect | 46%, at most 1.5 | 48.3% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r12 |
-| Top channels | at most 12 um | widest 11.88 um (spine) | own check channels (top r2) |
-| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers at both levels, engine drc and lvs pass | engine r12, top r3d |
-| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.38 mV) at its workload's 77.5 mW; top 1.56% VDD, 1.62% VSS with each engine at 77.5 mW | engine r12, top r3d |
+| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels (top r5 layout) |
+| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers, drc and lvs pass at both levels | engine r12, top r5 |
+| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.38 mV) at its workload's 77.5 mW; top 1.62% (11.36 mV) with each engine at 77.5 mW | engine r12, top r5 |
+| Power at TT on the workload | no figure specified | engine 77.48 mW; top 626.1 mW, 619.8 mW of it in the engines | engine r12, top r5 |
 | Window interval | one window every 2,200 cycles | 2,200 | bench, workload |
 | Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench |
 | Iteration time | at most 160 cycles, 12 iterations | 160 at most (hgp case, engine 1) | bench, ITIME |
-| March C- | within 6,000 core cycles | 2,727 at RTL and on the routed netlists (engine r11, top r2c) | bench mbist, `make check-mbist-gates` (`runs/gate_mbist.rst`) |
+| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists (engine r12, top r4, the layout of r5) | bench mbist, `make check-mbist-gates` (`runs/gate_mbist.rst`) |
 | Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,540 to 2,542 flops | own check chains |
-| Scan wire | under 4% of routed signal wire | engine 5.55%, top 7.60% (open) | engine r12, top r3d |
-| Size | about 26,000 cells an engine, 14,000 top | engine 56,738 placed cells (with 9,183 FIFO latches), top about 14,000 | engine r12 |
-| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20 control (11-run bench; the whole run r12 read 26 of 30 and 18 of 20 on its 9-run bench); top 28 of 30, 18 of 20 | `build/engine_tb/so_mut2`, `build/tb3/so_mut` |
-| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r12, CI |
+| Scan wire | under 4% of routed signal wire | engine 5.55%, top 7.60% (open) | engine r12, top r5 layout |
+| Size | about 26,000 cells an engine, 14,000 top | engine 56,738 placed cells (with 9,183 FIFO latches), top 14,351 | engine r12, top r5 |
+| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20 control (r12 read 26 and 18 on its 9-run bench); top 28 of 30, 18 of 20 | engine r13, top r5 |
+| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r12, top r5, CI |
 
 ## Closed and open
 
@@ -76,30 +85,25 @@ Closed:
   simulation) and the top's (`tb/`, nine runs, 33.7 s), both passing the
   sign-off command's bench, coverage and mutant bars.
 - The engine partition: routed to GDS and signed off by a whole sign-off
-  run in all four modes (run r12), with gate simulation on the synthesized
-  and final netlists, power and static drop.
-- The top routed to GDS against the engine's views (run r3d), with no
-  overflow or router marker, timing met at SS and FF in every mode, and
-  static drop within its share with each engine at its own power. The eight
-  layout checks of the sign-off command pass on it (run with `--only`).
-- The top's crossing check passes every entry on the routed top of r2c,
-  with the reset synchronizers' test bypass built from kit cells.
+  run in all four modes (run r12, and r13 with the eleven-run bench), with
+  gate simulation on the synthesized and final netlists, power and static
+  drop.
+- The top routed to GDS against the engine's final views and GDS (run r3d,
+  rebuilt unchanged as r5), with no overflow or router marker, timing met
+  at SS and FF in every mode, and static drop within its share with each
+  engine at its own power. Its whole sign-off run r5 passes every check in
+  all four modes, gate simulation, power, drop, drc, lvs, crossings and
+  levels included.
 - Equivalence of the placed engine netlist and of the synthesized top netlist
   with the RTL (`make equiv-engine`, `make equiv-top`).
 - The project's own checks (scan shift and capture through every chain,
   control outputs known after every reset, flat timing, SLVT, channels,
-  chains, memory BIST on the routed netlists), each seen to fail on its
-  planted bad input.
+  chains, memory BIST on the final netlists), each seen to fail on its
+  planted bad input, run on the final layouts of engine r12 and top r5.
 - Coverage of both levels in CI.
 
 Open:
 
-- The top level has had no whole sign-off run, so drc, lvs, gatesim,
-  power, levels and the record of the top were not judged on r3d, and the
-  design is not signed off as a whole. The top merged a GDS of the engine
-  whose checksum differs from the one the engine's whole run judged (its
-  LEF and timing models match), so the top's levels check is expected to
-  fail until the top is merged again with the final engine GDS.
 - Scan wire is over 4% at both levels (5.55% engine, 7.60% top). At the
   engine each scan flop needs its SE and SI wire; at the top each of the 24
   chains runs from the south-edge scan ports to an engine's pins on the
@@ -108,21 +112,25 @@ Open:
   30 ps of the engine's port budgets on the project's own measure, which
   counts both derates without the common path's credit; flat timing
   across the hierarchy is met.
-- The memory BIST at gate level was simulated on the netlists of engine
-  r11 and top r2c, not yet on r12 and r3d.
-- The whole CI was last run on commit 382a073 (passed, 3,458 s), before the
-  coverage steps and the engine bench; it takes far longer than the
-  20-minute aim.
-- The time of a full `make signoff` has not been measured.
-- The review table in `doc/` still names top bench runs that were since
-  folded into others or moved to the engine's bench (`codes` on rowsum,
-  `overrun` on stall, `resets`, `framing` on cols13), and does not yet name
-  runs r12 and r3d for the drop and gate-simulation rows.
+- The top's drc check ran the deck on 512 of the die's 2,556 windows, as
+  the command's note gives; other windows were not drawn.
+- The memory BIST at gate level ran on the final netlists with the bench of
+  commit 76910c1; the bench's power-on reset has since grown by one cycle,
+  and the check was not repeated on it.
+- The whole CI passed on commit 76910c1 in 1,916 s, far over the 20-minute
+  aim; it was not run on the commits since.
+- The time of a full `make signoff` from a clean checkout has not been
+  measured. Its parts took about 5 min (engine to GDS and views), 4.5 min
+  (top to GDS), 60 min (engine run, r12), 101 min (top run, r5) and 60 min
+  (own checks, the top's scan simulation 46 min of it).
 - No 16-lane synthesis was made (the memory word layouts fix 32 lanes).
-- Gaps in the interface specification found while writing the engine's own
-  bench (first access after reset, BIST port timing, spacing of
-  configuration accesses) are listed in `tb/engine/README.rst`; the bench
-  takes the simplest rule for each.
+- Rules that the interface specification left open, found while writing the
+  engine's own bench, are now stated in its sections 2.3, 5 and 7 as the
+  RTL implements them. Some were read from the RTL and not simulated, as
+  `tb/engine/README.rst` lists. A few others that the top bench takes its
+  own way (FETCH after a READ cut by reset, the capture value of
+  `SCAN_SETUP`) are listed in
+  `tb/README.rst` and are not yet in the interface specification.
 
 ## Use
 
