@@ -117,8 +117,9 @@ Open:
 - The memory BIST at gate level ran on the final netlists with the bench of
   commit 76910c1; the bench's power-on reset has since grown by one cycle,
   and the check was not repeated on it.
-- The whole CI passed on commit 76910c1 in 1,916 s, far over the 20-minute
-  aim; it was not run on the commits since.
+- The whole CI (`.ci/run`) passed on commit 9a01f8a in a fresh clone with
+  an empty home folder, 15 of 15 steps in 30 min, over the 20-minute aim;
+  the top's mutants take 14 min of it.
 - The time of a full `make signoff` from a clean checkout has not been
   measured. Its parts took about 5 min (engine to GDS and views), 4.5 min
   (top to GDS), 60 min (engine run, r12), 101 min (top run, r5) and 60 min
