@@ -130,8 +130,12 @@ Open:
   RTL implements them. Some were read from the RTL and not simulated, as
   `tb/engine/README.rst` lists. A few others that the top bench takes its
   own way (FETCH after a READ cut by reset, the capture value of
-  `SCAN_SETUP`) are listed in
-  `tb/README.rst` and are not yet in the interface specification.
+  `SCAN_SETUP`) are listed in `tb/README.rst` and are not yet in the
+  interface specification.
+- Mutants within the bars still survive: three at the engine (run r13) and
+  four at the top (run r5), each listed with its reason in the notes of its
+  testbench. No better test was written for them, so they stand as listed
+  misses.
 
 ## Use
 
