@@ -21,7 +21,9 @@ TOP_FLOW := flow/lib/flow.tcl flow/$(TOP)/setup.tcl
 TOP_DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 TOP_LAYOUT_DONT_USE := $(filter-out SDF*,$(TOP_DONT_USE))
 
-TOP_THREADS ?= 4
+# Layout results repeat exactly only at a fixed thread count. The top's
+# layout of record was made on six.
+TOP_THREADS ?= 6
 $(TOP_DIR)/%: PNR_THREADS := $(TOP_THREADS)
 
 # --------------------------------------------------------------------------
