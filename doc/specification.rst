@@ -686,6 +686,27 @@ FF in shift. Another stands wherever a top segment changes clock domain.
 partition boundary (section 8.3), and ``scan_en`` is distributed by a buffer
 tree.
 
+Scan wire is held under 4% of the routed signal wire. Each of an engine's
+7,240 scan flops needs an SE and an SI connection, and the shortest tree
+through the engine's SE pins alone is about 7.4 mm, or 2% of its 370 mm of
+signal wire, so both the SI wires and the ``scan_en`` tree must come close to
+the shortest that the placement allows. The engine's chains are therefore
+stitched twice. The first stitch, on the first global placement, lets the
+scan pins follow the chain ends. The timed placement then moves the flops,
+and each chain is stitched again on the legal placement: the flops are shared
+out in three strips from the west, and each chain runs from its lockup latch
+to its ``scan_out`` buffer, each flop taking the place in the chain where the
+distance from the previous flop's QN net to its SI pin is least. The
+``scan_en`` tree is then built again from compact groups of flops and is kept
+from later repair, because ``scan_en`` is timed in shift alone, at 100 MHz,
+and repair otherwise rebuilds it as a timed net with more wire.
+
+At the top each of the 24 chains runs from a south-edge scan port to its
+engine's pins on the spine and back to the south edge. Those runs take
+10.3 mm in straight lines alone, about 6% of the top's 171 mm of signal
+wire, before any segment is ordered, so the top cannot meet the 4% while its
+scan ports stand on the south edge and the engines' scan pins on the spine.
+
 
 11. Power and IR
 ================

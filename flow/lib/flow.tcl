@@ -476,6 +476,412 @@ proc flow::stitch_chains {count lockup_master band_height} {
 }
 
 # --------------------------------------------------------------------------
+# Chain order on the legal placement
+# --------------------------------------------------------------------------
+# The timed placement that follows the first stitch moves most flops away
+# from their chain neighbours, so the chains are stitched again on the legal
+# placement. The flops are shared out west to east as at the first stitch,
+# and each chain runs from its lockup latch to its scan_out buffer along a
+# short path: nearest neighbour first, then 2-opt moves towards each flop's
+# nearest neighbours. SI takes the previous flop's QN net directly, and the
+# buffers that repair put in front of SI pins alone go.
+proc flow::pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "scan: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    list $x $y
+}
+
+proc flow::centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nearest neighbours of each point by a grid of buckets
+proc flow::neighbours {points count bucket} {
+    set grid [dict create]
+    set index 0
+    foreach point $points {
+        lassign $point x y
+        dict lappend grid [list [expr {$x / $bucket}] [expr {$y / $bucket}]] $index
+        incr index
+    }
+    set lists {}
+    foreach point $points {
+        lassign $point x y
+        set column [expr {$x / $bucket}]
+        set row [expr {$y / $bucket}]
+        for {set reach 1} {1} {incr reach} {
+            set near {}
+            for {set i -$reach} {$i <= $reach} {incr i} {
+                for {set j -$reach} {$j <= $reach} {incr j} {
+                    set key [list [expr {$column + $i}] [expr {$row + $j}]]
+                    if {[dict exists $grid $key]} {
+                        foreach other [dict get $grid $key] {
+                            lassign [lindex $points $other] u v
+                            lappend near [list [expr {abs($u - $x) + abs($v - $y)}] $other]
+                        }
+                    }
+                }
+            }
+            if {[llength $near] > $count || $reach > 8} {
+                break
+            }
+        }
+        lappend lists [lmap entry [lrange [lsort -integer -index 0 $near] 1 $count] {lindex $entry 1}]
+    }
+    return $lists
+}
+
+# Order of the points between a fixed first and last point
+proc flow::short_path {points first last} {
+    set all [concat [list $first] $points [list $last]]
+    set end [expr {[llength $all] - 1}]
+    foreach point $all {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+
+    # Nearest neighbour
+    set path [list 0]
+    set open [lrange [lsearch -all $all *] 1 end-1]
+    set here 0
+    while {[llength $open]} {
+        set best -1
+        set distance inf
+        set x [lindex $xs $here]
+        set y [lindex $ys $here]
+        foreach candidate $open {
+            set d [expr {abs([lindex $xs $candidate] - $x) + abs([lindex $ys $candidate] - $y)}]
+            if {$d < $distance} {
+                set distance $d
+                set best $candidate
+            }
+        }
+        lappend path $best
+        set open [lsearch -all -inline -not -exact $open $best]
+        set here $best
+    }
+    lappend path $end
+
+    # 2-opt: edges (a, b) and (c, d) become (a, c) and (b, d)
+    set near [flow::neighbours $all 12 [ord::microns_to_dbu 3.0]]
+    for {set i 0} {$i <= $end} {incr i} {
+        set position([lindex $path $i]) $i
+    }
+    for {set pass 0} {$pass < 50} {incr pass} {
+        set moves 0
+        for {set i 0} {$i < $end - 1} {incr i} {
+            set a [lindex $path $i]
+            set b [lindex $path [expr {$i + 1}]]
+            set ab [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+            foreach c [lindex $near $a] {
+                set j $position($c)
+                if {$j <= $i + 1 || $j >= $end} {
+                    continue
+                }
+                set d [lindex $path [expr {$j + 1}]]
+                set cd [expr {abs([lindex $xs $c] - [lindex $xs $d]) + abs([lindex $ys $c] - [lindex $ys $d])}]
+                set ac [expr {abs([lindex $xs $a] - [lindex $xs $c]) + abs([lindex $ys $a] - [lindex $ys $c])}]
+                set bd [expr {abs([lindex $xs $b] - [lindex $xs $d]) + abs([lindex $ys $b] - [lindex $ys $d])}]
+                if {$ac + $bd < $ab + $cd} {
+                    set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] [lrange $path [expr {$j + 1}] end]]
+                    for {set k [expr {$i + 1}]} {$k <= $j} {incr k} {
+                        set position([lindex $path $k]) $k
+                    }
+                    incr moves
+                    break
+                }
+            }
+        }
+        if {!$moves} {
+            break
+        }
+    }
+
+    set length 0
+    for {set i 0} {$i < $end} {incr i} {
+        set a [lindex $path $i]
+        set b [lindex $path [expr {$i + 1}]]
+        incr length [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+    }
+    list $path $length $near
+}
+
+# The wire that joins a flop's SI to the chain runs from the nearest pin of
+# the previous flop's QN net, which its functional loads already spread. The
+# path is therefore refined by moving single flops between two others where
+# that shortens the sum of those distances. outputs holds the pins of each
+# point's output net, inputs each point's input pin.
+proc flow::attach {outputs inputs from to} {
+    lassign [lindex $inputs $to] x y
+    set best inf
+    foreach pin [lindex $outputs $from] {
+        set d [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]
+        if {$d < $best} {
+            set best $d
+        }
+    }
+    return $best
+}
+
+proc flow::refine_path {path outputs inputs near} {
+    set end [expr {[llength $path] - 1}]
+    for {set i 0} {$i <= $end} {incr i} {
+        set position([lindex $path $i]) $i
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set moves 0
+        for {set i 1} {$i < $end} {incr i} {
+            set b [lindex $path $i]
+            set p [lindex $path [expr {$i - 1}]]
+            set n [lindex $path [expr {$i + 1}]]
+            set gain [expr {[flow::attach $outputs $inputs $p $b] + [flow::attach $outputs $inputs $b $n]
+                            - [flow::attach $outputs $inputs $p $n]}]
+            set best ""
+            set best_cost $gain
+            foreach x [lindex $near $b] {
+                set j $position($x)
+                if {$x == $p || $j >= $end} {
+                    continue
+                }
+                set y [lindex $path [expr {$j + 1}]]
+                if {$y == $b} {
+                    continue
+                }
+                set cost [expr {[flow::attach $outputs $inputs $x $b] + [flow::attach $outputs $inputs $b $y]
+                                - [flow::attach $outputs $inputs $x $y]}]
+                if {$cost < $best_cost} {
+                    set best $x
+                    set best_cost $cost
+                }
+            }
+            if {$best ne ""} {
+                set path [lreplace $path $i $i]
+                set k [expr {$position($best) < $i ? $position($best) + 1 : $position($best)}]
+                set path [linsert $path $k $b]
+                for {set m [expr {min($i, $k)}]} {$m <= max($i, $k)} {incr m} {
+                    set position([lindex $path $m]) $m
+                }
+                incr moves
+            }
+        }
+        if {!$moves} {
+            break
+        }
+    }
+    set length 0
+    for {set i 0} {$i < $end} {incr i} {
+        incr length [flow::attach $outputs $inputs [lindex $path $i] [lindex $path [expr {$i + 1}]]]
+    }
+    list $path $length
+}
+
+# A net with no load left goes, and so do the buffers and inverters that
+# fed it alone.
+proc flow::remove_dangling {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$input ne "NULL"} {
+                flow::remove_dangling $input
+            }
+        }
+    }
+}
+
+proc flow::reorder_chains {count} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend flops [list [lindex [flow::centre $inst] 0] $inst]
+        }
+    }
+    set flops [lmap entry [lsort -integer -index 0 $flops] {lindex $entry 1}]
+    set total [llength $flops]
+
+    set freed {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set strip [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set lockup [$block findInst scan_lockup_$chain]
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tail ""
+        foreach iterm [[$port getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tail [[$iterm getInst] findITerm A]
+            }
+        }
+        if {$lockup eq "NULL" || $tail eq "" || $tail eq "NULL"} {
+            error "scan: chain $chain has no lockup latch or scan_out buffer"
+        }
+        lassign [flow::short_path [lmap flop $strip {flow::centre $flop}] \
+                     [flow::centre $lockup] [flow::centre [$tail getInst]]] path length near
+
+        # Pins of each point: the lockup latch, the flops, the scan_out buffer
+        set outputs [list [list [flow::pin_xy [$lockup findITerm Q]]]]
+        set inputs [list {}]
+        foreach flop $strip {
+            set pins [list [flow::pin_xy [$flop findITerm QN]]]
+            foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+                if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+                    lappend pins [flow::pin_xy $iterm]
+                }
+            }
+            lappend outputs $pins
+            lappend inputs [flow::pin_xy [$flop findITerm SI]]
+        }
+        lappend outputs {}
+        lappend inputs [flow::pin_xy $tail]
+        lassign [flow::refine_path $path $outputs $inputs $near] path attached
+        set order [lmap index [lrange $path 1 end-1] {expr {$index - 1}}]
+
+        set link [[$lockup findITerm Q] getNet]
+        foreach index $order {
+            set flop [lindex $strip $index]
+            set si [$flop findITerm SI]
+            lappend freed [[$si getNet] getName]
+            $si disconnect
+            $si connect $link
+            set link [[$flop findITerm QN] getNet]
+        }
+        lappend freed [[$tail getNet] getName]
+        $tail disconnect
+        $tail connect $link
+        puts [format "scan: chain %d of %d flops stitched again, %.1f um between cell centres, %.1f um from each QN net to the next SI" \
+                  $chain [llength $order] [ord::dbu_to_microns $length] [ord::dbu_to_microns $attached]]
+    }
+
+    set removed [llength [$block getInsts]]
+    foreach name [lsort -unique $freed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            flow::remove_dangling $net
+        }
+    }
+    set removed [expr {$removed - [llength [$block getInsts]]}]
+    puts "scan: $removed buffers and inverters that fed SI pins alone removed"
+}
+
+# --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+# Repair buffers scan_en as any net of high fanout, and its tree takes
+# about half as much wire again as the shortest tree through its pins. The
+# tree is therefore built again from compact groups: the loads are halved
+# across their wider side until a group holds at most leaf_size, each group
+# gets a buffer at its centre, and the buffers are grouped the same way,
+# group_size at a time, up to one buffer at the port. scan_en is timed in shift
+# alone, at 100 MHz, so the tree is held to slew and load only, and its
+# nets are kept from later repair, which rebuilt it as a timed net and gave
+# it half as much wire again.
+proc flow::halve {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [flow::halve [lrange $sorted 0 [expr {$half - 1}]] $size] \
+           [flow::halve [lrange $sorted $half end] $size]
+}
+
+proc flow::build_enable_tree {net_name buffer_master leaf_size group_size} {
+    set block [ord::get_db_block]
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} {
+        error "scan: no net $net_name"
+    }
+
+    # Loads of the old tree, each behind an even number of inverters
+    set loads {}
+    set old {}
+    set nets [list [list $root 0]]
+    while {[llength $nets]} {
+        lassign [lindex $nets 0] net inverted
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend old $inst
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+            } elseif {$inverted} {
+                error "scan: [$inst getName] takes $net_name inverted"
+            } else {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $iterm $x $y]
+            }
+        }
+    }
+    foreach item $loads {
+        [lindex $item 0] disconnect
+    }
+    foreach inst $old {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+    }
+
+    # New tree, leaves first
+    set master [[ord::get_db] findMaster $buffer_master]
+    set items $loads
+    set size $leaf_size
+    set level 0
+    set count 0
+    set tree {}
+    while {[llength $items] > 1 || $level == 0} {
+        set next {}
+        foreach group [flow::halve $items $size] {
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / [llength $group])}]
+            set buffer [odb::dbInst_create $block $master ${net_name}_tree_${level}_$count]
+            set net [odb::dbNet_create $block ${net_name}_tree_${level}_$count]
+            [$buffer findITerm Y] connect $net
+            lappend tree $net
+            foreach item $group {
+                [lindex $item 0] connect $net
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr count
+        }
+        set items $next
+        set size $group_size
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 0] connect $root
+    }
+    foreach net $tree {
+        $net setDoNotTouch 1
+    }
+    puts "scan: $net_name tree of $count buffers in $level levels over [llength $loads] loads, in place of [llength $old]"
+}
+
+# --------------------------------------------------------------------------
 # Census
 # --------------------------------------------------------------------------
 # Counts of the standard cells by kind and threshold. Taps, fill and

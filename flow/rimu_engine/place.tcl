@@ -40,6 +40,10 @@ if {$::env(PLACE_STEP) eq "global"} {
     detailed_placement
     improve_placement
     optimize_mirroring
+    flow::reorder_chains $scan_chains
+    flow::build_enable_tree scan_en $enable_buffer $enable_leaf_loads $enable_group_size
+    global_connect
+    detailed_placement
     check_placement -verbose
 
     estimate_parasitics -placement

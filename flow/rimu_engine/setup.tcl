@@ -48,6 +48,11 @@ set pin_layer_horizontal M4
 set scan_chains   3
 set lockup_master DLLx1_ASAP7_75t_R
 
+# scan_en tree: loads of a leaf buffer, and buffers under one buffer
+set enable_buffer      BUFx4_ASAP7_75t_R
+set enable_leaf_loads  64
+set enable_group_size  16
+
 # --------------------------------------------------------------------------
 # Taps and power
 # --------------------------------------------------------------------------
