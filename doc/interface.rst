@@ -398,6 +398,12 @@ side, in the first cycle after its reset ends, marks a request that is
 already high as lost: it acknowledges it without carrying it out and sets
 ``STATUS.RING_LOST``.
 
+A READ whose request the core has not acknowledged when a core reset begins
+is therefore answered after the reset as lost. Its read buffer then holds
+0xDEADDEAD, and a FETCH returns that word with status DATA. A ring reset
+empties the read buffer, and a FETCH after it returns EMPTY until the next
+READ is taken.
+
 5. Registers
 ============
 
@@ -558,7 +564,7 @@ STATUS       0x4     96       [63:0] fail bit of engine e, macro k at bit
 SCAN_SETUP   0x5     1        [0] SERIAL: chain k > 0 is fed from chain k - 1's
                               output instead of scan_in[k], so that the 24
                               chains form one chain from scan_in[0] to
-                              scan_out[23]
+                              scan_out[23]; captures SERIAL
 BYPASS       0xF     1        bypass; every other code also selects BYPASS
 ===========  ======  =======  =================================================
 
