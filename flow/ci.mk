@@ -4,6 +4,7 @@
 
 SIGNOFF ?= signoff
 CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 4
 
 # The steps in order. A step that fails is open when signoff/pending lists
 # it as ci.STEP with its reason, and a listed step that passes is a fault.
@@ -31,12 +32,14 @@ ci:
 # --------------------------------------------------------------------------
 #  Sign-off of the sources
 # --------------------------------------------------------------------------
-# The design's description, the lock, the bench and its mutants at each level.
+# The design's description, the lock, the bench and its mutants at each
+# level. The mutant builds take most of the CI's time, so they share the
+# CI's cores.
 function-engine:
-	$(SIGNOFF) run signoff/rimu_engine.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_rimu_engine
+	$(SIGNOFF) run signoff/rimu_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function_rimu_engine
 
 function-top:
-	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench,mutants --out $(CI_DIR)/function_rimu_bpd
+	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function_rimu_bpd
 
 # --------------------------------------------------------------------------
 #  Coverage of the RTL
@@ -45,7 +48,6 @@ function-top:
 # that fails on a row of signoff/pending leaves the command's verdict open,
 # with exit 0, so each step also reads the coverage check's own status in
 # the report and fails unless it passed.
-CI_JOBS ?= 4
 
 # $(call check_passed,REPORT,CHECK) prints the check's status and fails
 # unless it is a pass. A missing report or check fails too.
