@@ -80,8 +80,11 @@ clean-%:
 # the top's levels check reads the engine's run. The own checks come last,
 # on both final layouts. A failed build stops the target. A failed run or
 # check lets the rest go on, and the target fails at its end unless both
-# levels gave SIGNOFF PASS and every check passed.
+# levels gave SIGNOFF PASS and every check passed. A check that stands open
+# in signoff/pending is a miss too, because the design is signed off only
+# when every target is met.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
+CHECKS_SUMMARY := $(BUILD)/checks_summary.txt
 
 # $(call signoff_verdict,REPORT) prints a whole run's verdict and fails
 # unless it is a pass. A missing report fails too.
@@ -92,12 +95,14 @@ signoff_verdict = python3 -c 'import json, sys; \
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)
-	@rm -f $(SIGNOFF_MISSES)
+	@rm -f $(SIGNOFF_MISSES) $(CHECKS_SUMMARY)
 	$(MAKE) --no-print-directory TOP_ENGINE_VIEWS=$(ENGINE_VIEWS) gds-engine views-engine gds-top
 	$(SIGNOFF) run signoff/rimu_engine.toml -j $(SIGNOFF_JOBS) --record || true
 	@$(call signoff_verdict,$(BUILD)/signoff/rimu_engine/report.json) || echo rimu_engine >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/rimu_bpd.toml -j $(SIGNOFF_JOBS) --record || true
 	@$(call signoff_verdict,$(BUILD)/signoff/rimu_bpd/report.json) || echo rimu_bpd >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory ENGINE_CHECK_STAGE=final TOP_CHECK_STAGE=final checks || echo checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory ENGINE_CHECK_STAGE=final TOP_CHECK_STAGE=final checks | tee $(CHECKS_SUMMARY) || echo checks >> $(SIGNOFF_MISSES)
+	@open=$$(awk '/^open: /{ print $$2 }' $(CHECKS_SUMMARY)); \
+	    if [ "$${open:-missing}" != 0 ]; then echo "checks open: $${open:-no summary}" >> $(SIGNOFF_MISSES); fi
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 	@echo "signed off: both levels SIGNOFF PASS, own checks passed"
