@@ -856,7 +856,7 @@ proc flow::build_enable_tree {net_name buffer_master leaf_size group_size} {
         foreach group [flow::halve $items $size] {
             set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
             set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / [llength $group])}]
-            set buffer [odb::dbInst_create $block $master ${net_name}_tree_${level}_$count]
+            set buffer [odb::dbInst_create $block $master ${net_name}_buffer_${level}_$count]
             set net [odb::dbNet_create $block ${net_name}_tree_${level}_$count]
             [$buffer findITerm Y] connect $net
             lappend tree $net
