@@ -42,6 +42,7 @@ r10      1bfd9d1    as r9                             sign-off     +45.6    0.0 
 r11      1bfd9d1    r10 with input buffers            sign-off     +47.6    0.0       +12.3   0         0      9,130.5 / 23,269.7
 r12      1bfd9d1    grid: M5, M6 at 2.7 um, macro M5  sign-off     +44.8    0.0       +12.1   0         0      9,046.2 / 23,311.2
 r13      1bfd9d1    r12, eleven-run bench             sign-off     +44.8    0.0       +12.1   0         0      9,046.2 / 23,311.2
+r14      1bfd9d1    chains, scan_en tree rebuilt      sign-off     +41.3    0.0       +11.5   0         0      9,089.6 / 23,311.2
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -77,6 +78,9 @@ r12      ``rimu_engine_r12_signoff``       denser grid for the drop share; whole
                                            run SIGNOFF PASS at 68aab87
 r13      ``rimu_engine_r13_signoff``       r12's layout SIGNOFF PASS on the eleven-run
                                            bench at c29ca9e
+r14      ``rimu_engine_r14_scan_wire``     chains stitched again on the legal placement
+                                           and scan_en tree from compact groups: scan
+                                           wire 3.83%; SIGNOFF PASS at 9c81880
 top r1   ``rimu_bpd_r1_place``             rst_n beside clk, engine columns on one pitch
 top r2   ``rimu_bpd_r2_route``             routed engine views whenever they exist; drop
                                            estimate over the top's share
