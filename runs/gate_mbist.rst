@@ -119,9 +119,31 @@ top::
 The top testbench changed after this run (commit 170aad9). The reset sweep
 is not used by the mbist runs, but the correction monitor now starts at the
 first clk edge in reset, which makes the power-on reset one cycle longer.
-The check was not repeated on that bench.
+Section 5 gives the check on that bench.
 
-5. Not checked
+5. Netlists of engine r14 and top r6
+=====================================
+
+The check ran again, unchanged, at commit 9c81880 with the bench of that
+commit, on copies of the netlists that ``make signoff`` built in a fresh
+clone of the same commit: the engine of run r14 (chains and ``scan_en``
+tree rebuilt) and the top of run r6. The netlists are given in the
+following table.
+
+======  ================================  ====================  ================
+Level   Netlist                           Run                   SHA-256, first 16
+======  ================================  ====================  ================
+engine  ``build/rimu_engine/6_final.v``   r14                   69d8b75660ec558a
+top     ``build/rimu_bpd/6_final.v``      top r6                465bc12b1ab6bc64
+======  ================================  ====================  ================
+
+Both runs passed with the same figures as before, in 23 min side by side,
+beside the two whole sign-off runs::
+
+    PASS  checks.mbist_gates.march_c  64 of 64 macros pass March C- in 2727 cycles (limit 6000), bench passed
+    PASS  checks.mbist_gates.diagnosis  March C- reports u_engine_5 u_msg_1 alone (STATUS bit 45), 2727 cycles (limit 6000), bench passed
+
+6. Not checked
 ==============
 
 - One fault only was simulated on the netlists: stuck-at-1 on read bit 0 of
