@@ -95,7 +95,10 @@ The faults of the first review are given in the following table.
        at each engine chain's entry was placed in engine run r6 (Run r6:
        Scan Chains Stitched by Placement). The scan shift simulation through
        every chain passed on the final netlists of r12 and r5 (Runs r4 and r5: Top Whole Sign-off, section
-       3).
+       3). After the engine's chains were stitched again on its legal
+       placement, hold at FF read +11.5 ps in engine run r14 and +10.9 ps
+       in top run r6, and the scan shift simulation passed on their final
+       netlists (Run r6: Both Levels Rebuilt by make signoff, section 3).
    * - 5
      - Corrections were timed from the next slot. When the aggregator pauses
        for 500 cycles after window n, its last correction word leaves about
@@ -207,7 +210,9 @@ The faults of the first review are given in the following table.
        section 3). The top's ``ir`` check with the bump sources and each
        engine at its own 77.5 mW, 1.62% against 2.0% in top run r3d (Run
        r3: Top Power Grid, Drop Estimate and Second Route, section 7), the
-       same in the whole top run r5 (Runs r4 and r5: Top Whole Sign-off, section 3). Pass.
+       same in the whole top run r5 (Runs r4 and r5: Top Whole Sign-off, section 3), and 0.341% and
+       1.63% in engine run r14 and top run r6 (Run r6: Both Levels Rebuilt
+       by make signoff, section 2). Pass.
    * - 13
      - With 16 lanes an entry takes two cycles, so an iteration takes 256 to
        320 cycles and twelve take 3,072 to 3,840, against 1,920. Every window
@@ -281,7 +286,8 @@ change, are given in the following table.
        RTL). On the routed netlists of engine run r11 and top run r2c,
        March C- passed and the stuck bit was reported alone (Memory BIST on
        the Routed Netlists), and again on the final netlists of engine run
-       r12 and top run r4 (same record, section 4).
+       r12 and top run r4 (same record, section 4) and of engine run r14 and
+       top run r6 (same record, section 5).
    * - 17
      - The FIFO became a latch array, which is itself an architecture
        change. Its latches are transparent in scan shift, where every entry

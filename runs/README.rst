@@ -53,6 +53,7 @@ top r3c  0040016    r3b, engine clk pins delayed      sign-off     +65.6    0.0 
 top r3d  0040016    r3b, no clk delay                 sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
 top r4   0040016    r3d with the final engine GDS     sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
 top r5   0040016    r4, engine scan_in held, bench    sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
+top r6   0040016    make signoff, engine r14 views    sign-off     +68.2    0.0       +10.9   0         0      2,167.0 / 244,887.4
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -90,6 +91,10 @@ top r3   ``rimu_bpd_r3_grid``              mesh above M6 rebuilt, pads fed along
 top r5   ``rimu_bpd_r5_signoff``           whole runs: r4 failed gatesim, equiv and rtl
                                            on the bench and the engines' scan_in; r5
                                            SIGNOFF PASS at 5e448be
+top r6   ``rimu_bpd_r6_signoff``           make signoff in a fresh clone of 9c81880:
+                                           both levels SIGNOFF PASS, own checks 26
+                                           passed and 2 open
 --       ``gate_mbist``                    March C- at gate level on the final
-                                           netlists (engine r12, top r4)
+                                           netlists (engine r12, top r4; engine
+                                           r14, top r6)
 =======  ================================  ==============================================
