@@ -28,7 +28,7 @@ Engine synthesis, flow to GDS, views (four threads)    23:26:51    4 min 4 s
 Top synthesis and flow to GDS (six threads)            23:30:55    2 min 53 s
 Engine whole sign-off run                              23:33:48    19 min 36 s
 Top whole sign-off run                                 23:53:24    55 min 53 s
-Own checks (``make checks``)                           00:49:17    see below
+Own checks (``make checks``)                           00:49:17    51 min 0 s
 =====================================================  ==========  ==========
 
 Two earlier clones were stopped before their top run: one of 4c0c90e (the
@@ -90,10 +90,18 @@ r5 are::
     FAIL  checks.port_skew  worst -70.6 ps from u_selector.west_valid[0]$_SDFF_PP0_ to u_engine_4/stream_go_q$_DFF_P_ (func_slow), at most 30
     PASS  checks.mbist_gates.march_c  64 of 64 macros pass March C- in 2727 cycles (limit 6000), bench passed
 
-The two misses stand in ``signoff/pending``. The clone's own checks were
-running when this record was written, and section 4 gives how far they got.
+The two misses stand in ``signoff/pending``. The clone's own checks gave
+the same verdicts and figures (section 4).
 
 4. make signoff
 ===============
 
-To be completed.
+The whole target took 133 min 26 s. Its own checks ended as follows, and
+the target failed on the two open rows, as a check left open is a miss::
+
+    open: 2
+    checks: 26 passed, 0 failed
+    not signed off: checks open: 2
+
+The figures of both runs were written to ``runs/signoff.csv``, which is
+committed from this clone.
