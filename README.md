@@ -119,11 +119,9 @@ Open:
 - The sign-off mutant check put no mutant in `rimu_mbist`: its note says
   that its simulator reads the indexed fail-bit write of that module at
   the wrong offset, so the BIST controller's RTL is not judged by mutants.
-- The whole CI (`.ci/run`) passed on commit 38471ce in a fresh clone with
-  an empty home folder, 15 of 15 steps in 34 min beside the sign-off runs
-  of `make signoff`, over the 20-minute aim. The top's mutants took 22 min
-  of it with four jobs on the loaded machine; CI was not timed on an idle
-  machine.
+- The whole CI (`.ci/run`) passed on commit 59756f6 in a fresh clone with
+  an empty home folder on an idle machine, 15 of 15 steps in 27 min, over
+  the 20-minute aim. The top's mutants took 17 min of it with four jobs.
 - No 16-lane synthesis was made (the memory word layouts fix 32 lanes).
 - Some rules of the interface specification were read from the RTL and not
   simulated, as `tb/engine/README.rst` and `tb/README.rst` list, among them
