@@ -1100,22 +1100,22 @@ module rimu_bpd_tb;
     bist_wait(control);
     ready_forbidden = 1'b0;
     u_corrections.quiet = 1'b0;
-    if (control[2] != (expected_fail != 0))
+    if (control[2] !== (expected_fail != 0))
       fail($sformatf("MBIST_CTRL.FAIL %0b, expected %0b", control[2], expected_fail != 0));
     bist_status(status);
     cycles_taken = status[95:80];
-    if (status[63:0] != expected_fail)
+    if (status[63:0] !== expected_fail)
       fail($sformatf("TAP STATUS fail bits %016h, expected %016h", status[63:0], expected_fail));
-    if (!status[64] || status[65] || status[66])
+    if (status[66:64] !== 3'b001)
       fail($sformatf("TAP STATUS DONE %0b BUSY %0b REFUSED %0b after a run", status[64], status[65], status[66]));
-    if (status[79:67] != 0)
+    if (status[79:67] !== 0)
       fail($sformatf("TAP STATUS bits 79:67 are %04h", status[79:67]));
     if (cycles_taken < operations)
       fail($sformatf("BIST took %0d cycles for %0d operations", cycles_taken, operations));
     check_bist_time(cycles_taken);
     for (int e = 0; e < 8; e++) begin
       u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
-      if (value[15:8] != expected_fail[8*e +: 8])
+      if (value[15:8] !== expected_fail[8*e +: 8])
         fail($sformatf("engine %0d: ESTATUS.BIST_FAIL %02h, expected %02h", e, value[15:8], expected_fail[8*e +: 8]));
     end
     u_ring.read(REG_CONTROL, value);
@@ -1569,6 +1569,20 @@ module rimu_bpd_tb;
     else
       bist_run(1'b1, 64'h0, march_operations(march_bits), cycles_taken);
     note($sformatf("program of %0d operations took %0d cycles", march_operations(march_bits), cycles_taken));
+
+    // Only element 7 reads a 0, behind an unused element 6, so a stuck-at-1
+    // shows only if the walk skips element 6 and reaches element 7.
+    if (fault_bits != 0 && !$test$plusargs("fault_kind=write_disturb")) begin
+      elements[0] = march_element(1'b0, 1, W1, R0, R0, R0);
+      for (int i = 1; i < 6; i++)
+        elements[i] = march_element(1'b0, 1, R1, R0, R0, R0);
+      elements[6] = 12'h0;
+      elements[7] = march_element(1'b0, 2, W0, R0, R0, R0);
+      march_bits = {1'b1, elements[7], elements[6], elements[5], elements[4], elements[3], elements[2], elements[1], elements[0]};
+      load_program(march_bits);
+      bist_run(1'b1, fault_bits, march_operations(march_bits), cycles_taken);
+      note($sformatf("program with a gap, of %0d operations took %0d cycles", march_operations(march_bits), cycles_taken));
+    end
   endtask
 
   // ==========================================================================
