@@ -6,7 +6,11 @@ CHECK_THREADS ?= 4
 
 # $(call sim_rtl,TOP,FILES) runs the RTL in four states, from unknown, and
 # exits non-zero on $error or a failed assertion.
-sim_rtl = $(SIM) sim --top $(1) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) $(2)
+sim_rtl = $(call sim_rtl_command,$(1)) $(2)
+
+# $(call sim_rtl_command,TOP) is the same command up to its files, for a
+# script that gives the files and plusargs itself.
+sim_rtl_command = $(SIM) sim --top $(1) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 
 # $(call sim_netlist,TOP,PARAMETERS,FILES) runs a gate-level netlist from
 # unknown with the kit's cell models, specify paths and timing checks off.
