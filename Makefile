@@ -82,7 +82,8 @@ clean-%:
 # check lets the rest go on, and the target fails at its end unless both
 # levels gave SIGNOFF PASS and every check passed. A check that stands open
 # in signoff/pending is a miss too, because the design is signed off only
-# when every target is met.
+# when every target is met, and so is a 'tool:' row, whose item the sign-off
+# command did not judge.
 SIGNOFF_MISSES := $(BUILD)/signoff_misses.txt
 CHECKS_SUMMARY := $(BUILD)/checks_summary.txt
 
@@ -104,5 +105,7 @@ signoff:
 	$(MAKE) --no-print-directory ENGINE_CHECK_STAGE=final TOP_CHECK_STAGE=final checks | tee $(CHECKS_SUMMARY) || echo checks >> $(SIGNOFF_MISSES)
 	@open=$$(awk '/^open: /{ print $$2 }' $(CHECKS_SUMMARY)); \
 	    if [ "$${open:-missing}" != 0 ]; then echo "checks open: $${open:-no summary}" >> $(SIGNOFF_MISSES); fi
+	@tool=$$(awk '$$2 ~ /^tool:/' signoff/pending | wc -l); \
+	    if [ "$$tool" != 0 ]; then echo "tool rows open: $$tool" >> $(SIGNOFF_MISSES); fi
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 	@echo "signed off: both levels SIGNOFF PASS, own checks passed"

@@ -122,6 +122,37 @@ check-reset-x-fault: $(CELL_MODELS) $(RESET_X_CASE)/rtl.patch $(RESET_X_CASE)/ex
 	    $(call sim_rtl,reset_x_tb,$(call RESET_X_FILES,$(CHECK_RTL:%=$(CHECK_DIR)/reset_x_fault/%)))
 
 # --------------------------------------------------------------------------
+#  Mutants of the BIST controller
+# --------------------------------------------------------------------------
+# The sign-off mutant check puts no mutant in rimu_mbist, so listed mutants
+# of it run against the bench's runs that start, refuse or cut a BIST run
+# or read its status. The fault case keeps only the register run, which
+# must leave too many of them alive.
+MBIST_MUTANTS      := tests/cases/mbist_mutants
+MBIST_MUTANT_FILES  = $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL) $(sort $(wildcard tb/*.sv))
+MBIST_MUTANT_RUNS  := $(shell python3 -c 'import json; \
+    runs = json.load(open("designs/rimu_bpd.json"))["bench"]["plusargs"]; \
+    print(";".join(run for run in runs if any(test in run for test in ("test=mbist", "test=reset_all", "test=registers"))))')
+
+# $(call mbist_mutants,RUNS,OUT_DIR)
+mbist_mutants = SIM_COMMAND='$(call sim_rtl_command,rimu_bpd_tb)' SIM_FILES='$(MBIST_MUTANT_FILES)' \
+    BENCH_RUNS='$(1)' BAR_PERCENT=85 MUTANT_JOBS=4 \
+    python3 scripts/mbist_mutants.py $(MBIST_MUTANTS)/mutants.txt rtl/top/rimu_mbist.sv $(2)
+
+.PHONY: check-mbist-mutants check-mbist-mutants-fault
+
+check-mbist-mutants check-mbist-mutants-fault: CHECK_THREADS := 2
+
+check-mbist-mutants: $(CELL_MODELS)
+	@rm -rf $(CHECK_DIR)/mbist_mutants
+	$(call mbist_mutants,$(MBIST_MUTANT_RUNS),$(CHECK_DIR)/mbist_mutants)
+
+check-mbist-mutants-fault: $(CELL_MODELS) $(MBIST_MUTANTS)/expected.txt
+	@rm -rf $(CHECK_DIR)/mbist_mutants_fault && mkdir -p $(CHECK_DIR)/mbist_mutants_fault
+	@bash scripts/expect_fault.sh $(MBIST_MUTANTS)/expected.txt $(CHECK_DIR)/mbist_mutants_fault/run.log \
+	    env $(call mbist_mutants,+test=registers,$(CHECK_DIR)/mbist_mutants_fault)
+
+# --------------------------------------------------------------------------
 #  Scan shift and capture through every chain
 # --------------------------------------------------------------------------
 SCAN_TB := scripts/scan_check_pkg.sv scripts/scan_capture_probe.sv
@@ -290,11 +321,12 @@ check-targets-fault: $(wildcard $(TARGETS_CASE)/*)
 # One at a time, each with its planted fault. CHECKS_CI are quick enough
 # for every landing.
 CHECKS := check-reset-x check-reset-x-fault \
+          check-mbist-mutants check-mbist-mutants-fault \
           check-targets-engine check-targets-top check-targets-fault \
           check-scan-engine check-scan-top check-scan-fault \
           check-mbist-gates check-mbist-gates-fault \
           $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
-CHECKS_CI := check-reset-x check-reset-x-fault
+CHECKS_CI := check-reset-x check-reset-x-fault check-mbist-mutants check-mbist-mutants-fault
 
 $(CHECKS): PNR_THREADS := $(CHECK_THREADS)
 
