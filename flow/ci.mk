@@ -5,12 +5,16 @@
 SIGNOFF ?= signoff
 CI_DIR  := $(BUILD)/ci
 CI_JOBS ?= 4
+CI_TOP_JOBS ?= 8
 
-# The steps in order. A step that fails is open when signoff/pending lists
-# it as ci.STEP with its reason, and a listed step that passes is a fault.
+# The steps in two lanes that run side by side, the top's mutants alone in
+# the first with CI_TOP_JOBS cores and the rest in order in the second with
+# CI_JOBS. A step that fails is open when signoff/pending lists it as
+# ci.STEP with its reason, and a listed step that passes is a fault.
 CI_STEPS := \
-    function-engine \
     function-top \
+    -- \
+    function-engine \
     coverage-engine \
     coverage-top \
     place-engine \
@@ -24,22 +28,22 @@ CI_STEPS := \
     check-floorplan-top \
     $(CHECKS_CI)
 
-.PHONY: ci $(filter-out place-engine place-top equiv-engine equiv-top,$(CI_STEPS))
+.PHONY: ci $(filter-out -- place-engine place-top equiv-engine equiv-top,$(CI_STEPS))
 
 ci:
-	bash scripts/ci.sh $(CI_STEPS)
+	CI_LOG_DIR=$(CI_DIR)/lanes bash scripts/ci.sh $(CI_STEPS)
 
 # --------------------------------------------------------------------------
 #  Sign-off of the sources
 # --------------------------------------------------------------------------
 # The design's description, the lock, the bench and its mutants at each
 # level. The mutant builds take most of the CI's time, so they share the
-# CI's cores.
+# cores of their lane.
 function-engine:
 	$(SIGNOFF) run signoff/rimu_engine.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function_rimu_engine
 
 function-top:
-	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/function_rimu_bpd
+	$(SIGNOFF) run signoff/rimu_bpd.toml --only lock,design,bench,mutants -j $(CI_TOP_JOBS) --out $(CI_DIR)/function_rimu_bpd
 
 # --------------------------------------------------------------------------
 #  Coverage of the RTL

@@ -143,12 +143,16 @@ description, testbench, mutants), the sign-off coverage check of each level,
 the engine flow through global placement, the equivalence checks of the
 placed engine and the synthesized top against the RTL, early sign-off of
 both levels, the floorplan and scan check with its planted faults, and the
-reset check of the own checks with its planted fault. `scripts/ci.sh` runs
-the steps one after the other and prints a summary line for each. A step
-that fails is open, not failed, only while `signoff/pending` lists it as
-`ci.STEP` with its reason. The other sign-off steps are judged by the
-command's exit code, which is 0 for an open verdict, so a check that fails
-on a row of `signoff/pending` passes there (the top's mutants do now).
+reset check and the BIST controller's mutant check of the own checks, each
+with its planted fault. `scripts/ci.sh` runs the steps in two lanes side by
+side: the top's source sign-off with its mutants alone in one, on
+`CI_TOP_JOBS` cores (8), and the other steps one after the other in the
+second, on `CI_JOBS` cores (4). It prints each step's log once both lanes
+have ended, and a summary line for each step. A step that fails is open,
+not failed, only while `signoff/pending` lists it as `ci.STEP` with its
+reason. The other sign-off steps are judged by the command's exit code,
+which is 0 for an open verdict, so a check that fails on a row of
+`signoff/pending` passes there.
 
 The coverage steps (`make coverage-engine`, `make coverage-top`) take each
 level's testbench from its design description in `designs/`, so a new bench
