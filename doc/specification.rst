@@ -629,6 +629,20 @@ Port                          Dir    Budget    Period      Left inside
                                                            on the falling edge
 ============================  =====  ========  ==========  ===================
 
+The engine's input and output delays of 360 ps hold 30 ps for the skew
+between a top register and the engine's boundary register. The
+project's own measure of that skew takes the late derate on the launching
+clock and the early one on the capturing clock, with no credit for the
+common part of the two clock paths. The skews of the two directions across
+the boundary then add up to minus 10% of the sum of the two arrivals, so the
+worse one is at least 5% of that sum, whatever the balance. With the engine's own tree at
+186.5 to 215.0 ps at SS (its model's clock tree paths), the measure can
+reach 30 ps only if the top brings the clock to the engine pins in under
+114 ps with no spread at all. In run r6 the top took about 210 ps, both
+arrivals were about 420 ps before derating, and the worst path read
+-70.6 ps. Flat timing across the hierarchy, which credits the common path,
+is met.
+
 A register stands right before and right after every macro. A macro read
 takes 218 ps, or 240 ps with the 10% derate that a typical-only macro model
 gets. The stage into the macro holds only the BIST mux and a short wire, and
@@ -686,7 +700,11 @@ FF in shift. Another stands wherever a top segment changes clock domain.
 partition boundary (section 8.3), and ``scan_en`` is distributed by a buffer
 tree.
 
-Scan wire is held under 4% of the routed signal wire. Each of an engine's
+Scan wire is held under 4% of the routed signal wire. It is the wire of
+every net that feeds only scan pins (SI, SE, a clock gate's test enable, a
+lockup latch, a scan port or a partition's scan pin), directly or through
+gates that feed only such nets, and the branch to each SI pin of a
+functional net. Each of an engine's
 7,240 scan flops needs an SE and an SI connection, and the shortest tree
 through the engine's SE pins alone is about 7.4 mm, or 2% of its 370 mm of
 signal wire, so both the SI wires and the ``scan_en`` tree must come close to
@@ -702,10 +720,21 @@ from later repair, because ``scan_en`` is timed in shift alone, at 100 MHz,
 and repair otherwise rebuilds it as a timed net with more wire.
 
 At the top each of the 24 chains runs from a south-edge scan port to its
-engine's pins on the spine and back to the south edge. Those runs take
-10.3 mm in straight lines alone, about 6% of the top's 171 mm of signal
-wire, before any segment is ordered, so the top cannot meet the 4% while its
-scan ports stand on the south edge and the engines' scan pins on the spine.
+engine's pins on the spine and back to the south edge. The way up can
+follow functional nets from top flops near the south edge, whose SI
+branches alone count, but the way back cannot: each engine's ``scan_out``
+pin drives a scan-only net to its port. Those pins stand 185.8 um above the
+south edge on average, so the 24 return runs take at least 4.46 mm, 2.6% of
+the top's 170.8 mm of routed signal wire in run r6. ``scan_en`` must reach
+the eight engines on the spine and all 3,056 top scan flops, and took
+3.13 mm there (1.8%), about 1 um a flop. Together these come to 4.4% before
+any chain segment or SI branch is counted, so the top's own share can come
+under 4% only if ``scan_en`` and every other scan wire of the top take less
+than 2.37 mm between them. Run r6 measured 12.25%, because the runs back
+from the engines also feed the muxes that join the chains in serial mode,
+and those muxes' outputs run to the next chain's first flop. Over the whole
+block, with each engine's wire counted (eight engines of run r14 and the top
+of run r6), the share is 4.52%.
 
 
 11. Power and IR

@@ -141,15 +141,21 @@ item chain_balance [expr {$shortest >= 0.9 * $longest}] \
 # --------------------------------------------------------------------------
 #  Scan wire
 # --------------------------------------------------------------------------
-# A net is scan wire when it feeds only scan pins (SI, SE, a lockup latch,
-# a scan port or an engine's scan pin), directly or through buffers. A
-# functional net that also feeds an SI pin counts its branch to that pin:
-# the routed wire from the pin back to the first fork or other pin.
+# A net is scan wire when it feeds only scan pins (SI, SE, a clock gate's
+# test enable, a lockup latch, a scan port or an engine's scan pin),
+# directly or through gates whose every output is scan wire, such as the
+# buffers of the scan_en tree and the muxes that join the top's chains in
+# serial mode. A functional net that also feeds an SI pin counts its branch
+# to that pin: the routed wire from the pin back to the first fork or other
+# pin.
 proc scan_load {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match SDF* $master] && $pin in {SI SE}} {
+        return 1
+    }
+    if {[string match ICG* $master] && $pin eq "SE"} {
         return 1
     }
     if {[regexp {^(DLL|DHL)} $master] && [string match *lockup* [$inst getName]] && $pin eq "D"} {
@@ -188,16 +194,28 @@ proc scan_only {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-            set output [$inst findITerm Y]
-            if {$output ne "NULL" && [$output getNet] ne "NULL" && [scan_only [$output getNet]]} {
-                continue
-            }
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock] && [scan_outputs $inst]} {
+            continue
         }
         incr other
     }
     set scan_only($key) [expr {$loads > 0 && !$other}]
     return $scan_only($key)
+}
+
+proc scan_outputs {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        if {[$iterm getNet] eq "NULL" || ![scan_only [$iterm getNet]]} {
+            return 0
+        }
+    }
+    expr {$outputs > 0}
 }
 
 proc pin_xy {term} {
