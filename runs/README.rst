@@ -43,6 +43,12 @@ r11      1bfd9d1    r10 with input buffers            sign-off     +47.6    0.0 
 r12      1bfd9d1    grid: M5, M6 at 2.7 um, macro M5  sign-off     +44.8    0.0       +12.1   0         0      9,046.2 / 23,311.2
 r13      1bfd9d1    r12, eleven-run bench             sign-off     +44.8    0.0       +12.1   0         0      9,046.2 / 23,311.2
 r14      1bfd9d1    chains, scan_en tree rebuilt      sign-off     +41.3    0.0       +11.5   0         0      9,089.6 / 23,311.2
+r15a     1bfd9d1    r14, leaves of 128 loads          routed       +21.4    0.0       +12.0   0         0      --
+r15b     1bfd9d1    r14, leaves of 256 on BUFx8       routed       +29.9    0.0       +12.6   0         0      --
+r15c     1bfd9d1    r14, 32 buffers a group           routed       +31.1    0.0       +10.1   0         0      --
+r15d     1bfd9d1    r14, one trunk net                routed       +27.7    0.0       +12.0   0         0      --
+r15e     1bfd9d1    r14, SI reach 15 um               routed       +42.2    0.0       +12.1   0         0      9,108.5 / 23,311.2
+r15f     1bfd9d1    r15d, BUFx16f trunk, r15e         routed       +47.1    0.0       +12.0   0         0      9,119.1 / 23,311.2
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -82,6 +88,10 @@ r13      ``rimu_engine_r13_signoff``       r12's layout SIGNOFF PASS on the elev
 r14      ``rimu_engine_r14_scan_wire``     chains stitched again on the legal placement
                                            and scan_en tree from compact groups: scan
                                            wire 3.83%; SIGNOFF PASS at 9c81880
+r15      ``rimu_engine_r15_scan_measure``  the scan wire check counts clock gates' test
+                                           enables and serial-mode muxes: engine 4.07%,
+                                           top 12.25%; six tree and order trials not
+                                           taken
 top r1   ``rimu_bpd_r1_place``             rst_n beside clk, engine columns on one pitch
 top r2   ``rimu_bpd_r2_route``             routed engine views whenever they exist; drop
                                            estimate over the top's share
