@@ -60,6 +60,8 @@ top r3d  0040016    r3b, no clk delay                 sign-off     +57.0    0.0 
 top r4   0040016    r3d with the final engine GDS     sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
 top r5   0040016    r4, engine scan_in held, bench    sign-off     +57.0    0.0       +11.2   0         0      2,170.4 / 244,887.4
 top r6   0040016    make signoff, engine r14 views    sign-off     +68.2    0.0       +10.9   0         0      2,167.0 / 244,887.4
+top r7   0040016    r6 rebuilt, bench with BIST       sign-off     +68.2    0.0       +10.9   0         0      2,167.0 / 244,887.4
+                    checks
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -104,6 +106,9 @@ top r5   ``rimu_bpd_r5_signoff``           whole runs: r4 failed gatesim, equiv 
 top r6   ``rimu_bpd_r6_signoff``           make signoff in a fresh clone of 9c81880:
                                            both levels SIGNOFF PASS, own checks 26
                                            passed and 2 open
+top r7   ``rimu_bpd_r7_signoff``           make signoff in a fresh clone of 1badb42:
+                                           both levels rebuilt unchanged and SIGNOFF
+                                           PASS on the bench with the BIST checks
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)

@@ -20,22 +20,25 @@ on the east edge, and ring, TAP and scan pins on the south edge.
 ## Status
 
 The figures below come from one `make signoff` in a fresh clone of commit
-9c81880, which rebuilt both levels from the RTL and gave engine run r14
+1badb42 (run r7, `runs/rimu_bpd_r7_signoff.rst`), which rebuilt both levels
+from the RTL, unchanged from engine run r14
 (`runs/rimu_engine_r14_scan_wire.rst`) and top run r6
 (`runs/rimu_bpd_r6_signoff.rst`), and from the project's own checks that it
-ran on them. The testbenches are
-those of that commit. This README was brought up to date at the commit that
-adds this sentence. Figures that rest on the fake SRAM models (every path
-through a macro, and the macros' power) are estimates.
+ran on them. The testbenches are those of that commit. This README was
+brought up to date at the commit that adds this sentence. Figures that rest
+on the fake SRAM models (every path through a macro, and the macros' power)
+are estimates.
 
 Both levels pass the sign-off command's whole run in all four modes: the
 engine gave `SIGNOFF PASS rimu_engine: 27 passed` and the top `SIGNOFF PASS
 rimu_bpd: 29 passed`, whose levels check read the engine's run of the same
-clone as passed. Two of the project's own checks miss the specification's
-targets (the top's scan wire and the port-register skew across the engine
-boundary), so the design is **not signed off** and not yet accepted against
-every target. Each miss stands in `signoff/pending` with its figure and
-cause, and the open items are listed below.
+clone as passed. Three of the project's own checks miss the
+specification's targets (the scan wire of both levels and the
+port-register skew across the engine boundary), and the sign-off mutant
+check cannot judge the BIST controller, so the design is **not signed off**
+and not yet accepted against every target. Each miss stands in
+`signoff/pending` with its figure and cause, and the open items are listed
+below.
 
 The RTL is frozen. RTL freeze is declared at the commit that adds this
 sentence; the RTL files are those of commit 5cba30f and have not changed
@@ -51,7 +54,7 @@ the following table.
 | Hold, with 8 ps uncertainty, also at FF | met | engine +11.5 ps at FF in every mode; top +10.9 ps at FF | engine r14, top r6 |
 | Flat timing across the hierarchy | met | setup +41.3 ps, hold +10.7 ps in func, capture and mbist; shift setup +191.9 ps | r14 and r6 layouts, own check flat_timing |
 | Port budgets: syndrome in 410 ps, corrections out 365 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the top's slack | top r6 |
-| Port-register skew | within the engine's 30 ps port budget | engine's own port skew 8.1 ps and the top's 4.9 ps (sign-off); across the boundary 70.6 ps, both derates counted without the common path's credit (open) | engine r14, top r6, own check port_skew |
+| Port-register skew | within the engine's 30 ps port budget | engine's own port skew 8.1 ps and the top's 4.9 ps (sign-off); across the boundary 70.6 ps, both derates counted without the common path's credit, which puts the floor at about 42 ps (open) | engine r14, top r6, own check port_skew |
 | SLVT share | at most 32% | engine 5.7%, top 5.0% | r14 and r6 layouts, own check slvt |
 | Engine utilization, aspect | 46%, at most 1.5 | 48.5% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r14 |
 | Top channels | at most 12 um | widest 11.988 um (spine) | own check channels (r6 layout) |
@@ -63,9 +66,9 @@ the following table.
 | Iteration time | at most 160 cycles, 12 iterations | 160 at most (hgp case, engine 1) | bench, ITIME |
 | March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists (engine r14, top r6) | bench mbist, own check mbist_gates (`runs/gate_mbist.rst`) |
 | Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,540 to 2,542 flops | own check chains (r6 layout) |
-| Scan wire | under 4% of routed signal wire | engine 3.83%; top 7.39% (open) | r14 and r6 layouts, own check scan_wire |
+| Scan wire | under 4% of routed signal wire | engine 4.07% (open); top 12.25% (open); whole block 4.52% | r14 and r6 layouts, own check scan_wire |
 | Size | about 26,000 cells an engine, 14,000 top | engine 56,930 placed cells (with 9,183 FIFO latches), top 14,225 | engine r14, top r6 |
-| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20 control; top 28 of 30, 18 of 20 | engine r14, top r6 |
+| Mutants (85% of 30, 70% of 20 control) | met, BIST controller open | engine 28 of 30, 19 of 20 control; top 28 of 30, 18 of 20, none in the BIST controller; its 30 listed mutants 27 caught (own check) | engine r14, top r7, own check mbist_mutants |
 | Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r14, top r6, CI |
 
 ## Closed and open
@@ -81,13 +84,14 @@ Closed:
   coverage and mutant bars.
 - `make signoff` rebuilds both levels from a fresh clone to GDS with their
   hand-off views, makes one whole sign-off run of each and runs the own
-  checks. In a fresh clone of 9c81880 it took 133 min, and both levels gave
-  SIGNOFF PASS (run r6's record); it then failed, as it must, on the two
-  own checks that stand open.
+  checks. In a fresh clone of 1badb42 it took 151 min, and both levels gave
+  SIGNOFF PASS (run r7's record); it then failed, as it must, on the three
+  own checks that stand open and the tool row.
 - The engine partition: routed to GDS and signed off in all four modes,
   with gate simulation on the synthesized and final netlists, power and
   static drop. Its chains and `scan_en` tree are built again on the legal
-  placement, which took its scan wire from 5.55% to 3.83% (run r14).
+  placement, which took its scan wire from 5.70% to 4.07% on the measure
+  of run r15 (5.55% to 3.83% on the earlier one, run r14), still over 4%.
 - The top: routed to GDS against the engine's final views and GDS, with no
   overflow or router marker, timing met at SS and FF in every mode, and
   static drop within its share with each engine at its own power; signed
@@ -98,30 +102,46 @@ Closed:
 - The project's own checks (scan shift and capture through every chain,
   control outputs known after every reset, flat timing, SLVT, channels,
   chains, scan wire, memory BIST on the final netlists with the current
-  bench), each seen to fail on its planted bad input.
+  bench, mutants of the BIST controller), each seen to fail on its planted
+  bad input. In run r7 they gave 27 passed, 0 failed and 3 open.
 - Coverage of both levels in CI.
+- CI within its 20-minute aim: `.ci/run` passed on commit 30b7021 in a
+  fresh clone with an empty home folder, 17 of 17 steps in 15 min 22 s
+  (922 s), with the top's mutants alone in a lane of 8 cores (847 s). Two
+  engine layout trials of four threads ran beside it.
 
 Open:
 
-- The top's scan wire is 7.39% of its routed signal wire, over 4%. Each of
-  the 24 chains runs from a south-edge scan port to its engine's pins on
-  the spine and back, 10.3 mm in straight lines alone (about 6%). The
-  engine's rebuilt `scan_en` tree read 7.72% at the top on a trial layout
-  and was not taken.
+- The scan wire check counted too little before run r15: it left out
+  every `scan_en` net that also feeds a clock gate's test enable and the
+  top's serial-mode muxes. Counted, the engine's r14 layout reads 4.07% and
+  the top's r6 layout 12.25%, both over 4%. Six engine trials of the
+  `scan_en` tree and the chain order read 3.98% to 4.09%, and those under
+  4.03% broke the SE slew limit (`runs/rimu_engine_r15_scan_measure.rst`).
+  At the top, the 24 runs back from the engines' `scan_out` pins on the
+  spine to the south-edge ports take at least 4.46 mm (2.6%) and `scan_en`
+  took 3.13 mm (1.8%), so 4% needs every other top scan wire and
+  `scan_en` together in 2.37 mm (specification, section 10.2).
 - The port-register skew across the engine boundary (70.6 ps) is over the
   30 ps of the engine's port budgets on the project's own measure, which
-  counts both derates without the common path's credit, about 44 ps on the
-  top's 440 ps tree; flat timing across the hierarchy is met.
-- The engine's scan wire is under 4% by 0.17 points, so a later change to
-  its placement can take it over again.
-- The top's drc check ran the deck on 512 of the die's 2,556 windows, as
-  the command's note gives; other windows were not drawn.
-- The sign-off mutant check put no mutant in `rimu_mbist`: its note says
-  that its simulator reads the indexed fail-bit write of that module at
-  the wrong offset, so the BIST controller's RTL is not judged by mutants.
-- The whole CI (`.ci/run`) passed on commit 59756f6 in a fresh clone with
-  an empty home folder on an idle machine, 15 of 15 steps in 27 min, over
-  the 20-minute aim. The top's mutants took 17 min of it with four jobs.
+  counts both derates without the common path's credit. On that measure
+  the worse direction is at least 5% of the sum of the two clock arrivals,
+  about 42 ps at the 420 ps of each here, and 30 ps would need the top to
+  reach the engine pins in under 114 ps with no spread (specification,
+  section 9.3). Flat timing across the hierarchy, which credits the common
+  path, is met.
+- The top's drc check runs the deck on 512 of the die's 2,556 windows, as
+  the command's note gives. A second run of the check with `--seed 2` on
+  the layout of run r7 drew another 512 and also passed. The two draws
+  were not compared, so together they cover between 512 and 1,024
+  windows, and the others were not checked.
+- The sign-off mutant check puts no mutant in `rimu_mbist` (version
+  1.6d): its note says that its simulator reads the indexed fail-bit write
+  of that module at the wrong offset. The item stands in `signoff/pending`
+  as a tool row, and the project's check `make check-mbist-mutants` stands
+  in: 27 of 30 listed mutants of the controller caught (26 needed). Its
+  three survivors are listed with their reasons in `tb/README.rst`, two of
+  them reasoned and not proved equivalent.
 - No 16-lane synthesis was made (the memory word layouts fix 32 lanes).
 - Some rules of the interface specification were read from the RTL and not
   simulated, as `tb/engine/README.rst` and `tb/README.rst` list, among them
@@ -186,9 +206,10 @@ Run it in a fresh clone for a sign-off of record. In a working tree the
 content keys rebuild only the stages whose inputs changed. `SIGNOFF_JOBS`
 (4 by default) sets the cores of each sign-off run, and the stages keep the
 thread counts of their flow files. `make -n signoff` lists every command
-without running one. From a fresh clone of 9c81880 with `SIGNOFF_JOBS=8`
-on 15 cores it took 133 min: 7 min to build both levels, 20 min for the
-engine's run, 56 min for the top's and 51 min for the own checks.
+without running one. From a fresh clone of 1badb42 with `SIGNOFF_JOBS=8`
+on 15 cores it took 151 min: 7 min to build both levels, 21 min for the
+engine's run, 61 min for the top's and 61 min for the own checks, beside a
+second drc run of the top.
 
 ### Other targets
 
