@@ -105,10 +105,10 @@ Closed:
   bench, mutants of the BIST controller), each seen to fail on its planted
   bad input. In run r7 they gave 27 passed, 0 failed and 3 open.
 - Coverage of both levels in CI.
-- CI within its 20-minute aim: `.ci/run` passed on commit 30b7021 in a
-  fresh clone with an empty home folder, 17 of 17 steps in 15 min 22 s
-  (922 s), with the top's mutants alone in a lane of 8 cores (847 s). Two
-  engine layout trials of four threads ran beside it.
+- CI within its 20-minute aim: `.ci/run` passed on commit 2412f63 in a
+  fresh clone with an empty home folder on an idle machine, 17 of 17 steps
+  in 12 min 41 s (761 s), with the top's mutants alone in a lane of 8 cores
+  (737 s).
 
 Open:
 
