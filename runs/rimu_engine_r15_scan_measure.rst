@@ -91,4 +91,5 @@ taken. The engine flow is unchanged, and its scan wire stays open at
 
 The trials were not taken to the sign-off command, and their slew figures
 come from the flow's own report. The top was not rebuilt against any of
-them.
+them. The trial layouts were not kept and no picture of them was taken.
+The engine's layout stays that of r14 (``rimu_engine_r14_route.png``).
