@@ -779,40 +779,119 @@ proc flow::reorder_chains {count} {
 # --------------------------------------------------------------------------
 # Scan enable tree
 # --------------------------------------------------------------------------
-# Repair buffers scan_en as any net of high fanout, and its tree takes
-# about half as much wire again as the shortest tree through its pins. The
-# tree is therefore built again from compact groups: the loads are halved
-# across their wider side until a group holds at most leaf_size, each group
-# gets a buffer at its centre, and the buffers are grouped the same way,
-# group_size at a time, up to one buffer at the port. scan_en is timed in shift
-# alone, at 100 MHz, so the tree is held to slew and load only, and its
-# nets are kept from later repair, which rebuilt it as a timed net and gave
-# it half as much wire again.
-proc flow::halve {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
+# Repair buffers scan_en as any net of high fanout, and a tree of compact
+# groups with a buffer at each group's centre still takes a quarter as much
+# wire again as the shortest tree through its pins, most of it in the nets
+# that join the group buffers. The tree is therefore built along a spanning
+# tree of the loads: the loads are joined by their shortest rectilinear
+# spanning tree, rooted at the load nearest the port, and cut from the
+# leaves up into nets of at most max_loads pins and max_wire of the tree's
+# edges, each driven by a buffer on the load where it is cut. Every net then
+# runs along the spanning tree, whose edges join near loads. scan_en is
+# timed in shift alone, at 100 MHz, so the depth of the buffers costs
+# nothing that is timed at speed; the nets are held to slew and load, and
+# kept from later repair, which rebuilt the tree as a timed net with half
+# as much wire again.
+
+# Shortest rectilinear spanning tree over points, as a list of neighbour
+# lists: Kruskal's method on each point's nearest neighbours, and then
+# components joined by their nearest pair.
+proc flow::spanning_tree {points} {
+    set count [llength $points]
+    set near [flow::neighbours $points 10 [ord::microns_to_dbu 3.0]]
+    set edges {}
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $points $i] x y
+        foreach j [lindex $near $i] {
+            lassign [lindex $points $j] u v
+            lappend edges [list [expr {abs($u - $x) + abs($v - $y)}] $i $j]
+        }
+        set up($i) $i
+        set adjacent($i) {}
     }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [flow::halve [lrange $sorted 0 [expr {$half - 1}]] $size] \
-           [flow::halve [lrange $sorted $half end] $size]
+    set joined 0
+    foreach edge [lsort -integer -index 0 $edges] {
+        lassign $edge d i j
+        set a $i
+        while {$up($a) != $a} {
+            set up($a) $up($up($a))
+            set a $up($a)
+        }
+        set b $j
+        while {$up($b) != $b} {
+            set up($b) $up($up($b))
+            set b $up($b)
+        }
+        if {$a != $b} {
+            set up($a) $b
+            lappend adjacent($i) $j
+            lappend adjacent($j) $i
+            incr joined
+        }
+    }
+    while {$joined < $count - 1} {
+        array unset members
+        for {set i 0} {$i < $count} {incr i} {
+            set a $i
+            while {$up($a) != $a} {
+                set a $up($a)
+            }
+            lappend members($a) $i
+        }
+        set smallest ""
+        foreach root [array names members] {
+            if {$smallest eq "" || [llength $members($root)] < [llength $members($smallest)]} {
+                set smallest $root
+            }
+        }
+        set inside [lsort -integer $members($smallest)]
+        set best inf
+        foreach i $inside {
+            lassign [lindex $points $i] x y
+            for {set j 0} {$j < $count} {incr j} {
+                if {[lsearch -sorted -integer $inside $j] >= 0} {
+                    continue
+                }
+                lassign [lindex $points $j] u v
+                set d [expr {abs($u - $x) + abs($v - $y)}]
+                if {$d < $best} {
+                    set best $d
+                    set pair [list $i $j]
+                }
+            }
+        }
+        lassign $pair i j
+        set b $j
+        while {$up($b) != $b} {
+            set b $up($b)
+        }
+        set up($smallest) $b
+        lappend adjacent($i) $j
+        lappend adjacent($j) $i
+        incr joined
+    }
+    set lists {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend lists $adjacent($i)
+    }
+    return $lists
 }
 
-proc flow::build_enable_tree {net_name buffer_master leaf_size group_size} {
+proc flow::build_enable_tree {net_name buffer_master max_loads max_wire} {
     set block [ord::get_db_block]
-    set root [$block findNet $net_name]
-    if {$root eq "NULL"} {
+    set root_net [$block findNet $net_name]
+    if {$root_net eq "NULL"} {
         error "scan: no net $net_name"
+    }
+    set port [$block findBTerm $net_name]
+    if {$port eq "NULL"} {
+        error "scan: no port $net_name"
     }
 
     # Loads of the old tree, each behind an even number of inverters
     set loads {}
     set old {}
-    set nets [list [list $root 0]]
+    set nets [list [list $root_net 0]]
     while {[llength $nets]} {
         lassign [lindex $nets 0] net inverted
         set nets [lrange $nets 1 end]
@@ -828,13 +907,16 @@ proc flow::build_enable_tree {net_name buffer_master leaf_size group_size} {
             } elseif {$inverted} {
                 error "scan: [$inst getName] takes $net_name inverted"
             } else {
-                lassign [$iterm getAvgXY] found x y
-                lappend loads [list $iterm $x $y]
+                lappend loads $iterm
             }
         }
     }
-    foreach item $loads {
-        [lindex $item 0] disconnect
+    if {![llength $loads]} {
+        error "scan: $net_name has no loads"
+    }
+    set points [lmap iterm $loads {flow::pin_xy $iterm}]
+    foreach iterm $loads {
+        $iterm disconnect
     }
     foreach inst $old {
         set output [[$inst findITerm Y] getNet]
@@ -844,41 +926,111 @@ proc flow::build_enable_tree {net_name buffer_master leaf_size group_size} {
         }
     }
 
-    # New tree, leaves first
-    set master [[ord::get_db] findMaster $buffer_master]
-    set items $loads
-    set size $leaf_size
-    set level 0
-    set count 0
-    set tree {}
-    while {[llength $items] > 1 || $level == 0} {
-        set next {}
-        foreach group [flow::halve $items $size] {
-            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]]] / [llength $group])}]
-            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]]] / [llength $group])}]
-            set buffer [odb::dbInst_create $block $master ${net_name}_buffer_${level}_$count]
-            set net [odb::dbNet_create $block ${net_name}_tree_${level}_$count]
-            [$buffer findITerm Y] connect $net
-            lappend tree $net
-            foreach item $group {
-                [lindex $item 0] connect $net
-            }
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            lappend next [list [$buffer findITerm A] $x $y]
-            incr count
+    # Spanning tree, rooted at the load nearest the port
+    set adjacent [flow::spanning_tree $points]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set root 0
+    set best inf
+    set index 0
+    foreach point $points {
+        set d [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
+        if {$d < $best} {
+            set best $d
+            set root $index
         }
-        set items $next
-        set size $group_size
-        incr level
+        incr index
     }
-    foreach item $items {
-        [lindex $item 0] connect $root
+    set order [list $root]
+    set parent($root) -1
+    for {set k 0} {$k < [llength $order]} {incr k} {
+        set v [lindex $order $k]
+        set children($v) {}
+        foreach c [lindex $adjacent $v] {
+            if {$c != $parent($v)} {
+                set parent($c) $v
+                lappend children($v) $c
+                lappend order $c
+            }
+        }
     }
-    foreach net $tree {
-        $net setDoNotTouch 1
+    if {[llength $order] != [llength $points]} {
+        error "scan: the spanning tree of $net_name reaches [llength $order] of [llength $points] loads"
     }
-    puts "scan: $net_name tree of $count buffers in $level levels over [llength $loads] loads, in place of [llength $old]"
+
+    # Cuts from the leaves up. A part is a child's open subtree and the edge
+    # to it; the smallest parts join first, and a part that would break
+    # a limit is cut, which leaves one buffer input and the edge.
+    set limit_wire [ord::microns_to_dbu $max_wire]
+    foreach v [lreverse $order] {
+        lassign [lindex $points $v] x y
+        set parts {}
+        foreach c $children($v) {
+            lassign [lindex $points $c] u w
+            set edge [expr {abs($u - $x) + abs($w - $y)}]
+            lappend parts [list [expr {$wire($c) + $edge}] $load($c) $c $edge]
+        }
+        set load($v) 1
+        set wire($v) 0
+        set cut($v) 0
+        foreach part [lsort -integer -index 0 $parts] {
+            lassign $part part_wire part_load c edge
+            if {$load($v) + $part_load <= $max_loads && $wire($v) + $part_wire <= $limit_wire} {
+                incr load($v) $part_load
+                incr wire($v) $part_wire
+            } else {
+                set cut($c) 1
+                incr load($v)
+                incr wire($v) $edge
+            }
+        }
+    }
+    set cut($root) 1
+
+    # A buffer on each cut load drives its open subtree
+    set master [[ord::get_db] findMaster $buffer_master]
+    set half_width  [expr {[$master getWidth] / 2}]
+    set half_height [expr {[$master getHeight] / 2}]
+    set count 0
+    set longest 0
+    set most 0
+    foreach v $order {
+        if {!$cut($v)} {
+            continue
+        }
+        lassign [lindex $points $v] x y
+        set buffer [odb::dbInst_create $block $master ${net_name}_buffer_$count]
+        set net [odb::dbNet_create $block ${net_name}_tree_$count]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+        $buffer setPlacementStatus PLACED
+        set input($v) [$buffer findITerm A]
+        set driven($v) $net
+        incr count
+        set longest [expr {max($longest, $wire($v))}]
+        set most [expr {max($most, $load($v))}]
+    }
+    foreach v $order {
+        if {!$cut($v)} {
+            set driven($v) $driven($parent($v))
+        }
+        set net $driven($v)
+        [lindex $loads $v] connect $net
+        foreach c $children($v) {
+            if {$cut($c)} {
+                $input($c) connect $net
+            }
+        }
+    }
+    $input($root) connect $root_net
+    foreach v $order {
+        if {$cut($v)} {
+            $driven($v) setDoNotTouch 1
+        }
+    }
+    puts [format "scan: %s tree of %d buffers over %d loads along their spanning tree, in place of %d; at most %d loads and %.1f um of tree edges a net" \
+              $net_name $count [llength $loads] [llength $old] $most [ord::dbu_to_microns $longest]]
 }
 
 # --------------------------------------------------------------------------

@@ -41,7 +41,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     improve_placement
     optimize_mirroring
     flow::reorder_chains $scan_chains
-    flow::build_enable_tree scan_en $enable_buffer $enable_leaf_loads $enable_group_size
+    flow::build_enable_tree scan_en $enable_buffer $enable_net_loads $enable_net_wire
     global_connect
     detailed_placement
     check_placement -verbose

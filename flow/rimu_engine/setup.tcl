@@ -48,10 +48,11 @@ set pin_layer_horizontal M4
 set scan_chains   3
 set lockup_master DLLx1_ASAP7_75t_R
 
-# scan_en tree: loads of a leaf buffer, and buffers under one buffer
+# scan_en tree: the loads and the um of spanning-tree edges that one buffer
+# drives at most
 set enable_buffer      BUFx4_ASAP7_75t_R
-set enable_leaf_loads  64
-set enable_group_size  16
+set enable_net_loads   40
+set enable_net_wire    45
 
 # --------------------------------------------------------------------------
 # Taps and power
