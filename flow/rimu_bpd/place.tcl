@@ -37,8 +37,10 @@ if {$::env(PLACE_STEP) eq "global"} {
     detailed_placement
     improve_placement
     optimize_mirroring
-    check_placement -verbose
+    flow::build_enable_tree scan_en $enable_buffer $enable_net_loads $enable_net_wire
     global_connect
+    detailed_placement
+    check_placement -verbose
 
     estimate_parasitics -placement
     check_engines

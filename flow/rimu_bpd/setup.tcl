@@ -139,6 +139,12 @@ set scan_chains_per_engine 3
 set unscanned_clocks {tck}
 set lockup_master DLLx1_ASAP7_75t_R
 
+# scan_en tree: the loads and the um of spanning-tree edges that one buffer
+# drives at most, as in the engine
+set enable_buffer      BUFx4_ASAP7_75t_R
+set enable_net_loads   40
+set enable_net_wire    45
+
 # The clock port that reaches a register, through buffers, inverters and
 # clock gates.
 proc clock_port {inst} {
