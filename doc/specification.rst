@@ -715,9 +715,13 @@ and each chain is stitched again on the legal placement: the flops are shared
 out in three strips from the west, and each chain runs from its lockup latch
 to its ``scan_out`` buffer, each flop taking the place in the chain where the
 distance from the previous flop's QN net to its SI pin is least. The
-``scan_en`` tree is then built again from compact groups of flops and is kept
-from later repair, because ``scan_en`` is timed in shift alone, at 100 MHz,
-and repair otherwise rebuilds it as a timed net with more wire.
+``scan_en`` tree is then built again along the shortest spanning tree of its
+loads, cut into nets of at most 40 loads and 45 um of tree edges, each
+driven by a buffer on the load where it is cut, and is kept from later
+repair. ``scan_en`` is timed in shift alone, at 100 MHz, so the depth of
+such a tree costs no timing at the core clock, and repair otherwise
+rebuilds it as a timed net with more wire. The top's ``scan_en`` is built
+the same way.
 
 At the top each of the 24 chains runs from a south-edge scan port to its
 engine's pins on the spine and back to the south edge. The way up can

@@ -49,6 +49,8 @@ r15c     1bfd9d1    r14, 32 buffers a group           routed       +31.1    0.0 
 r15d     1bfd9d1    r14, one trunk net                routed       +27.7    0.0       +12.0   0         0      --
 r15e     1bfd9d1    r14, SI reach 15 um               routed       +42.2    0.0       +12.1   0         0      9,108.5 / 23,311.2
 r15f     1bfd9d1    r15d, BUFx16f trunk, r15e         routed       +47.1    0.0       +12.0   0         0      9,119.1 / 23,311.2
+r16      1bfd9d1    scan_en along the spanning tree   sign-off     +28.3    0.0       +11.9   0         0      9,143.0 / 23,311.2
+r16b     1bfd9d1    r16, 64 loads and 70 um a net     routed       +33.2    0.0       +12.0   0         0      --
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -62,6 +64,8 @@ top r5   0040016    r4, engine scan_in held, bench    sign-off     +57.0    0.0 
 top r6   0040016    make signoff, engine r14 views    sign-off     +68.2    0.0       +10.9   0         0      2,167.0 / 244,887.4
 top r7   0040016    r6 rebuilt, bench with BIST       sign-off     +68.2    0.0       +10.9   0         0      2,167.0 / 244,887.4
                     checks
+top r8   0040016    engine r16, top scan_en along     sign-off     +60.6    0.0       +12.3   0         0      2,157.7 / 244,887.4
+                    the spanning tree
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -94,6 +98,8 @@ r15      ``rimu_engine_r15_scan_measure``  the scan wire check counts clock gate
                                            enables and serial-mode muxes: engine 4.07%,
                                            top 12.25%; six tree and order trials not
                                            taken
+r16      ``rimu_engine_r16_scan_tree``     scan_en built along its loads' spanning tree:
+                                           engine scan wire 3.53%
 top r1   ``rimu_bpd_r1_place``             rst_n beside clk, engine columns on one pitch
 top r2   ``rimu_bpd_r2_route``             routed engine views whenever they exist; drop
                                            estimate over the top's share
@@ -109,6 +115,9 @@ top r6   ``rimu_bpd_r6_signoff``           make signoff in a fresh clone of 9c81
 top r7   ``rimu_bpd_r7_signoff``           make signoff in a fresh clone of 1badb42:
                                            both levels rebuilt unchanged and SIGNOFF
                                            PASS on the bench with the BIST checks
+top r8   ``rimu_bpd_r8_signoff``           make signoff in a fresh clone of a586f6d:
+                                           engine r16 and the top's spanning-tree
+                                           scan_en, both levels SIGNOFF PASS
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
