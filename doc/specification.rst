@@ -738,7 +738,10 @@ than 2.37 mm between them. Run r6 measured 12.25%, because the runs back
 from the engines also feed the muxes that join the chains in serial mode,
 and those muxes' outputs run to the next chain's first flop. Over the whole
 block, with each engine's wire counted (eight engines of run r14 and the top
-of run r6), the share is 4.52%.
+of run r6), the share is 4.52%. With the ``scan_en`` trees built along
+their loads' spanning trees (engine run r16, top run r8), the engine reads
+3.53%, the top 11.88% (its ``scan_en`` 2.80 mm) and the whole block
+4.001%.
 
 
 11. Power and IR
