@@ -106,6 +106,12 @@ output_ns = [0.0, 18.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# Outline at RTL freeze: 2:1, eight engine outlines with channels and spine
+# of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 247500
+
 # Throughput and latency, from the testbench's FIGURE lines
 [[goal]]
 figure = "bench_window_interval_cycles"

@@ -33,3 +33,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 46% utilization of the frozen engine at floorplan
+[[goal]]
+figure = "die_area_um2"
+max    = 24000
