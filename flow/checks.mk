@@ -186,6 +186,76 @@ check-scan-fault: $(CELL_MODELS) $(SCAN_CASE)/damage.py $(SCAN_CASE)/expected.tx
 	    timeout $(SCAN_LIMIT_ENGINE) $(call scan_sim,3,$(CHECK_DIR)/scan_fault/chains.txt,rimu_engine,$(CHECK_DIR)/scan_fault/rimu_engine.v,scripts/scan_engine_harness.sv)
 
 # --------------------------------------------------------------------------
+#  FIFO latch array through scan capture
+# --------------------------------------------------------------------------
+# The FIFO latches are on no chain. One latch bit is stuck in a copy of the
+# engine netlist, and one pattern loads its stuck value into the whole array
+# in shift, writes the opposite into its slot in the first capture cycle and
+# reads it into a lane flop in the second. The fault-free unload must hold
+# the written word, and the stuck unload must differ from it at that flop.
+FIFO_DIR    := $(CHECK_DIR)/fifo_capture
+FIFO_CASE   := tests/cases/fifo_capture_fault
+FIFO_SLOT   := 13
+FIFO_BIT    := 304
+FIFO_STUCK  := 1
+FIFO_MODELS  = $(CELL_MODELS) $(MACRO_MODELS)
+FIFO_SCRIPT := python3 scripts/fifo_capture.py
+
+# $(call fifo_sim,NETLIST,IMAGE)
+fifo_sim = timeout $(SCAN_LIMIT_ENGINE) $(call sim_netlist,fifo_capture_tb,CHAINS=3,+load=$(FIFO_DIR)/load.memb \
+    +image=$(2) +cycles=$$(grep -cv '^//' $(FIFO_DIR)/load.memb) $(FIFO_MODELS) $(1) \
+    scripts/scan_engine_harness.sv scripts/fifo_capture_tb.sv)
+
+# $(call fifo_judge,GOOD_IMAGE,STUCK_IMAGE,STUCK_VALUE)
+fifo_judge = $(FIFO_SCRIPT) judge --expect $(FIFO_DIR)/expect.json --order $(FIFO_DIR)/chain_order.txt \
+    --good $(1) $(if $(2),--stuck-image $(2) --stuck-value $(3))
+
+.PHONY: check-fifo-capture check-fifo-capture-fault
+
+check-fifo-capture check-fifo-capture-fault: CHECK_THREADS := 1
+
+# The two runs go side by side on one thread each.
+check-fifo-capture: $(CELL_MODELS) scripts/fifo_capture.py scripts/fifo_capture_tb.sv scripts/scan_engine_harness.sv
+	$(call require,$(ENGINE_CHECK_NETLIST) $(MACRO_MODELS))
+	@rm -rf $(FIFO_DIR) && mkdir -p $(FIFO_DIR)
+	@sha256sum $(ENGINE_CHECK_NETLIST) | tee $(FIFO_DIR)/netlist.txt
+	$(FIFO_SCRIPT) reach --models $(FIFO_MODELS) --out $(FIFO_DIR)/reach.txt $(ENGINE_CHECK_NETLIST)
+	$(FIFO_SCRIPT) pattern --models $(FIFO_MODELS) --slot $(FIFO_SLOT) --bit $(FIFO_BIT) --stuck $(FIFO_STUCK) \
+	    --out $(FIFO_DIR) $(ENGINE_CHECK_NETLIST)
+	$(FIFO_SCRIPT) stuck --slot $(FIFO_SLOT) --bit $(FIFO_BIT) --value $(FIFO_STUCK) \
+	    $(ENGINE_CHECK_NETLIST) $(FIFO_DIR)/rimu_engine_stuck.v
+	$(call fifo_sim,$(ENGINE_CHECK_NETLIST),$(FIFO_DIR)/good.image) > $(FIFO_DIR)/good.log 2>&1 & good=$$!; \
+	$(call fifo_sim,$(FIFO_DIR)/rimu_engine_stuck.v,$(FIFO_DIR)/stuck.image) > $(FIFO_DIR)/stuck.log 2>&1 & stuck=$$!; \
+	good_status=0; wait $$good || good_status=$$?; \
+	stuck_status=0; wait $$stuck || stuck_status=$$?; \
+	for run in good:$$good_status stuck:$$stuck_status; do \
+	    if [ $${run#*:} -ne 0 ]; then \
+	        echo "FAIL  checks.fifo_capture.simulation  the $${run%:*} run exited $${run#*:} (124: past $(SCAN_LIMIT_ENGINE))"; \
+	        tail -20 $(FIFO_DIR)/$${run%:*}.log; exit 1; \
+	    fi; \
+	    grep -E '^fifo_capture_tb: ' $(FIFO_DIR)/$${run%:*}.log || { echo "FAIL  checks.fifo_capture.simulation  the $${run%:*} run printed no summary"; exit 1; }; \
+	done
+	$(call fifo_judge,$(FIFO_DIR)/good.image,$(FIFO_DIR)/stuck.image,$(FIFO_STUCK))
+
+# The case judges the stuck unload as the fault-free one, runs the
+# structural reach on the stuck netlist, whose latch output is cut, and
+# simulates the latch stuck at the value that capture writes, which no
+# pattern of this kind can see.
+check-fifo-capture-fault: scripts/fifo_capture.py $(wildcard $(FIFO_CASE)/*)
+	$(call require,$(FIFO_DIR)/expect.json $(FIFO_DIR)/good.image $(FIFO_DIR)/stuck.image $(FIFO_DIR)/rimu_engine_stuck.v)
+	@rm -rf $(FIFO_DIR)/fault && mkdir -p $(FIFO_DIR)/fault
+	@bash scripts/expect_fault.sh $(FIFO_CASE)/expected_fault_free.txt $(FIFO_DIR)/fault/fault_free.log \
+	    $(call fifo_judge,$(FIFO_DIR)/stuck.image)
+	@bash scripts/expect_fault.sh $(FIFO_CASE)/expected_reach.txt $(FIFO_DIR)/fault/reach.log \
+	    $(FIFO_SCRIPT) reach --models $(FIFO_MODELS) --out $(FIFO_DIR)/fault/reach.txt $(FIFO_DIR)/rimu_engine_stuck.v
+	$(FIFO_SCRIPT) stuck --slot $(FIFO_SLOT) --bit $(FIFO_BIT) --value $$((1 - $(FIFO_STUCK))) \
+	    $(ENGINE_CHECK_NETLIST) $(FIFO_DIR)/fault/rimu_engine_written.v
+	$(call fifo_sim,$(FIFO_DIR)/fault/rimu_engine_written.v,$(FIFO_DIR)/fault/written.image) \
+	    > $(FIFO_DIR)/fault/written_sim.log 2>&1 || { tail -20 $(FIFO_DIR)/fault/written_sim.log; exit 1; }
+	@bash scripts/expect_fault.sh $(FIFO_CASE)/expected_stuck_bit.txt $(FIFO_DIR)/fault/stuck_bit.log \
+	    $(call fifo_judge,$(FIFO_DIR)/good.image,$(FIFO_DIR)/fault/written.image,$$((1 - $(FIFO_STUCK))))
+
+# --------------------------------------------------------------------------
 #  Memory BIST on the final netlists
 # --------------------------------------------------------------------------
 # The testbench's two mbist runs, side by side on one thread each, with a
