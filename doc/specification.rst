@@ -672,7 +672,8 @@ The broadcast pipeline and the collection of the fail bits over the
 configuration bus add a few tens of cycles, so a run takes about 2,600 cycles
 (estimate) against the limit of 6,000. A loaded program of up to 8 elements
 of 4 operations can take up to 8,192 cycles, and the limit applies to March
-C- only. The FIFO latch array is not a macro and is not tested by BIST.
+C- only. The FIFO latch array is not a macro and is not tested by BIST. It is
+tested through scan capture (section 10.3).
 
 10.2 Scan
 ---------
@@ -681,7 +682,7 @@ Every flop except those of the TAP and of the reset synchronizers is a scan
 flop. Core resets are synchronous because the kit's scan flops have no
 asynchronous reset. Clock gates take their test enable from ``scan_en``, so
 the FIFO latches are transparent in shift and are written as in function in
-capture. The latches are not on the chains.
+capture. The latches are not on the chains, and section 10.3 gives their test.
 
 The chains are derived from the flop ceilings. An engine of at most 7,500
 flops has 3 chains of at most 2,500 flops, ordered by placement. The top's
@@ -742,6 +743,122 @@ of run r6), the share is 4.52%. With the ``scan_en`` trees built along
 their loads' spanning trees (engine run r16, top run r8), the engine reads
 3.53%, the top 11.88% (its ``scan_en`` 2.80 mm) and the whole block
 4.001%.
+
+
+10.3 FIFO latch array
+---------------------
+
+The 9,180 latches of each engine's message FIFO (section 4.3) are tested by
+the scan patterns, as state between the write-data register and the lane
+registers. Scan loads the flops that feed the array and unloads the flops
+that read it, and the latches are written and read in capture as in
+function. The flops around the array in the final netlist of engine run r16
+are given in the following table.
+
+======================  ================================================  =====
+Role                    Registers                                         Flops
+======================  ================================================  =====
+Write data              ``check_value`` and ``check_message`` of the 32   459
+                        lanes, ``node_column``, ``node_shift`` and
+                        ``node_partner`` of the sequencer
+Slot enable             valid and decision bits of the sequencer's        7
+                        ``stage_check``, ``fifo_slot``
+Read select             ``read_select`` and ``active`` of the write-back  21
+                        unit
+Observers               ``stored_value_q``, ``old_value_q`` and           491
+                        ``negative_q`` of the lanes, ``damp_column``,
+                        ``damp_shift`` and ``damp_pair`` of the
+                        write-back unit
+======================  ================================================  =====
+
+Each latch's D pin is driven from one write-data flop through buffers and
+inverters alone, its clock pin from one of the 20 clock gates through the
+clock tree, and its Q pin reaches only D pins of observing flops, through
+the one-hot read mux. Besides the latches, the observers' D cones hold only
+the read select flops and the lanes' ``norm_sign`` flops, which enter
+``negative_q``. Every clock gate takes its enable from scan flops alone, its
+test enable from ``scan_en`` and its clock from ``clk``.
+
+In shift the clock gates are open, so every latch follows its write-data flop
+and the whole array holds the loaded write-data word when the load ends. In
+capture a slot opens in the high phase after a capture edge at which the
+check stage holds a valid entry that is not a decision and ``fifo_slot``
+names the slot, and takes the write-data word of that edge. A slot is read
+combinationally into the observers at every capture edge at which
+``read_select`` names it and ``active`` is set. A bit written in shift
+therefore reaches a chain flop at the first capture edge, and a bit written
+in capture reaches one at the second, so both fit in the two at-speed pulses
+of a capture.
+
+The project's FIFO capture check shows this on the final netlist of engine
+run r16 with the kit's cell models. One latch bit is stuck in a copy of the
+netlist, and the same pattern is simulated on both netlists. The steps of
+the pattern are given in the following table, for slot 13, FIFO bit 304
+(bit 4 of lane 21's check value) stuck at 1.
+
+===========  ===================================================================
+Step         Action
+===========  ===================================================================
+Load         The lane's write-data word, and with it every slot, holds 1 at the
+             bit. The check stage holds a valid entry for slot 13, and a layer
+             waits in the write-back unit with ``read_select`` on slot 13 and
+             ``active`` low.
+Edge 1       The lane writes a check value of 42 (posterior 63 less an old
+             message of 21), whose bit 4 is 0. Slot 13 opens and takes it.
+             ``active`` rises, and nothing is read.
+Edge 2       Slot 13 is read into the lane's observers and the write-back
+             unit's control flops.
+Unload       The three chains are shifted out.
+===========  ===================================================================
+
+Every bit of the written lane word and control word is the complement of
+the loaded one, so the fault-free unload shows that the capture wrote all
+25 bits and read them back. The results on the run r16 netlist are given in
+the following table.
+
+======================  ==================================================
+Run                     Result
+======================  ==================================================
+Fault-free              26 of 26 observers hold the word written in
+                        capture, no unknown bit in the unload
+Bit stuck at 1          one unload bit differs, at ``scan_out[1]`` after
+                        2,172 unload shifts (``stored_value_q[4]`` of lane
+                        21 holds 1 against 0)
+Bit stuck at 0          no unload bit differs, because 0 is the value that
+                        this pattern writes (the check's planted fault)
+======================  ==================================================
+
+The stuck-at faults at the pins of the array's latches and clock gates, and
+the two-pulse patterns that reach them, are given in the following table.
+
+============================  ======  ==========================================
+Fault                         Count   Pattern
+============================  ======  ==========================================
+Latch D or Q stuck at v       36,720  Write the complement of v in shift or
+                                      capture and read the slot.
+Latch clock stuck at 1        9,180   Load the slot, change the write-data bit
+                                      at edge 1 with the slot closed, and read
+                                      the slot at edge 2.
+Latch clock stuck at 0        9,180   Write 0 and 1 in two patterns and read
+                                      the slot in each.
+Gate enable stuck at 0        20      Write the slot in capture with a word
+                                      that differs from the loaded one.
+Gate enable, test enable or   60      As a latch clock stuck at 1, for the
+output stuck at 1                     whole slot.
+Gate output or test enable    80      As a latch clock stuck at 0, for the
+stuck at 0, gate clock stuck          whole slot.
+at 0 or 1
+============================  ======  ==========================================
+
+All 55,240 pin faults can thus be reached by patterns of this kind. Of
+these, 45,980 (83.2%) are found by a single pattern. The other 9,260 leave
+a latch holding its power-up value or the previous pattern's word, which a
+pattern generator counts as unknown, so each needs two patterns with
+opposite data. These figures rest on the netlist structure and on the one
+simulated fault. No production pattern set has been generated for the
+array, so its coverage by such a set is not measured. Transition faults of
+the write and read paths, and bridges between neighbouring latches of the
+kind that March tests find in the macros, are not counted.
 
 
 11. Power and IR
