@@ -239,9 +239,10 @@ def reach(arguments):
     reachable = sum(1 for instance in latches
                     if instance not in faults["d_sources"] and instance not in faults["clock"]
                     and instance not in faults["observe"])
-    clean_gates = len(gates) - len(set(faults["enable"]))
+    clean_gates = len(set(gates) - set(faults["enable"]) - set(faults["clock"]))
     latch_faults = 6 * len(latches)
     gate_faults = 8 * len(gates)
+    # A read mux side input off the chains leaves no fault counted as reached
     reached = 6 * reachable + 8 * clean_gates if not faults["select"] else 0
 
     report = [
