@@ -30,8 +30,9 @@ the stuck unload as the fault-free one, traces the stuck netlist, whose
 latch output is cut, and simulates the bit stuck at 0, the value that the
 pattern writes.
 
-Both targets ran on the final netlist of engine run r16 (SHA-256
-``0e6375a7...``) with the kit's cell models and the project's macro models.
+Both targets ran at commit 74b0640 on the final netlist of engine run r16
+(SHA-256 ``0e6375a7...``) with the kit's cell models and the project's
+macro models.
 Each simulation took about 7 minutes on one thread, with the two runs of
 ``check-fifo-capture`` side by side. The lines that the check printed are
 the following::
