@@ -600,6 +600,47 @@ proc flow::short_path {points first last} {
         }
     }
 
+    # 2-opt of each long edge against every other edge. The neighbour lists
+    # can't remove an edge whose ends have no near point in common, such
+    # as the run back to a fixed last point that nearest neighbour leaves.
+    set long [ord::microns_to_dbu 10.0]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set moves 0
+        for {set i 0} {$i < $end} {incr i} {
+            set a [lindex $path $i]
+            set b [lindex $path [expr {$i + 1}]]
+            set ab [expr {abs([lindex $xs $a] - [lindex $xs $b]) + abs([lindex $ys $a] - [lindex $ys $b])}]
+            if {$ab < $long} {
+                continue
+            }
+            set best -1
+            set best_gain 0
+            for {set j 0} {$j < $end} {incr j} {
+                if {abs($j - $i) < 2} {
+                    continue
+                }
+                set c [lindex $path $j]
+                set d [lindex $path [expr {$j + 1}]]
+                set gain [expr {$ab + abs([lindex $xs $c] - [lindex $xs $d]) + abs([lindex $ys $c] - [lindex $ys $d])
+                                - abs([lindex $xs $a] - [lindex $xs $c]) - abs([lindex $ys $a] - [lindex $ys $c])
+                                - abs([lindex $xs $b] - [lindex $xs $d]) - abs([lindex $ys $b] - [lindex $ys $d])}]
+                if {$gain > $best_gain} {
+                    set best $j
+                    set best_gain $gain
+                }
+            }
+            if {$best >= 0} {
+                set first [expr {min($i, $best) + 1}]
+                set last  [expr {max($i, $best)}]
+                set path [concat [lrange $path 0 [expr {$first - 1}]] [lreverse [lrange $path $first $last]] [lrange $path [expr {$last + 1}] end]]
+                incr moves
+            }
+        }
+        if {!$moves} {
+            break
+        }
+    }
+
     set length 0
     for {set i 0} {$i < $end} {incr i} {
         set a [lindex $path $i]
