@@ -118,7 +118,7 @@ $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/2_2_pdn.def &: $(TOP_DIR)/2_2_pdn.key
 # --------------------------------------------------------------------------
 #  3. Placement
 # --------------------------------------------------------------------------
-$(TOP_DIR)/3_1_gplace.key: $(TOP_DIR)/2_2_pdn.odb $(TOP_FLOW) flow/$(TOP)/place.tcl FORCE
+$(TOP_DIR)/3_1_gplace.key: $(TOP_DIR)/2_2_pdn.odb $(TOP_FLOW) flow/$(TOP)/place.tcl flow/$(TOP)/scan_chains.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(TOP_LAYOUT_DONT_USE))
 
 $(TOP_DIR)/3_1_gplace.odb: $(TOP_DIR)/3_1_gplace.key

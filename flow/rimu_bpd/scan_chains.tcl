@@ -80,49 +80,91 @@ foreach column_units [split_even $by_x $engine_columns] {
 # --------------------------------------------------------------------------
 #  Order and stitch each segment
 # --------------------------------------------------------------------------
-# Each segment ends at its engine pin: the nearest unit is taken back from
-# the pin, clk flops first, so that the ring_clk flops come ahead of them
-# with one lockup latch between the two clocks.
+# The chains leave and enter at the south edge, so that each takes two runs
+# across the south engines whatever its order. Chain N starts where chain
+# N - 1 returns, at that engine's scan_out pin: the serial-mode mux of chain
+# N, the scan_in port of chain N and the scan_out port of chain N - 1 are
+# then put at that place, and no join runs along the spine. Each segment is
+# the shortest path of its units from that place to its engine pin, ring_clk
+# units ahead of clk units with one lockup latch between the two clocks.
+proc unit_point {unit} {
+    lrange [lindex $unit 0] 2 3
+}
+
+proc unit_path {units first last} {
+    if {![llength $units]} {
+        return {}
+    }
+    lassign [flow::short_path [lmap unit $units {unit_point $unit}] $first $last] path
+    lmap index [lrange $path 1 end-1] {lindex $units [expr {$index - 1}]}
+}
+
+proc return_pin {engines chain} {
+    upvar #0 scan_chains_per_engine per_engine
+    set engine [dict get $engines [expr {$chain / $per_engine}]]
+    $engine findITerm "scan_out\[[expr {$chain % $per_engine}]\]"
+}
+
+set chains [expr {[dict size $engines] * $scan_chains_per_engine}]
 set lockups 0
 set stitched 0
-dict for {key segment_units} $segments {
-    lassign $key engine chain
-    set pin [[dict get $engines $engine] findITerm "scan_in\[$chain\]"]
-    lassign [$pin getAvgXY] - px py
+set starts {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set engine [expr {$chain / $scan_chains_per_engine}]
+    set slot   [expr {$chain % $scan_chains_per_engine}]
+    set segment_units [dict get $segments [list $engine $slot]]
+    set pin [[dict get $engines $engine] findITerm "scan_in\[$slot\]"]
     set entry_net [$pin getNet]
 
-    set order {}
-    set x $px
-    set y $py
-    foreach clock {clk ring_clk} {
-        set left {}
-        foreach unit $segment_units {
-            if {[lindex $unit 0 1] eq $clock} {
-                lappend left $unit
-            }
-        }
-        while {[llength $left]} {
-            set best 0
-            set best_distance inf
-            set index 0
-            foreach unit $left {
-                set last [lindex $unit end]
-                set distance [expr {abs([lindex $last 2] - $x) + abs([lindex $last 3] - $y)}]
-                if {$distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-                incr index
-            }
-            set unit [lindex $left $best]
-            set left [lreplace $left $best $best]
-            set order [linsert $order 0 $unit]
-            lassign [lrange [lindex $unit 0] 2 3] x y
-        }
-    }
     set known [llength [lsearch -all -inline -regexp [lmap unit $segment_units {lindex $unit 0 1}] {^(clk|ring_clk)$}]]
     if {$known != [llength $segment_units]} {
-        error "scan: segment $engine/$chain holds flops of a clock other than clk and ring_clk"
+        error "scan: segment $engine/$slot holds flops of a clock other than clk and ring_clk"
+    }
+    set ring_units [lsearch -all -inline -index {0 1} -exact $segment_units ring_clk]
+    set clk_units  [lsearch -all -inline -index {0 1} -exact $segment_units clk]
+
+    # The first chain starts at its westmost unit.
+    if {$chain == 0} {
+        set start [unit_point [lindex [lsort -integer -index {0 2} $segment_units] 0]]
+    } else {
+        set start [flow::pin_xy [return_pin $engines [expr {$chain - 1}]]]
+    }
+    dict set starts $chain $start
+
+    set end [flow::pin_xy $pin]
+    set order [unit_path $ring_units $start $end]
+    if {[llength $order]} {
+        set start [unit_point [lindex $order end]]
+    }
+    lappend order {*}[unit_path $clk_units $start $end]
+
+    # The mux that drives the entry net, and any buffer that placement put
+    # after it, go to the chain's start.
+    if {$chain > 0} {
+        set net $entry_net
+        set moved {}
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] isSequential]} {
+                error "scan: chain $chain has no serial-mode mux on its entry net"
+            }
+            lappend moved $driver
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        lassign [unit_point [lindex $order 0]] ux uy
+        foreach inst $moved {
+            $inst setLocation [lindex [dict get $starts $chain] 0] $uy
+            $inst setPlacementStatus PLACED
+        }
+        puts "scan: chain $chain starts at [dict get $starts $chain] with [lmap inst $moved {$inst getName}]"
     }
 
     # Stitch: entry net, the flops in order, then the engine pin
@@ -133,13 +175,13 @@ dict for {key segment_units} $segments {
         foreach flop $unit {
             lassign $flop inst clock
             if {$previous ne "" && [lindex $previous 1] ne $clock} {
-                set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_${engine}_$chain]
+                set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_${engine}_$slot]
                 lassign [lrange $previous 2 3] lx ly
                 $latch setLocation $lx $ly
                 $latch setPlacementStatus PLACED
                 [$latch findITerm CLK] connect [[[lindex $previous 0] findITerm CLK] getNet]
                 [$latch findITerm D] connect $net
-                set net [odb::dbNet_create $block scan_lockup_${engine}_${chain}_q]
+                set net [odb::dbNet_create $block scan_lockup_${engine}_${slot}_q]
                 [$latch findITerm Q] connect $net
                 incr lockups
             }
@@ -154,4 +196,61 @@ dict for {key segment_units} $segments {
     $pin connect $net
 }
 puts "scan: $stitched flops in [dict size $segments] segments, $lockups lockup latches"
+
+# --------------------------------------------------------------------------
+#  Serial-mode muxes and scan ports
+# --------------------------------------------------------------------------
+# A chain's mux drives its entry net and is moved to the chain's start.
+# The ports go on the south edge straight below it, scan_in of the chain
+# and scan_out of the chain before side by side, on free slots of the
+# port pitch away from the other south ports.
+set die_bottom [[$block getDieArea] yMin]
+set port_pitch   [ord::microns_to_dbu $scan_port_pitch]
+set track_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]]
+set track_offset [lindex [$track_grid getGridX] 0]
+set track_pitch  [expr {[lindex [$track_grid getGridX] 1] - $track_offset}]
+set taken {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMin] == $die_bottom} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+
+proc free_slot {x} {
+    upvar #0 taken taken port_pitch pitch track_offset offset track_pitch track
+    set x [expr {$offset + round(double($x - $offset) / $track) * $track}]
+    for {set step 0} {1} {incr step} {
+        foreach candidate [list [expr {$x + $step * $pitch}] [expr {$x - $step * $pitch}]] {
+            set clear 1
+            foreach other $taken {
+                if {abs($other - $candidate) < $pitch} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend taken $candidate
+                return $candidate
+            }
+        }
+    }
+}
+
+proc place_scan_port {name x} {
+    upvar #0 pin_layer_vertical layer
+    place_pin -pin_name $name -layer $layer -location [list [ord::dbu_to_microns [free_slot $x]] 0] -force_to_die_boundary
+}
+
+dict for {chain start} $starts {
+    if {$chain > 0} {
+        place_scan_port "scan_out\[[expr {$chain - 1}]\]" [lindex $start 0]
+    }
+    place_scan_port "scan_in\[$chain\]" [lindex $start 0]
+}
+place_scan_port "scan_out\[[expr {$chains - 1}]\]" [lindex [flow::pin_xy [return_pin $engines [expr {$chains - 1}]]] 0]
+puts "scan: [expr {2 * $chains}] scan ports placed below the chain ends"
 global_connect

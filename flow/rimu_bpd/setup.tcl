@@ -60,10 +60,12 @@ proc check_engines {} {
 }
 
 # Four rows of keep-out round each engine for pin escapes. A row piece
-# shorter than a tap span is dropped, so the 12 um channels between engine
-# columns take no cells.
+# narrower than 26 um is dropped, so that the 12 um channels between engine
+# columns and the bands beside the engine rows take no cells. Repair put
+# the buffers of the scan nets that cross an engine row into the west band,
+# 60 um off their way.
 set engine_halo    1.08
-set row_min_width  14.0
+set row_min_width  26.0
 
 # --------------------------------------------------------------------------
 #  Pins
@@ -138,6 +140,9 @@ proc constrain_pins {} {
 set scan_chains_per_engine 3
 set unscanned_clocks {tck}
 set lockup_master DLLx1_ASAP7_75t_R
+
+# Scan ports stand at least four M5 tracks apart.
+set scan_port_pitch 0.192
 
 # scan_en tree: the loads and the um of spanning-tree edges that one buffer
 # drives at most, as in the engine
