@@ -280,9 +280,12 @@ check-flat-timing-fault: $(FLAT_INPUTS) $(FLAT_CASE)/scale_caps.awk $(FLAT_CASE)
 # --------------------------------------------------------------------------
 TARGETS_CASE := tests/cases/targets_fault
 
-# $(call check_targets,LEVEL,DEF,MACRO_LEFS,CHAIN_TABLE)
+# $(call check_targets,LEVEL,DEF,MACRO_LEFS,CHAIN_TABLE[,ENGINE_LOG])
+# The top's scan wire is that of the whole block, with each engine's taken
+# from the engine's own run of this check.
+ENGINE_TARGETS_LOG := $(CHECK_DIR)/targets_rimu_engine.log
 check_targets = $(CHECK_ENV) LEVEL=$(1) DEF_FILE=$(2) MACRO_LEFS='$(3)' CHAIN_TABLE=$(4) \
-    $(PNR_RUN) scripts/check_targets.tcl
+    ENGINE_TARGETS_LOG=$(or $(5),$(ENGINE_TARGETS_LOG)) $(PNR_RUN) scripts/check_targets.tcl
 
 .PHONY: check-targets-engine check-targets-top check-targets-fault
 
@@ -293,14 +296,16 @@ check-targets-engine: $(CHECK_DIR)/rimu_engine_chains.txt scripts/check_targets.
 	@grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_engine.log
 
 check-targets-top: $(CHECK_DIR)/rimu_bpd_chains.txt scripts/check_targets.tcl
-	$(call require,$(TOP_CHECK_DEF) $(TOP_CHECK_VIEWS)/rimu_engine.lef)
+	$(call require,$(TOP_CHECK_DEF) $(TOP_CHECK_VIEWS)/rimu_engine.lef $(ENGINE_TARGETS_LOG))
+	@test $(ENGINE_TARGETS_LOG) -nt $(ENGINE_CHECK_DEF) \
+	    || { echo "FAIL  cannot run: $(ENGINE_TARGETS_LOG) is older than $(ENGINE_CHECK_DEF); run check-targets-engine"; exit 1; }
 	$(call check_targets,rimu_bpd,$(TOP_CHECK_DEF),$(TOP_CHECK_VIEWS)/rimu_engine.lef,$(CHECK_DIR)/rimu_bpd_chains.txt) \
 	    > $(CHECK_DIR)/targets_rimu_bpd.log 2>&1 || { grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_bpd.log || tail -20 $(CHECK_DIR)/targets_rimu_bpd.log; exit 1; }
 	@grep -E '^(PASS|FAIL)  ' $(CHECK_DIR)/targets_rimu_bpd.log
 
 # The case swaps half the engine's cells to SLVT and moves an engine of the
-# top east, and its chain tables hold chains too long, too uneven and too
-# many.
+# top east, its chain tables hold chains too long, too uneven and too many,
+# and its engine result gives the engine twice its scan wire.
 check-targets-fault: $(wildcard $(TARGETS_CASE)/*)
 	$(call require,$(ENGINE_CHECK_DEF) $(TOP_CHECK_DEF) $(TOP_CHECK_VIEWS)/rimu_engine.lef)
 	@mkdir -p $(CHECK_DIR)/targets_fault
@@ -313,7 +318,7 @@ check-targets-fault: $(wildcard $(TARGETS_CASE)/*)
 	@bash scripts/expect_fault.sh $(TARGETS_CASE)/expected_engine.txt $(CHECK_DIR)/targets_fault/engine.log \
 	    env $(call check_targets,rimu_engine,$(CHECK_DIR)/targets_fault/rimu_engine.def,$(CHECK_MACRO_LEFS),$(TARGETS_CASE)/engine_chains.txt)
 	@bash scripts/expect_fault.sh $(TARGETS_CASE)/expected_top.txt $(CHECK_DIR)/targets_fault/top.log \
-	    env $(call check_targets,rimu_bpd,$(CHECK_DIR)/targets_fault/rimu_bpd.def,$(TOP_CHECK_VIEWS)/rimu_engine.lef,$(TARGETS_CASE)/top_chains.txt)
+	    env $(call check_targets,rimu_bpd,$(CHECK_DIR)/targets_fault/rimu_bpd.def,$(TOP_CHECK_VIEWS)/rimu_engine.lef,$(TARGETS_CASE)/top_chains.txt,$(TARGETS_CASE)/engine_targets.log)
 
 # --------------------------------------------------------------------------
 #  All checks

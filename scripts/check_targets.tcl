@@ -322,13 +322,51 @@ foreach net [$block getNets] {
         }
     }
 }
+# The top's layout holds the engines, so its figure is that of the whole
+# block: each engine placed counts the wire of the engine's own layout, read
+# from the engine's result of this check.
+proc engine_wire {log} {
+    if {![file readable $log]} {
+        error "check_targets: the engine's scan wire is needed from $log, which is missing"
+    }
+    set pattern {^(?:PASS|FAIL)  checks\.scan_wire\.rimu_engine .*\(([0-9.]+) um scan nets and ([0-9.]+) um of SI branches, of ([0-9.]+) um\)}
+    foreach line [split [read_text $log] \n] {
+        if {[regexp $pattern $line -> scan branches total]} {
+            return [list $scan $branches $total]
+        }
+    }
+    error "check_targets: no scan wire figure of the engine in $log"
+}
+
+proc read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
 if {!$routed} {
     item scan_wire 0 "not measured: $::env(DEF_FILE) has no routed signal wire"
-} else {
+} elseif {$level eq "rimu_engine"} {
     set share [expr {100.0 * ($scan + $branches) / $total}]
     item scan_wire [expr {$share < 4.0}] \
         [format "%.2f%% of routed signal wire (%.0f um scan nets and %.0f um of SI branches, of %.0f um), under 4%%" \
              $share $scan $branches $total]
+} else {
+    lassign [engine_wire $::env(ENGINE_TARGETS_LOG)] engine_scan engine_branches engine_total
+    set engines 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            incr engines
+        }
+    }
+    set block_scan  [expr {$scan + $branches + $engines * ($engine_scan + $engine_branches)}]
+    set block_total [expr {$total + $engines * $engine_total}]
+    set share [expr {100.0 * $block_scan / $block_total}]
+    set own   [expr {100.0 * ($scan + $branches) / $total}]
+    item scan_wire [expr {$share < 4.0}] \
+        [format "%.3f%% of the whole block's routed signal wire (%.0f of %.0f um, %d engines counted), under 4%%; the top's own wire %.2f%% (%.0f um scan nets and %.0f um of SI branches, of %.0f um)" \
+             $share $block_scan $block_total $engines $own $scan $branches $total]
 }
 
 # --------------------------------------------------------------------------
