@@ -53,9 +53,29 @@ Flop ceilings                  7,500 an engine, 4,000 at the top
 =============================  ===============================================
 
 LANES stays at 32. Iteration time scales as 32 over LANES, so 16 lanes would
-need up to 320 cycles an iteration and miss both the slot and the latency
-targets. A gap in size after trial synthesis is answered by correcting the
-size estimate, not by fewer lanes.
+need up to 320 cycles an iteration. Twelve iterations would then take 3,840
+cycles, over both the 2,200-cycle slot and the 2,300-cycle latency, so no
+16-lane engine was synthesized. A gap in size after trial synthesis is
+answered by correcting the size estimate, not by fewer lanes.
+
+The corrected sizes are given against the first estimates in the following
+table. They come from the engine of run r16 and the top of run r8, both
+built in the clone of commit a586f6d. Placed cells are logic cells after
+repair, without taps, fill and spare cells. The engine's registers include
+its 9,180 FIFO latches.
+
+==========================  ==========  ===========  ===========
+Level                       First       Synthesized  Placed
+                            estimate    cells        cells
+==========================  ==========  ===========  ===========
+Engine                      26,000      50,828       56,950
+Top, without engines        14,000      9,807        14,100
+Block, eight engines        222,000     416,431      469,700
+==========================  ==========  ===========  ===========
+
+The engine is about twice its first estimate. It holds 9,180 FIFO latches
+where the first estimate counted the 3,584 flops of an 8-entry FIFO, and
+about 35,000 logic cells against the 22,434 estimated (section 8.1).
 
 1.2 Targets
 -----------
@@ -713,8 +733,11 @@ stitched twice. The first stitch, on the first global placement, lets the
 scan pins follow the chain ends. The timed placement then moves the flops,
 and each chain is stitched again on the legal placement: the flops are shared
 out in three strips from the west, and each chain runs from its lockup latch
-to its ``scan_out`` buffer, each flop taking the place in the chain where the
-distance from the previous flop's QN net to its SI pin is least. The
+to its ``scan_out`` buffer. The order is the shortest path between those two
+ends (nearest neighbour, then 2-opt, in which every edge over 10 um is also
+tried against every other edge, since nearest neighbour leaves a long run
+back to the fixed end). Each flop then takes the place in the chain where
+the distance from the previous flop's QN net to its SI pin is least. The
 ``scan_en`` tree is then built again along the shortest spanning tree of its
 loads, cut into nets of at most 40 loads and 45 um of tree edges, each
 driven by a buffer on the load where it is cut, and is kept from later
@@ -723,25 +746,28 @@ such a tree costs no timing at the core clock, and repair otherwise
 rebuilds it as a timed net with more wire. The top's ``scan_en`` is built
 the same way.
 
-At the top each of the 24 chains runs from a south-edge scan port to its
-engine's pins on the spine and back to the south edge. The way up can
-follow functional nets from top flops near the south edge, whose SI
-branches alone count, but the way back cannot: each engine's ``scan_out``
-pin drives a scan-only net to its port. Those pins stand 185.8 um above the
-south edge on average, so the 24 return runs take at least 4.46 mm, 2.6% of
-the top's 170.8 mm of routed signal wire in run r6. ``scan_en`` must reach
-the eight engines on the spine and all 3,056 top scan flops, and took
-3.13 mm there (1.8%), about 1 um a flop. Together these come to 4.4% before
-any chain segment or SI branch is counted, so the top's own share can come
-under 4% only if ``scan_en`` and every other scan wire of the top take less
-than 2.37 mm between them. Run r6 measured 12.25%, because the runs back
-from the engines also feed the muxes that join the chains in serial mode,
-and those muxes' outputs run to the next chain's first flop. Over the whole
-block, with each engine's wire counted (eight engines of run r14 and the top
-of run r6), the share is 4.52%. With the ``scan_en`` trees built along
-their loads' spanning trees (engine run r16, top run r8), the engine reads
-3.53%, the top 11.88% (its ``scan_en`` 2.80 mm) and the whole block
-4.001%.
+The top's layout and GDS hold the eight engines, so the top's routed signal
+wire and scan wire are those of the whole block, the engines' included. The
+4% target is therefore judged on the whole block, each engine counted with
+the wire of its own layout, and the top's own share is reported beside it.
+
+The top's own share has a floor above 4%. Every top flop stands on the
+spine, and each of the 24 chains enters and leaves at a south-edge scan
+port, so each chain crosses the south engine row twice: up from its
+``scan_in`` port to its top segment, and down from its engine's ``scan_out``
+pin to its ``scan_out`` port. The engine pins stand 179.8 um above the south
+edge, so the 48 runs take at least 8.63 mm, about 5% of the top's own routed
+signal wire, before ``scan_en`` or any segment is counted.
+
+The top's chains are laid out so that no other scan wire runs far. Chain N
+starts where chain N - 1 returns, at that engine's ``scan_out`` pin. The
+serial-mode mux of chain N stands there on the spine, and the ``scan_in``
+port of chain N and the ``scan_out`` port of chain N - 1 stand straight
+below it on the south edge, so that each crossing is straight and no join
+runs along the spine. Each top segment is the shortest path of its flops
+from that point to its engine's ``scan_in`` pin, found as for the engine.
+The bands beside the engine rows hold no rows, so that repair buffers the
+crossings at their ends and not in the west band, 60 um off their way.
 
 
 11. Power and IR
