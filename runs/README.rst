@@ -51,6 +51,7 @@ r15e     1bfd9d1    r14, SI reach 15 um               routed       +42.2    0.0 
 r15f     1bfd9d1    r15d, BUFx16f trunk, r15e         routed       +47.1    0.0       +12.0   0         0      9,119.1 / 23,311.2
 r16      1bfd9d1    scan_en along the spanning tree   sign-off     +28.3    0.0       +11.9   0         0      9,143.0 / 23,311.2
 r16b     1bfd9d1    r16, 64 loads and 70 um a net     routed       +33.2    0.0       +12.0   0         0      --
+r18      1bfd9d1    r16, long edges in chain 2-opt    routed       +27.8    0.0       +12.8   0         0      9,033.1 / 23,311.2
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -66,6 +67,8 @@ top r7   0040016    r6 rebuilt, bench with BIST       sign-off     +68.2    0.0 
                     checks
 top r8   0040016    engine r16, top scan_en along     sign-off     +60.6    0.0       +12.3   0         0      2,157.7 / 244,887.4
                     the spanning tree
+top r10  0040016    engine r18, chains from the       routed       +71.2    0.0       +10.6   0         0      2,180.7 / 244,887.4
+                    returns, no band rows
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -118,6 +121,9 @@ top r7   ``rimu_bpd_r7_signoff``           make signoff in a fresh clone of 1bad
 top r8   ``rimu_bpd_r8_signoff``           make signoff in a fresh clone of a586f6d:
                                            engine r16 and the top's spanning-tree
                                            scan_en, both levels SIGNOFF PASS
+top r10  ``rimu_bpd_r10_scan_layout``      top chains laid out from the engine
+                                           returns, engine r18 chain order: whole
+                                           block scan wire 3.864%
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
