@@ -399,6 +399,7 @@ CHECKS := check-reset-x check-reset-x-fault \
           check-mbist-mutants check-mbist-mutants-fault \
           check-targets-engine check-targets-top check-targets-fault \
           check-scan-engine check-scan-top check-scan-fault \
+          check-fifo-capture check-fifo-capture-fault \
           check-mbist-gates check-mbist-gates-fault \
           $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
 CHECKS_CI := check-reset-x check-reset-x-fault check-mbist-mutants check-mbist-mutants-fault
