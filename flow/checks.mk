@@ -239,17 +239,18 @@ check-mbist-gates-fault: scripts/mbist_gate_check.py $(wildcard $(MBIST_CASE)/*)
 # sign-off's only when both levels are routed.
 FLAT_MODES := func shift capture mbist
 FLAT_CASE  := tests/cases/flat_timing_fault
+SKEW_CASE  := tests/cases/port_skew_fault
 comma := ,
 FLAT_PARASITICS := $(if $(filter place,$(ENGINE_CHECK_STAGE) $(TOP_CHECK_STAGE)),parasitics estimated where placed (engine $(ENGINE_CHECK_STAGE)$(comma) top $(TOP_CHECK_STAGE)),extracted)
 
 # Port registers of the engines and the top may differ in clock arrival by
-# the skew that the engine's port budgets allow.
+# the skew that the engine's port budgets allow, common-path credit taken.
 PORT_SKEW_LIMIT_PS := 30
 
-# $(call flat_timing,MODE,ENGINE_SPEF_SLOW,ENGINE_SPEF_FAST,CLOCKS,REPORTS)
+# $(call flat_timing,MODE,ENGINE_SPEF_SLOW,ENGINE_SPEF_FAST,CLOCKS,REPORTS[,TOP_SPEF])
 flat_timing = LIB_FILES='$(SS_LIBS)' FAST_LIB_FILES='$(FF_LIBS)' \
     ENGINE_NETLIST=$(ENGINE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) \
-    ENGINE_SPEF_SLOW=$(2) ENGINE_SPEF_FAST=$(3) TOP_SPEF_SLOW=$(TOP_CHECK_SPEF) TOP_SPEF_FAST=$(TOP_CHECK_SPEF) \
+    ENGINE_SPEF_SLOW=$(2) ENGINE_SPEF_FAST=$(3) TOP_SPEF_SLOW=$(or $(6),$(TOP_CHECK_SPEF)) TOP_SPEF_FAST=$(or $(6),$(TOP_CHECK_SPEF)) \
     SDC_FILE=constraints/rimu_bpd.sdc MODE=$(1) CLOCKS=$(4) PARASITICS='$(FLAT_PARASITICS)' \
     REPORT_DIR=$(5) SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS) $(PNR_RUN) scripts/flat_timing.tcl
 
@@ -257,7 +258,7 @@ FLAT_FILES  := $(ENGINE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(ENGINE_CHECK_SPEF_
 FLAT_INPUTS := $(sort $(filter $(CHECK_DIR)/%,$(FLAT_FILES))) constraints/rimu_bpd.sdc scripts/flat_timing.tcl
 FLAT_CLOCKS := $(if $(filter final,$(TOP_CHECK_STAGE)),propagated,ideal)
 
-.PHONY: $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
+.PHONY: $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault check-port-skew-fault
 
 # One session a mode, one mode after the other
 $(FLAT_MODES:%=check-flat-timing-%): check-flat-timing-%: $(FLAT_INPUTS)
@@ -274,6 +275,19 @@ check-flat-timing-fault: $(FLAT_INPUTS) $(FLAT_CASE)/scale_caps.awk $(FLAT_CASE)
 	awk -v factor=20 -f $(FLAT_CASE)/scale_caps.awk $(ENGINE_CHECK_SPEF_SLOW) > $(CHECK_DIR)/flat_timing_fault/engine.spef
 	@bash scripts/expect_fault.sh $(FLAT_CASE)/expected.txt $(CHECK_DIR)/flat_timing_fault/run.log \
 	    timeout $(FLAT_LIMIT) env $(call flat_timing,func,$(CHECK_DIR)/flat_timing_fault/engine.spef,$(CHECK_DIR)/flat_timing_fault/engine.spef,propagated,$(CHECK_DIR)/flat_timing_fault)
+
+# The case's top parasitics put 100 fF more on the clk pin of one engine,
+# which makes that engine's registers late. The pin's own net is a few um
+# long, so scaling its capacitance would plant next to nothing.
+SKEW_ENGINE := u_engine_4
+
+check-port-skew-fault: $(FLAT_INPUTS) $(SKEW_CASE)/load_clock_pin.awk $(SKEW_CASE)/expected.txt
+	$(call require,$(FLAT_FILES))
+	@mkdir -p $(CHECK_DIR)/port_skew_fault
+	awk -v instance=$(SKEW_ENGINE) -v added=0.1 -f $(SKEW_CASE)/load_clock_pin.awk $(TOP_CHECK_NETLIST) $(TOP_CHECK_SPEF) \
+	    > $(CHECK_DIR)/port_skew_fault/rimu_bpd.spef
+	@bash scripts/expect_fault.sh $(SKEW_CASE)/expected.txt $(CHECK_DIR)/port_skew_fault/run.log \
+	    timeout $(FLAT_LIMIT) env $(call flat_timing,func,$(ENGINE_CHECK_SPEF_SLOW),$(ENGINE_CHECK_SPEF_FAST),propagated,$(CHECK_DIR)/port_skew_fault,$(CHECK_DIR)/port_skew_fault/rimu_bpd.spef)
 
 # --------------------------------------------------------------------------
 #  Layout targets
@@ -325,7 +339,7 @@ CHECKS := check-reset-x check-reset-x-fault \
           check-targets-engine check-targets-top check-targets-fault \
           check-scan-engine check-scan-top check-scan-fault \
           check-mbist-gates check-mbist-gates-fault \
-          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
+          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault check-port-skew-fault
 CHECKS_CI := check-reset-x check-reset-x-fault check-mbist-mutants check-mbist-mutants-fault
 
 $(CHECKS): PNR_THREADS := $(CHECK_THREADS)

@@ -46,6 +46,10 @@ if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 
+# Common-path credit on every check, as sign-off timing takes it
+set ::sta_crpr_enabled 1
+set ::sta_crpr_mode    same_pin
+
 # --------------------------------------------------------------------------
 #  Parasitics
 # --------------------------------------------------------------------------
@@ -141,17 +145,19 @@ foreach row $results {
 }
 
 # --------------------------------------------------------------------------
-#  Clock arrival at the port registers of the engines
+#  Clock skew at the port registers of the engines
 # --------------------------------------------------------------------------
 # Every path through an engine's registered ports joins a top register to
-# an engine boundary register. Their clock arrivals may differ by the skew
-# that the engine's port budgets allow, at both corners of the functional
-# mode.
+# an engine boundary register. Their skew is what the timer charges the
+# path: the late launch clock arrival less the early capture clock arrival,
+# less the common-path credit. It must stay within the skew that the
+# engine's port budgets hold, at both corners and in both directions.
 
-# The clock arrival at each register comes from the timer's path report,
-# which gives it for the scene of the report: the time at the launch
-# register's first pin, and at the capture register's first pin after the
-# data arrival, each counted from its clock edge.
+# The arrivals come from the timer's path report for the scene: the time at
+# the launch register's first pin, and at the capture register's first pin
+# after the data arrival, each counted from its clock edge. The credit is
+# the report's clock reconvergence pessimism line, which is left out where
+# the two clock paths share nothing but the port.
 proc boundary_paths {boundary scene} {
     with_output_to_variable text {
         report_checks -path_delay max -through $boundary -scenes $scene -group_path_count 100000 \
@@ -166,10 +172,12 @@ proc boundary_paths {boundary scene} {
             set edge ""
             set launch ""
             set capture ""
+            set credit 0.0
         } elseif {[regexp {^Endpoint: (\S+)} $line -> end]} {
         } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> edge]} {
         } elseif {[regexp {data arrival time} $line]} {
             set phase capture
+        } elseif {[regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $line -> credit]} {
         } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(} $line -> time pin] && $edge ne ""} {
             if {$phase eq "launch" && $launch eq "" && [string first "$start/" $pin] == 0} {
                 set launch [expr {$time - $edge}]
@@ -182,7 +190,7 @@ proc boundary_paths {boundary scene} {
                 if {$end eq "" || $launch eq "" || $capture eq ""} {
                     error "flat_timing: unread path report from $start to $end in scene [get_name $scene]"
                 }
-                lappend paths [list $start $end $launch $capture]
+                lappend paths [list $start $end $launch $capture $credit]
             }
             set start ""
         }
@@ -190,11 +198,35 @@ proc boundary_paths {boundary scene} {
     return $paths
 }
 
+# Clock arrival at a register, midway between early and late, as the port
+# budgets' mean arrival takes it.
+proc register_arrival {register scene} {
+    set pin ""
+    foreach name {CLK clk} {
+        set pin [get_pins -quiet $register/$name]
+        if {$pin ne ""} {
+            break
+        }
+    }
+    if {$pin eq ""} {
+        error "flat_timing: $register has no clock pin"
+    }
+    with_output_to_variable text {
+        report_arrival -scene $scene -digits 3 $pin
+    }
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "flat_timing: no rising clk arrival at [get_full_name $pin] in scene [get_name $scene]"
+    }
+    expr {($early + $late) / 2}
+}
+
 set skew_limit $::env(SKEW_LIMIT_PS)
-set worst_skew {0 "" ""}
-set insertion {}
+set skew_rows {}
 set skew_measured [expr {$propagated && $mode eq "func"}]
 if {$skew_measured} {
+    if {![sta::crpr_enabled]} {
+        error "flat_timing: the timer has clock reconvergence pessimism removal off"
+    }
     set boundary {}
     foreach engine $engines {
         foreach pin [get_pins $engine/*] {
@@ -204,35 +236,59 @@ if {$skew_measured} {
             }
         }
     }
+
     foreach scene [get_scenes] {
         set label [scene_label $scene]
-        set top_sum 0.0
-        set top_count 0
-        set engine_sum 0.0
-        set engine_count 0
+        set credited 0
+        set worst {}
+        set path_counts {}
+        set arrivals {}
         foreach path [boundary_paths $boundary $scene] {
-            lassign $path start end launch capture
-            set skew [expr {$capture - $launch}]
-            if {abs($skew) > abs([lindex $worst_skew 0])} {
-                set worst_skew [list $skew $start "$end ($label)"]
+            lassign $path start end launch capture credit
+            set from [expr {[string match u_engine_* $start] ? "engine" : "top"}]
+            set to   [expr {[string match u_engine_* $end] ? "engine" : "top"}]
+            if {$from eq $to} {
+                error "flat_timing: path from $start to $end in scene $label does not cross an engine boundary"
             }
-            foreach name [list $start $end] arrival [list $launch $capture] {
-                if {[string match u_engine_* $name]} {
-                    set engine_sum [expr {$engine_sum + $arrival}]
-                    incr engine_count
-                } else {
-                    set top_sum [expr {$top_sum + $arrival}]
-                    incr top_count
-                }
+            set direction "${from}_to_$to"
+            set skew [expr {$launch - $capture - $credit}]
+            if {$credit > 0} {
+                incr credited
             }
+            if {![dict exists $worst $direction] || abs($skew) > abs([lindex [dict get $worst $direction] 0])} {
+                dict set worst $direction [list $skew $start $end]
+            }
+            dict incr path_counts $direction
+            dict set arrivals $start $from
+            dict set arrivals $end $to
         }
-        if {!$top_count || !$engine_count} {
-            error "flat_timing: no register path through the engine ports in scene $label"
+        if {![dict exists $worst top_to_engine] || ![dict exists $worst engine_to_top]} {
+            error "flat_timing: scene $label lacks register paths in one direction across the engine ports"
         }
-        lappend insertion [list $label [expr {$top_sum / $top_count}] [expr {$engine_sum / $engine_count}] $top_count]
-    }
-    foreach row $insertion {
-        puts [format "insertion %-12s top registers %7.1f ps, engine registers %7.1f ps, %d paths" {*}$row]
+        if {!$credited} {
+            error "flat_timing: no boundary path in scene $label got a common-path credit"
+        }
+
+        # Mean arrival of the port registers of each level
+        set sums {top 0.0 engine 0.0}
+        set counts {top 0 engine 0}
+        dict for {register level} $arrivals {
+            dict set sums $level [expr {[dict get $sums $level] + [register_arrival $register $scene]}]
+            dict incr counts $level
+        }
+        set top_mean    [expr {[dict get $sums top] / [dict get $counts top]}]
+        set engine_mean [expr {[dict get $sums engine] / [dict get $counts engine]}]
+        puts [format "arrival %-12s top port registers %7.1f ps (%d), engine port registers %7.1f ps (%d), difference %5.1f ps" \
+                  $label $top_mean [dict get $counts top] $engine_mean [dict get $counts engine] \
+                  [expr {$top_mean - $engine_mean}]]
+
+        foreach direction {top_to_engine engine_to_top} {
+            lassign [dict get $worst $direction] skew start end
+            set count [dict get $path_counts $direction]
+            lappend skew_rows [list $label $direction $skew $start $end]
+            puts [format "skew    %-12s %-14s worst %6.1f ps over %4d paths, from %s to %s" \
+                      $label $direction $skew $count $start $end]
+        }
     }
 }
 
@@ -257,11 +313,17 @@ puts [format "%s  checks.flat_timing.$mode  setup %.1f ps (%s), hold %.1f ps (%s
 
 set skew_passed 1
 if {$skew_measured} {
-    set skew_passed [expr {abs([lindex $worst_skew 0]) <= $skew_limit}]
-    set top_insertion [tcl::mathfunc::max {*}[lmap row $insertion {lindex $row 1}]]
-    set engine_insertion [tcl::mathfunc::max {*}[lmap row $insertion {lindex $row 2}]]
-    puts [format "%s  checks.port_skew  worst %.1f ps from %s to %s, at most %s; mean insertion at the slower corner top %.1f ps, engines %.1f ps" \
-              [expr {$skew_passed ? "PASS" : "FAIL"}] {*}$worst_skew $skew_limit $top_insertion $engine_insertion]
+    set worst_row [lindex $skew_rows 0]
+    foreach row $skew_rows {
+        if {abs([lindex $row 2]) > abs([lindex $worst_row 2])} {
+            set worst_row $row
+        }
+    }
+    lassign $worst_row label direction skew start end
+    set skew_passed [expr {abs($skew) <= $skew_limit}]
+    set figures [join [lmap row $skew_rows {format "%s %s %.1f" [lindex $row 0] [lindex $row 1] [lindex $row 2]}] ", "]
+    puts [format "%s  checks.port_skew  worst %.1f ps (%s, %s, %s to %s), at most %s; %s" \
+              [expr {$skew_passed ? "PASS" : "FAIL"}] $skew $label $direction $start $end $skew_limit $figures]
 } elseif {$mode eq "func"} {
     set skew_passed 0
     puts "FAIL  checks.port_skew  not measured: the top has no clock tree"
