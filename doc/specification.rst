@@ -587,7 +587,12 @@ only. Crossings between the clocks use the four-phase handshake of the ring,
 the handshake of the BIST start and status, and the reset synchronizers, and
 each path between clocks is bounded to one ``clk`` period. ``clk`` enters at
 the centre of the south edge, and its tree at the top balances the engine
-pins against the insertion delay inside each engine.
+pins against the insertion delay inside each engine. The tree builder takes
+the largest insertion delay of the engine's model (222 ps at SS), which the
+FIFO latches behind the slot clock gates set, whereas the engine's port
+registers sit about 200 ps into its tree. A buffer at each engine's ``clk``
+pin (BUFx6f, SLVT) makes up the difference, so that the port registers of
+both levels have the same mean clock arrival at SS.
 
 9.2 Modes
 ---------
