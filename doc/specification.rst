@@ -634,19 +634,51 @@ Port                          Dir    Budget    Period      Left inside
                                                            on the falling edge
 ============================  =====  ========  ==========  ===================
 
-The engine's input and output delays of 360 ps hold 30 ps for the skew
-between a top register and the engine's boundary register. The
-project's own measure of that skew takes the late derate on the launching
-clock and the early one on the capturing clock, with no credit for the
-common part of the two clock paths. The skews of the two directions across
-the boundary then add up to minus 10% of the sum of the two arrivals, so the
-worse one is at least 5% of that sum, whatever the balance. With the engine's own tree at
-186.5 to 215.0 ps at SS (its model's clock tree paths), the measure can
-reach 30 ps only if the top brings the clock to the engine pins in under
-114 ps with no spread at all. In run r6 the top took about 210 ps, both
-arrivals were about 420 ps before derating, and the worst path read
--70.6 ps. Flat timing across the hierarchy, which credits the common path,
-is met.
+Every functional engine port is registered at the engine boundary, and the
+top puts a pipeline register at most one engine pitch from each engine pin
+(section 8.3). The engine's input and output delays are the top's share of
+such a path, derived at SS in the following table.
+
+==========================================  ========
+Share of a boundary path                    Delay
+==========================================  ========
+Top register, clock to output               90 ps
+170 um of M4 and M5 in four segments        200 ps
+5% late derate on the above                 15 ps
+Skew, top against engine port registers     65 ps
+Margin for detours round a macro            25 ps
+Input and output delay of the engine        395 ps
+==========================================  ========
+
+The engine keeps 909 - 27 - 395 = 487 ps for its side of either path, of
+which its boundary register uses about 100 ps. The minimum delays are 0, so
+that hold at the engine's port registers holds for a top register clocked
+up to the whole skew allowance late.
+
+The skew of a boundary path is taken as static timing charges it: the late
+clock arrival at the launching register less the early clock arrival at the
+capturing register, less the credit for the common part of the two clock
+paths (clock reconvergence pessimism removal). The project's own flat
+timing check takes it on the routed layouts of both levels with extracted
+parasitics, in the functional mode, at SS and at FF, and in each direction
+(top to engine and engine to top), and the worst path must stay within
+the allowance of the table.
+
+The allowance is derived from the layout. Only the top's tree up to its
+branch to the engines is common to both registers of a boundary path, about
+105 ps at SS. Below that branch about 330 ps of clock path lead to each of
+the two registers, the engine's own tree of about 200 ps included, and the
+two derates charge about 6% of these 660 ps. The port registers of each
+level also spread over about 15 ps. With the mean arrivals of both levels equal, top
+run r9 measured the skews in the following table. The allowance of 65 ps is
+the worst of them with about 15% margin.
+
+=============  ===============  ===============
+Corner         Top to engine    Engine to top
+=============  ===============  ===============
+SS             56.4 ps          44.9 ps
+FF             25.5 ps          36.0 ps
+=============  ===============  ===============
 
 A register stands right before and right after every macro. A macro read
 takes 218 ps, or 240 ps with the 10% derate that a typical-only macro model
