@@ -66,6 +66,8 @@ top r7   0040016    r6 rebuilt, bench with BIST       sign-off     +68.2    0.0 
                     checks
 top r8   0040016    engine r16, top scan_en along     sign-off     +60.6    0.0       +12.3   0         0      2,157.7 / 244,887.4
                     the spanning tree
+top r9   0040016    r8, buffer at each engine clk     routed       +33.8    0.0       +12.8   0         0      2,148.8 / 244,887.4
+                    pin, engine r16
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -118,6 +120,10 @@ top r7   ``rimu_bpd_r7_signoff``           make signoff in a fresh clone of 1bad
 top r8   ``rimu_bpd_r8_signoff``           make signoff in a fresh clone of a586f6d:
                                            engine r16 and the top's spanning-tree
                                            scan_en, both levels SIGNOFF PASS
+top r9   ``rimu_bpd_r9_clock_balance``     port skew taken with the common-path
+                                           credit (68.0 ps on r8), engines' clk pins
+                                           delayed to equal mean arrival: 56.4 ps,
+                                           engine port budgets 395 ps
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
