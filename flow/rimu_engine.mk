@@ -216,6 +216,16 @@ signoff-engine: $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.gds
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
+# Drop map of each rail on the routed engine, in the open tool's window
+$(ENGINE_DIR)/reports/6_final_ir_VDD.png: $(ENGINE_DIR)/6_final.def $(ENGINE_FLOW) flow/$(ENGINE)/ir_map.tcl
+	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
+	$(ENGINE_ENV) LIB_FILES='$(TT_LIBS)' $(IR_MAP_RUN) flow/$(ENGINE)/ir_map.tcl > $(ENGINE_DIR)/logs/6_final_ir_map.log 2>&1 \
+	    || { tail -30 $(ENGINE_DIR)/logs/6_final_ir_map.log; exit 1; }
+	@grep -E 'Worstcase|Average|IR drop|voltage' $(ENGINE_DIR)/reports/6_final_ir.rpt | head -12
+
+.PHONY: ir-map-engine
+ir-map-engine: $(ENGINE_DIR)/reports/6_final_ir_VDD.png
+
 .PHONY: synth-engine floorplan-engine place-engine ir-engine ci-engine
 .PHONY: cts-engine route-engine eco-engine gds-engine views-engine signoff-engine
 
