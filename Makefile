@@ -67,6 +67,9 @@ FORCE:
 include tools/tools.mk
 include $(sort $(wildcard flow/*.mk))
 
+# The hand-off rules name files of both levels, so they come after them.
+include flow/handoff/handoff.mk
+
 .PHONY: clean-%
 clean-%:
 	rm -rf $(BUILD)/$*
