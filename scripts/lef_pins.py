@@ -2,12 +2,6 @@
 # ==========================================================================
 #  lef_pins.py : abstract pins against the DEF, and the pin table
 # ==========================================================================
-"""Pins of a block's abstract LEF.
-
-  lef_pins.py check LEVEL LEF DEF   the LEF's pins against the routed DEF's
-  lef_pins.py table LEF RST         the pin table of the integration notes
-"""
-
 import re
 import sys
 
@@ -237,4 +231,4 @@ if __name__ == "__main__":
         sys.exit(check(*sys.argv[2:]))
     if len(sys.argv) == 4 and sys.argv[1] == "table":
         sys.exit(table(*sys.argv[2:]))
-    sys.exit(__doc__)
+    sys.exit("usage: lef_pins.py check LEVEL LEF DEF | lef_pins.py table LEF RST")

@@ -74,7 +74,9 @@ if {$role eq "flat"} {
 # --------------------------------------------------------------------------
 # The constraints that the model was written from, with every port budget
 # counted from the clock pin, so that both sides see the same edges. The
-# flat block propagates its clocks; the model holds its tree in its arcs.
+# model's clock pins take its tree's delay only with clocks propagated.
+# Both sides keep the 5% derates, which the model's checks already hold
+# and its clock-to-output arcs do not.
 set ::clock_tree_built 0
 set ::env(RIMU_MODE) func
 read_sdc $::env(SDC_FILE)

@@ -15,16 +15,12 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design $design
 
-proc text_of {path} {
+# The commands of a written SDC, without its comments and stamp
+proc commands_of {path} {
     set in [open $path]
     set text [read $in]
     close $in
-    return $text
-}
-
-# The commands of a written SDC, without its comments and stamp
-proc commands_of {path} {
-    lsearch -all -inline -not -regexp [split [text_of $path] "\n"] {^\s*(#|$)}
+    lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(#|$)}
 }
 
 # --------------------------------------------------------------------------
