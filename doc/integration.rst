@@ -325,7 +325,8 @@ over the whole die, on its M9 mesh. Bump centres stand at x = 25 + 50c and
 y = 25 + 50r um from the die's lower left corner, for column c from 0 to
 13 and row r from 0 to 6. A bump is ``VDD`` where c + r is even and
 ``VSS`` where it is odd, which gives 49 bumps of each rail. Each pad lands
-on the M9 straps under it, which are 4 um wide on a 10 um pitch. M8 and M9
+on the M9 straps of its rail under it. The straps are 4 um wide, and those of
+each rail stand 10 um apart, between those of the other. M8 and M9
 carry power only. The supply is 0.63 V at the SS corner.
 
 The block took 631.6 mW at TT on the sustained workload, the eight engines
@@ -364,7 +365,7 @@ Rimu-BPD Interface Specification, section 7.1.
 Name         Code    DR bits  Data register
 ===========  ======  =======  =================================================
 IDCODE       0x1     32       0x1B0D5A3F, selected after reset
-MBIST_CTRL   0x2     4        [0] START, [1] USE_PROGRAM; captures [0] BUSY,
+MBIST_CTRL   0x2     4        [0] START and [1] USE_PROGRAM, captures [0] BUSY,
                               [1] DONE, [2] FAIL, [3] REFUSED
 MBIST_PROG   0x3     97       March program (section 9.2)
 STATUS       0x4     96       fail bits, DONE, BUSY, REFUSED and the run's
