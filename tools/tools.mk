@@ -37,9 +37,11 @@ IR_MAP_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -threads
 # --------------------------------------------------------------------------
 # Versions
 # --------------------------------------------------------------------------
-# Each stage stamp holds these, so a tool update redoes the stages it runs.
-SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
-PNR_VERSION   := $(shell $(PNR) --version 2>/dev/null | head -1)
+# Each stage key holds these, so a tool update redoes the stages it runs.
+SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+PNR_VERSION    := $(shell $(PNR) --version 2>/dev/null | head -1)
+EQUIV_VERSION  := $(shell $(EQUIV) --version 2>/dev/null | head -1)
+VIEWER_VERSION := $(VIEWER) $(shell $(VIEWER) -version 2>/dev/null | head -1)
 
 # --------------------------------------------------------------------------
 # Messages
