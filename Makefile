@@ -51,11 +51,29 @@ LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 # --------------------------------------------------------------------------
 # A stage depends on its key file, which is rewritten only when the content
 # of the stage's inputs or its settings change. Dates alone redo nothing.
+# The key lines run under make -n too, so that a dry run lists only the
+# stages whose inputs changed. There an input that make would build first
+# marks its key as changed, and the key that a dry run replaces is kept
+# beside it (.kept), so that an edit undone before the next build redoes
+# nothing.
 # $(call write_key,FILES,SETTINGS)
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+# A prerequisite that make counts as newer than the key, though the file on
+# disk is not, is one that the dry run would build first.
+dry_run_rebuilt = for file in $(filter-out FORCE,$?); do test $$file -nt $@ || echo "to be built: $$file"; done
+
 define write_key
-	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+	+@mkdir -p $(@D)
+	+@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1) $(if $(DRY_RUN),2> /dev/null || true; $(dry_run_rebuilt)); } > $@.new
+	+@if cmp -s $@.new $@; then \
+	    rm -f $@.new $(if $(DRY_RUN),,$@.kept); \
+	elif cmp -s $@.new $@.kept; then \
+	    mv -f $@.kept $@; rm -f $@.new; \
+	else \
+	    $(if $(DRY_RUN),test -e $@.kept || cp -p $@ $@.kept 2> /dev/null || true,rm -f $@.kept); \
+	    mv -f $@.new $@; echo "inputs changed: $@"; \
+	fi
 endef
 
 .PHONY: FORCE
