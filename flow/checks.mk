@@ -84,7 +84,10 @@ KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t
 MACRO_MODELS    := $(MACROS:%=macros/%.v)
 CELL_MODELS     := $(CHECK_DIR)/cell_models.v
 
-$(CELL_MODELS): scripts/cell_models.py $(KIT_CELL_MODELS)
+$(CHECK_DIR)/cell_models.key: scripts/cell_models.py $(KIT_CELL_MODELS) FORCE
+	$(call write_key,$(filter-out FORCE,$^),)
+
+$(CELL_MODELS): $(CHECK_DIR)/cell_models.key
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS)
 

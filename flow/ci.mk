@@ -86,10 +86,13 @@ CHECK_TOP_ENV    = LEVEL=rimu_bpd TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)
 
 # The engine's check writes its chain lengths, which the top's check adds
 # to its own segments.
-$(CI_DIR)/engine_chains.txt: $(BUILD)/rimu_engine/3_place.def scripts/check_floorplan.tcl \
-        flow/rimu_engine/setup.tcl signoff/rimu_engine.limits.toml signoff/pending
+$(CI_DIR)/engine_chains.key: $(BUILD)/rimu_engine/3_place.def scripts/check_floorplan.tcl flow/lib/flow.tcl \
+        flow/rimu_engine/setup.tcl $(LAYOUT_EXTRAS) signoff/rimu_engine.limits.toml signoff/pending FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(CI_DIR)/engine_chains.txt: $(CI_DIR)/engine_chains.key
 	@mkdir -p $(CI_DIR)
-	$(CHECK_ENGINE_ENV) DEF_FILE=$< CHAIN_RECORD=$@ \
+	$(CHECK_ENGINE_ENV) DEF_FILE=$(BUILD)/rimu_engine/3_place.def CHAIN_RECORD=$@ \
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_engine.log 2>&1 \
 	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_engine.log; rm -f $@; exit 1; }
 	@grep -E '^(PASS|FAIL|OPEN)|check_floorplan' $(CI_DIR)/check_floorplan_engine.log

@@ -24,8 +24,11 @@ EQUIV_ENGINE_LOCKUP := scan_lockup_*
 
 # The synthesis run is made again with its stages and must give the flow's
 # netlist byte for byte, or the stages would guide the check through another
-# netlist.
-$(EQUIV_ENGINE)/1_synth.v: $(EQUIV_ENGINE_FLOW)/1_synth.v tools/synth_stages.tcl
+# netlist. The flow's key holds the RTL and the synthesis settings.
+$(EQUIV_ENGINE)/1_synth.key: $(EQUIV_ENGINE_FLOW)/1_synth.v $(EQUIV_ENGINE_FLOW)/1_synth.key tools/synth_stages.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(SYNTH_VERSION))
+
+$(EQUIV_ENGINE)/1_synth.v: $(EQUIV_ENGINE)/1_synth.key
 	@mkdir -p $(EQUIV_ENGINE)/reports $(EQUIV_ENGINE_IN)
 	@rm -rf $(EQUIV_ENGINE_IN)/stages
 	@echo "$(ENGINE) synthesis stages: $(EQUIV_ENGINE)/1_synth.log"
@@ -34,7 +37,8 @@ $(EQUIV_ENGINE)/1_synth.v: $(EQUIV_ENGINE_FLOW)/1_synth.v tools/synth_stages.tcl
 	    DONT_USE='$(DONT_USE)' THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(SYNTH_STAGES_RUN) > $(EQUIV_ENGINE)/1_synth.log 2>&1 \
 	    || { tail -30 $(EQUIV_ENGINE)/1_synth.log; rm -f $@; exit 1; }
-	@cmp -s $@ $< || { echo "equivalence: synthesis with stages gave another netlist than $<"; rm -f $@; exit 1; }
+	@cmp -s $@ $(EQUIV_ENGINE_FLOW)/1_synth.v \
+	    || { echo "equivalence: synthesis with stages gave another netlist than $(EQUIV_ENGINE_FLOW)/1_synth.v"; rm -f $@; exit 1; }
 
 # The reference follows the content key of synthesis, which holds the RTL.
 $(EQUIV_ENGINE_IN)/ref.v: $(EQUIV_ENGINE_FLOW)/1_synth.key
@@ -47,25 +51,37 @@ $(EQUIV_ENGINE_IN)/ref.v: $(EQUIV_ENGINE_FLOW)/1_synth.key
 # planted fault.
 EQUIV_FAULT_CASE := tests/cases/equiv_fault
 
-$(EQUIV_ENGINE)/3_place.v $(EQUIV_ENGINE_IN)/placed.v $(EQUIV_ENGINE_IN)/fault.v &: \
-        $(EQUIV_ENGINE_FLOW)/3_place.odb flow/lib/equiv_netlist.tcl $(EQUIV_FAULT_CASE)/fault.tcl
+$(EQUIV_ENGINE)/netlists.key: $(EQUIV_ENGINE_FLOW)/3_place.odb flow/lib/equiv_netlist.tcl $(EQUIV_FAULT_CASE)/fault.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(EQUIV_ENGINE_CUT) $(EQUIV_ENGINE_LOCKUP))
+
+$(EQUIV_ENGINE)/3_place.v $(EQUIV_ENGINE_IN)/placed.v $(EQUIV_ENGINE_IN)/fault.v &: $(EQUIV_ENGINE)/netlists.key
 	@mkdir -p $(EQUIV_ENGINE_IN)
 	@echo "$(ENGINE) netlists: $(EQUIV_ENGINE)/netlist.log"
-	@DB_FILE=$< NETLIST=$(EQUIV_ENGINE)/3_place.v CHECK_NETLIST=$(EQUIV_ENGINE_IN)/placed.v \
+	@DB_FILE=$(EQUIV_ENGINE_FLOW)/3_place.odb NETLIST=$(EQUIV_ENGINE)/3_place.v CHECK_NETLIST=$(EQUIV_ENGINE_IN)/placed.v \
 	    CUT_PORTS='$(EQUIV_ENGINE_CUT)' LOCKUP_PATTERN='$(EQUIV_ENGINE_LOCKUP)' \
 	    FAULT_SCRIPT=$(EQUIV_FAULT_CASE)/fault.tcl FAULT_NETLIST=$(EQUIV_ENGINE_IN)/fault.v \
 	    $(PNR_RUN) flow/lib/equiv_netlist.tcl > $(EQUIV_ENGINE)/netlist.log 2>&1 \
 	    || { tail -30 $(EQUIV_ENGINE)/netlist.log; exit 1; }
 	@grep -E '^(equivalence copy|fault):' $(EQUIV_ENGINE)/netlist.log
 
-$(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE)/fault.yaml: $(EQUIV_ENGINE)/%.yaml: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk flow/equiv.mk
+# The job files follow their template, the command that fills it and its
+# values.
+EQUIV_JOB_SETTINGS = $(EQUIV_THREADS) $(EQUIV_BUDGET)
+
+$(EQUIV_ENGINE)/jobs.key: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(EQUIV_JOB_SETTINGS) $(SS_LIBS) $(EQUIV_ENGINE_CLOCKS) $(EQUIV_ENGINE_HELD))
+
+$(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE)/fault.yaml: $(EQUIV_ENGINE)/%.yaml: $(EQUIV_ENGINE)/jobs.key
 	@mkdir -p $(EQUIV_ENGINE)
 	@$(call equiv_job,$@,$*,$(ENGINE),$*.v,$(SS_LIBS),$(EQUIV_ENGINE_CLOCKS),$(EQUIV_ENGINE_HELD))
 
 EQUIV_ENGINE_INPUTS := $(EQUIV_ENGINE)/1_synth.v $(EQUIV_ENGINE_IN)/ref.v
 
 # The proof must end equivalent. No answer within the budget is a failure.
-$(EQUIV_ENGINE)/placed.pass: $(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE_IN)/placed.v $(EQUIV_ENGINE_INPUTS)
+$(EQUIV_ENGINE)/placed.key: $(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE_IN)/placed.v $(EQUIV_ENGINE_INPUTS) FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(EQUIV_VERSION))
+
+$(EQUIV_ENGINE)/placed.pass: $(EQUIV_ENGINE)/placed.key
 	@rm -f $@ $(EQUIV_ENGINE)/placed.json
 	@echo "$(ENGINE) equivalence, placed netlist: $(EQUIV_ENGINE)/placed.log"
 	@status=0; ( $(call equiv_run,$(EQUIV_ENGINE),placed) ) > $(EQUIV_ENGINE)/placed.out 2>&1 || status=$$?; \
@@ -75,8 +91,11 @@ $(EQUIV_ENGINE)/placed.pass: $(EQUIV_ENGINE)/placed.yaml $(EQUIV_ENGINE_IN)/plac
 
 # The faulty copy must end not equivalent, at every point that the case
 # expects.
-$(EQUIV_ENGINE)/fault.caught: $(EQUIV_ENGINE)/fault.yaml $(EQUIV_ENGINE_IN)/fault.v $(EQUIV_ENGINE_INPUTS) \
-        $(EQUIV_FAULT_CASE)/expected.txt
+$(EQUIV_ENGINE)/fault.key: $(EQUIV_ENGINE)/fault.yaml $(EQUIV_ENGINE_IN)/fault.v $(EQUIV_ENGINE_INPUTS) \
+        $(EQUIV_FAULT_CASE)/expected.txt FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(EQUIV_VERSION))
+
+$(EQUIV_ENGINE)/fault.caught: $(EQUIV_ENGINE)/fault.key
 	@rm -f $@ $(EQUIV_ENGINE)/fault.json
 	@echo "$(ENGINE) equivalence, planted fault: $(EQUIV_ENGINE)/fault.log"
 	@status=0; ( $(call equiv_run,$(EQUIV_ENGINE),fault) ) > $(EQUIV_ENGINE)/fault.out 2>&1 || status=$$?; \
@@ -104,7 +123,10 @@ EQUIV_TOP_FLOW := $(BUILD)/rimu_bpd
 EQUIV_TOP_CLOCKS := clk ring_clk tck
 EQUIV_TOP_BOXES  := rimu_engine
 
-$(EQUIV_TOP)/1_synth.v: $(EQUIV_TOP_FLOW)/1_synth.v tools/synth_stages.tcl
+$(EQUIV_TOP)/1_synth.key: $(EQUIV_TOP_FLOW)/1_synth.v $(EQUIV_TOP_FLOW)/1_synth.key tools/synth_stages.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(SYNTH_VERSION))
+
+$(EQUIV_TOP)/1_synth.v: $(EQUIV_TOP)/1_synth.key
 	@mkdir -p $(EQUIV_TOP)/reports $(EQUIV_TOP_IN)
 	@rm -rf $(EQUIV_TOP_IN)/stages
 	@echo "$(TOP) synthesis stages: $(EQUIV_TOP)/1_synth.log"
@@ -113,7 +135,8 @@ $(EQUIV_TOP)/1_synth.v: $(EQUIV_TOP_FLOW)/1_synth.v tools/synth_stages.tcl
 	    DONT_USE='$(TOP_DONT_USE)' THREADS=$(TOP_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(TOP_SYNTH_STAGES_RUN) > $(EQUIV_TOP)/1_synth.log 2>&1 \
 	    || { tail -30 $(EQUIV_TOP)/1_synth.log; rm -f $@; exit 1; }
-	@cmp -s $@ $< || { echo "equivalence: synthesis with stages gave another netlist than $<"; rm -f $@; exit 1; }
+	@cmp -s $@ $(EQUIV_TOP_FLOW)/1_synth.v \
+	    || { echo "equivalence: synthesis with stages gave another netlist than $(EQUIV_TOP_FLOW)/1_synth.v"; rm -f $@; exit 1; }
 
 $(EQUIV_TOP_IN)/ref.v: $(EQUIV_TOP_FLOW)/1_synth.key
 	@mkdir -p $(EQUIV_TOP_IN)
@@ -121,16 +144,22 @@ $(EQUIV_TOP_IN)/ref.v: $(EQUIV_TOP_FLOW)/1_synth.key
 	@$(call equiv_reference,$(TOP),$(call cell_libs,SS),$(EQUIV_TOP_BOXES),,$@,$(TOP_RTL)) \
 	    > $(EQUIV_TOP)/ref.log 2>&1 || { tail -30 $(EQUIV_TOP)/ref.log; rm -f $@; exit 1; }
 
-$(EQUIV_TOP_IN)/synthesized.v: $(EQUIV_TOP_FLOW)/1_synth.v
+$(EQUIV_TOP_IN)/synthesized.v: $(EQUIV_TOP)/1_synth.key
 	@mkdir -p $(EQUIV_TOP_IN)
-	@cp $< $@
+	@cp $(EQUIV_TOP_FLOW)/1_synth.v $@
 
-$(EQUIV_TOP)/synthesized.yaml: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk flow/equiv.mk
+$(EQUIV_TOP)/jobs.key: $(EQUIV_JOB_TEMPLATE) tools/equiv.mk FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(EQUIV_JOB_SETTINGS) $(call cell_libs,SS) $(EQUIV_TOP_CLOCKS))
+
+$(EQUIV_TOP)/synthesized.yaml: $(EQUIV_TOP)/jobs.key
 	@mkdir -p $(EQUIV_TOP)
 	@$(call equiv_job,$@,synthesized,$(TOP),synthesized.v,$(call cell_libs,SS),$(EQUIV_TOP_CLOCKS),)
 
-$(EQUIV_TOP)/synthesized.pass: $(EQUIV_TOP)/synthesized.yaml $(EQUIV_TOP_IN)/synthesized.v \
-        $(EQUIV_TOP)/1_synth.v $(EQUIV_TOP_IN)/ref.v
+$(EQUIV_TOP)/synthesized.key: $(EQUIV_TOP)/synthesized.yaml $(EQUIV_TOP_IN)/synthesized.v \
+        $(EQUIV_TOP)/1_synth.v $(EQUIV_TOP_IN)/ref.v FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(EQUIV_VERSION))
+
+$(EQUIV_TOP)/synthesized.pass: $(EQUIV_TOP)/synthesized.key
 	@rm -f $@ $(EQUIV_TOP)/synthesized.json
 	@echo "$(TOP) equivalence, synthesized netlist: $(EQUIV_TOP)/synthesized.log"
 	@status=0; ( $(call equiv_run,$(EQUIV_TOP),synthesized) ) > $(EQUIV_TOP)/synthesized.out 2>&1 || status=$$?; \

@@ -46,9 +46,12 @@ ENGINE_VIEW_ENV = DESIGN=rimu_engine BUILD_DIR=$(BUILD)/rimu_engine SDC_FILE=con
     RIMU_MODE=func VIEWS_DIR=$(TOP_DIR)/engine_views \
     TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' RC_FILE=$(RC_FILE)
 
+$(TOP_DIR)/engine_views.key: $(BUILD)/rimu_engine/3_place.odb constraints/rimu_engine.sdc flow/$(TOP)/engine_views.tcl \
+        $(TOP_FLOW) $(LAYOUT_EXTRAS) FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
+
 $(TOP_DIR)/engine_views/rimu_engine.lef $(TOP_DIR)/engine_views/rimu_engine_slow.lib \
-$(TOP_DIR)/engine_views/rimu_engine_typical.lib $(TOP_DIR)/engine_views/rimu_engine_fast.lib &: \
-        $(BUILD)/rimu_engine/3_place.odb flow/$(TOP)/engine_views.tcl $(TOP_FLOW)
+$(TOP_DIR)/engine_views/rimu_engine_typical.lib $(TOP_DIR)/engine_views/rimu_engine_fast.lib &: $(TOP_DIR)/engine_views.key
 	@mkdir -p $(TOP_DIR)/engine_views $(TOP_DIR)/logs
 	$(ENGINE_VIEW_ENV) CORNER=slow LIB_FILES='$(SS_LIBS)' $(PNR_RUN) flow/$(TOP)/engine_views.tcl \
 	    > $(TOP_DIR)/logs/engine_views_slow.log 2>&1 || { tail -30 $(TOP_DIR)/logs/engine_views_slow.log; exit 1; }
@@ -130,8 +133,14 @@ $(TOP_DIR)/3_place.key: $(TOP_DIR)/3_1_gplace.odb $(TOP_FLOW) flow/$(TOP)/place.
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/3_place.key
 	$(call top_stage,place.tcl,3_place,PLACE_STEP=detail DONT_USE='$(TOP_LAYOUT_DONT_USE)')
 
-$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def flow/lib/picture.tcl
-	$(TOP_ENV) MACRO_LEFS='$(TOP_ENGINE_LEF)' DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
+# Pictures of a DEF, keyed on the DEF, the engine's abstract and the viewer
+TOP_PICTURE_SETTINGS = $(VIEWER_VERSION) $(TECH_LEF) $(CELL_LEFS)
+
+$(TOP_DIR)/3_place_picture.key: $(TOP_DIR)/3_place.def $(TOP_ENGINE_LEF) flow/lib/picture.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_PICTURE_SETTINGS))
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place_picture.key
+	$(TOP_ENV) DEF_FILE=$(TOP_DIR)/3_place.def PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
 	    > $(TOP_DIR)/logs/3_place_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/3_place_picture.log; exit 1; }
 
 # --------------------------------------------------------------------------
@@ -148,7 +157,11 @@ place-top: $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.png
 # --------------------------------------------------------------------------
 # Written from the power grid into the committed sign-off file, whenever the
 # die changes with the engine's size.
-signoff/rimu_bpd_bumps.toml: $(TOP_DIR)/2_2_pdn.odb flow/$(TOP)/bumps.tcl $(TOP_FLOW)
+$(TOP_DIR)/bumps.key: $(TOP_DIR)/2_2_pdn.odb $(TOP_SDC) $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) flow/$(TOP)/bumps.tcl \
+        $(TOP_FLOW) $(LAYOUT_EXTRAS) FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(call cell_libs,SS) $(CELL_LEFS))
+
+signoff/rimu_bpd_bumps.toml: $(TOP_DIR)/bumps.key
 	$(call top_stage,bumps.tcl,bumps,BUMPS_FILE=$@)
 
 .PHONY: bumps-top
@@ -171,11 +184,16 @@ define top_ir
 	    || { tail -30 $(TOP_DIR)/logs/$(2).log; exit 1; }
 endef
 
-$(TOP_DIR)/reports/$(IR_STAGE)_ir.rpt: $(TOP_DIR)/$(IR_STAGE).def $(TOP_FLOW) flow/$(TOP)/ir.tcl
+# The estimate and the map share one key.
+$(TOP_DIR)/$(IR_STAGE)_ir.key: $(TOP_DIR)/$(IR_STAGE).def $(TOP_SDC) $(TOP_ENGINE_LEF) $(TOP_ENGINE_VIEWS)/rimu_engine_typical.lib \
+        $(TOP_FLOW) flow/$(TOP)/ir.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(VIEWER_VERSION) $(call cell_libs,TT) $(CELL_LEFS))
+
+$(TOP_DIR)/reports/$(IR_STAGE)_ir.rpt: $(TOP_DIR)/$(IR_STAGE)_ir.key
 	$(call top_ir,$(IR_RUN),$(IR_STAGE)_ir)
 	@cat $@
 
-$(TOP_DIR)/reports/$(IR_STAGE)_ir_VDD.png: $(TOP_DIR)/$(IR_STAGE).def $(TOP_FLOW) flow/$(TOP)/ir.tcl
+$(TOP_DIR)/reports/$(IR_STAGE)_ir_VDD.png: $(TOP_DIR)/$(IR_STAGE)_ir.key
 	$(call top_ir,$(IR_MAP_RUN),$(IR_STAGE)_ir_map,IR_MAP=1)
 
 .PHONY: ir-top ir-map-top
@@ -239,16 +257,22 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)
 # stay empty cells.
 TOP_ENGINE_GDS := $(BUILD)/rimu_engine/6_final.gds
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_ENGINE_GDS) flow/lib/gds_merge.py
-	DEF_FILE=$< GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+$(TOP_DIR)/6_final_gds.key: $(TOP_DIR)/6_final.def $(TOP_ENGINE_GDS) $(TOP_ENGINE_LEF) flow/lib/gds_merge.py FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(GDS_SETTINGS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final_gds.key
+	DEF_FILE=$(TOP_DIR)/6_final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	    MACRO_LEFS='$(TOP_ENGINE_LEF)' BLOCK_GDS='$(TOP_ENGINE_GDS)' CELL_GDS='$(CELL_GDS)' \
 	    ALLOW_EMPTY='fake(ram|regfile).*' \
 	    $(KLAYOUT_PYTHON) flow/lib/gds_merge.py > $(TOP_DIR)/logs/6_final_gds.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/6_final_gds.log; exit 1; }
 	@tail -4 $(TOP_DIR)/logs/6_final_gds.log
 
-$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def flow/lib/picture.tcl
-	$(TOP_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
+$(TOP_DIR)/6_final_picture.key: $(TOP_DIR)/6_final.def $(TOP_ENGINE_LEF) flow/lib/picture.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(TOP_PICTURE_SETTINGS))
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final_picture.key
+	$(TOP_ENV) DEF_FILE=$(TOP_DIR)/6_final.def PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
 	    > $(TOP_DIR)/logs/6_final_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_final_picture.log; exit 1; }
 
 # --------------------------------------------------------------------------

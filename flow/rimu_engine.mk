@@ -101,14 +101,23 @@ $(ENGINE_DIR)/3_place.key: $(ENGINE_DIR)/3_1_gplace.odb $(ENGINE_FLOW) flow/$(EN
 $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.def &: $(ENGINE_DIR)/3_place.key
 	$(call engine_stage,place.tcl,3_place,PLACE_STEP=detail)
 
-$(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/3_place.def flow/lib/picture.tcl
+# Pictures of a DEF, keyed on the DEF and the viewer
+ENGINE_PICTURE_SETTINGS = $(VIEWER_VERSION) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(ENGINE_DIR)/3_place_picture.key: $(ENGINE_DIR)/3_place.def flow/lib/picture.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_PICTURE_SETTINGS))
+
+$(ENGINE_DIR)/3_place.png: $(ENGINE_DIR)/3_place_picture.key
 	@echo "$(ENGINE) picture: $@"
-	@$(ENGINE_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl > $(ENGINE_DIR)/logs/3_place_picture.log 2>&1 \
-	    || { tail -20 $(ENGINE_DIR)/logs/3_place_picture.log; exit 1; }
+	@$(ENGINE_ENV) DEF_FILE=$(ENGINE_DIR)/3_place.def PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
+	    > $(ENGINE_DIR)/logs/3_place_picture.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/3_place_picture.log; exit 1; }
 
 # Static drop of the placed engine at the typical corner, an estimate until
 # the routed design runs the workload.
-$(ENGINE_DIR)/reports/3_place_ir.rpt: $(ENGINE_DIR)/3_place.odb $(ENGINE_FLOW) flow/$(ENGINE)/ir.tcl
+$(ENGINE_DIR)/3_place_ir.key: $(ENGINE_DIR)/3_place.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/ir.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(TT_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(ENGINE_DIR)/reports/3_place_ir.rpt: $(ENGINE_DIR)/3_place_ir.key
 	$(call engine_stage,ir.tcl,3_place_ir,LIB_FILES='$(TT_LIBS)')
 
 # --------------------------------------------------------------------------
@@ -161,22 +170,30 @@ $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.v &: $
 
 # KLayout merges the kit's cell layouts into the routed DEF. The kit has no
 # layout of its fake memories, so they stay empty cells.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_VERSION  = $(shell $(KLAYOUT_PYTHON) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>/dev/null)
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_SETTINGS     = $(KLAYOUT_VERSION) $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(CELL_GDS)
 
-$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final.def flow/lib/gds_merge.py
+$(ENGINE_DIR)/6_final_gds.key: $(ENGINE_DIR)/6_final.def flow/lib/gds_merge.py FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(GDS_SETTINGS) $(MACRO_LEFS))
+
+$(ENGINE_DIR)/6_final.gds: $(ENGINE_DIR)/6_final_gds.key
 	@echo "$(ENGINE) gds: $@"
-	@DEF_FILE=$< GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
+	@DEF_FILE=$(ENGINE_DIR)/6_final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	    MACRO_LEFS='$(MACRO_LEFS)' CELL_GDS='$(CELL_GDS)' ALLOW_EMPTY='fake(ram|regfile).*' \
 	    $(KLAYOUT_PYTHON) flow/lib/gds_merge.py > $(ENGINE_DIR)/logs/6_final_gds.log 2>&1 \
 	    || { tail -20 $(ENGINE_DIR)/logs/6_final_gds.log; exit 1; }
 	@tail -3 $(ENGINE_DIR)/logs/6_final_gds.log
 
-$(ENGINE_DIR)/6_final.png: $(ENGINE_DIR)/6_final.def flow/lib/picture.tcl
+$(ENGINE_DIR)/6_final_picture.key: $(ENGINE_DIR)/6_final.def flow/lib/picture.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_PICTURE_SETTINGS))
+
+$(ENGINE_DIR)/6_final.png: $(ENGINE_DIR)/6_final_picture.key
 	@echo "$(ENGINE) picture: $@"
-	@$(ENGINE_ENV) DEF_FILE=$< PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl > $(ENGINE_DIR)/logs/6_final_picture.log 2>&1 \
-	    || { tail -20 $(ENGINE_DIR)/logs/6_final_picture.log; exit 1; }
+	@$(ENGINE_ENV) DEF_FILE=$(ENGINE_DIR)/6_final.def PICTURE=$@ $(VIEWER_RUN) flow/lib/picture.tcl \
+	    > $(ENGINE_DIR)/logs/6_final_picture.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/6_final_picture.log; exit 1; }
 
 # --------------------------------------------------------------------------
 # 7. Hand-off views
@@ -187,16 +204,18 @@ ENGINE_VIEWS     := $(ENGINE_DIR)/views
 ENGINE_VIEWS_SDC := $(ENGINE_VIEWS)/rimu_engine_views.sdc
 ENGINE_CORNERS   := slow typical fast
 
-$(ENGINE_VIEWS_SDC): $(ENGINE_SDC)
-	@mkdir -p $(@D)
-	@grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
-	@if grep -q set_driving_cell $@ || ! grep -q set_driving_cell $<; then \
-	    echo "views: set_driving_cell not taken out of $<"; rm -f $@; exit 1; fi
-
 ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/rimu_engine.lef \
     $(foreach corner,$(ENGINE_CORNERS),$(ENGINE_VIEWS)/rimu_engine_$(corner).lib $(ENGINE_VIEWS)/rimu_engine_$(corner).spef)
 
-$(ENGINE_VIEW_FILES) &: $(ENGINE_DIR)/6_final.odb $(ENGINE_VIEWS_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/views.tcl
+$(ENGINE_DIR)/7_views.key: $(ENGINE_DIR)/6_final.odb $(ENGINE_DIR)/6_final.v $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) \
+        flow/$(ENGINE)/views.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_TIMED_SETTINGS) $(TT_LIBS) $(RCX_RULES))
+
+$(ENGINE_VIEW_FILES) &: $(ENGINE_DIR)/7_views.key
+	@mkdir -p $(ENGINE_VIEWS)
+	@grep -v -E '^[[:space:]]*set_driving_cell' $(ENGINE_SDC) > $(ENGINE_VIEWS_SDC)
+	@if grep -q set_driving_cell $(ENGINE_VIEWS_SDC) || ! grep -q set_driving_cell $(ENGINE_SDC); then \
+	    echo "views: set_driving_cell not taken out of $(ENGINE_SDC)"; rm -f $(ENGINE_VIEWS_SDC); exit 1; fi
 	$(call engine_stage,views.tcl,7_views_slow,VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_SDC=$(ENGINE_VIEWS_SDC) RCX_RULES=$(RCX_RULES) CORNER=slow)
 	$(call engine_stage,views.tcl,7_views_typical,VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_SDC=$(ENGINE_VIEWS_SDC) RCX_RULES=$(RCX_RULES) CORNER=typical LIB_FILES='$(TT_LIBS)')
 	$(call engine_stage,views.tcl,7_views_fast,VIEWS_DIR=$(ENGINE_VIEWS) VIEWS_SDC=$(ENGINE_VIEWS_SDC) RCX_RULES=$(RCX_RULES) CORNER=fast LIB_FILES='$(FF_LIBS)')

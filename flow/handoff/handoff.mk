@@ -39,23 +39,26 @@ endef
 #  Engine views
 # --------------------------------------------------------------------------
 # The engine's abstract, models and parasitics are those that the top was
-# laid out against, copied as they are.
+# laid out against, copied as they are. One key covers every copy.
 HANDOFF_ENGINE := $(HANDOFF_DIR)/rimu_engine
 
 ENGINE_VIEW_COPIES := $(HANDOFF_ENGINE)/rimu_engine.lef \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_ENGINE)/rimu_engine_$(corner).lib $(HANDOFF_ENGINE)/rimu_engine_$(corner).spef)
 
-$(ENGINE_VIEW_COPIES): $(HANDOFF_ENGINE)/%: $(ENGINE_VIEWS)/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_WORK)/rimu_engine_copies.key: $(ENGINE_VIEW_FILES) $(ENGINE_DIR)/6_final.gds $(ENGINE_DIR)/6_final.v FORCE
+	$(call write_key,$(filter-out FORCE,$^),)
 
-$(HANDOFF_ENGINE)/rimu_engine.gds: $(ENGINE_DIR)/6_final.gds
+$(ENGINE_VIEW_COPIES): $(HANDOFF_ENGINE)/%: $(HANDOFF_WORK)/rimu_engine_copies.key
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(ENGINE_VIEWS)/$* $@
 
-$(HANDOFF_ENGINE)/rimu_engine.v: $(ENGINE_DIR)/6_final.v
+$(HANDOFF_ENGINE)/rimu_engine.gds: $(HANDOFF_WORK)/rimu_engine_copies.key
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(ENGINE_DIR)/6_final.gds $@
+
+$(HANDOFF_ENGINE)/rimu_engine.v: $(HANDOFF_WORK)/rimu_engine_copies.key
+	@mkdir -p $(@D)
+	cp $(ENGINE_DIR)/6_final.v $@
 
 # --------------------------------------------------------------------------
 #  Top views
@@ -65,66 +68,98 @@ $(HANDOFF_ENGINE)/rimu_engine.v: $(ENGINE_DIR)/6_final.v
 HANDOFF_TOP   := $(HANDOFF_DIR)/rimu_bpd
 TOP_VIEWS_SDC := $(HANDOFF_WORK)/rimu_bpd_views.sdc
 
-$(TOP_VIEWS_SDC): $(TOP_SDC)
+$(HANDOFF_WORK)/rimu_bpd_views_sdc.key: $(TOP_SDC) FORCE
+	$(call write_key,$(filter-out FORCE,$^),)
+
+$(TOP_VIEWS_SDC): $(HANDOFF_WORK)/rimu_bpd_views_sdc.key
 	@mkdir -p $(@D)
-	@grep -v -E '^[[:space:]]*set_driving_cell' $< > $@
-	@if grep -q set_driving_cell $@ || ! grep -q set_driving_cell $<; then \
-	    echo "handoff: set_driving_cell not taken out of $<"; rm -f $@; exit 1; fi
+	@grep -v -E '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $@
+	@if grep -q set_driving_cell $@ || ! grep -q set_driving_cell $(TOP_SDC); then \
+	    echo "handoff: set_driving_cell not taken out of $(TOP_SDC)"; rm -f $@; exit 1; fi
 
 TOP_VIEW_FILES := $(HANDOFF_TOP)/rimu_bpd.lef \
     $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_TOP)/rimu_bpd_$(corner).lib $(HANDOFF_TOP)/rimu_bpd_$(corner).spef)
 
 TOP_VIEWS_ENV = VIEWS_DIR=$(HANDOFF_TOP) VIEWS_SDC=$(TOP_VIEWS_SDC)
 
-$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_VIEWS_SDC) $(ENGINE_VIEW_FILES) $(TOP_FLOW) flow/handoff/top_views.tcl
+# Libraries of every view corner
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(call cell_libs,$(call kit_corner,$(corner))))
+
+$(HANDOFF_WORK)/rimu_bpd_views.key: $(TOP_DIR)/6_final.odb $(TOP_SDC) $(ENGINE_VIEW_FILES) $(TOP_FLOW) $(LAYOUT_EXTRAS) \
+        flow/handoff/top_views.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(VIEW_LIBS) $(CELL_LEFS) $(RCX_RULES))
+
+$(TOP_VIEW_FILES) &: $(HANDOFF_WORK)/rimu_bpd_views.key | $(TOP_VIEWS_SDC)
 	$(call handoff_run,flow/handoff/top_views.tcl,rimu_bpd_views_slow,$(call TOP_LEVEL_ENV,slow) CORNER=slow $(TOP_VIEWS_ENV))
 	$(call handoff_run,flow/handoff/top_views.tcl,rimu_bpd_views_typical,$(call TOP_LEVEL_ENV,typical) CORNER=typical $(TOP_VIEWS_ENV))
 	$(call handoff_run,flow/handoff/top_views.tcl,rimu_bpd_views_fast,$(call TOP_LEVEL_ENV,fast) CORNER=fast $(TOP_VIEWS_ENV))
 
-$(HANDOFF_TOP)/rimu_bpd.gds: $(TOP_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_WORK)/rimu_bpd_copies.key: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v FORCE
+	$(call write_key,$(filter-out FORCE,$^),)
 
-$(HANDOFF_TOP)/rimu_bpd.v: $(TOP_DIR)/6_final.v
+$(HANDOFF_TOP)/rimu_bpd.gds: $(HANDOFF_WORK)/rimu_bpd_copies.key
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_DIR)/6_final.gds $@
+
+$(HANDOFF_TOP)/rimu_bpd.v: $(HANDOFF_WORK)/rimu_bpd_copies.key
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/6_final.v $@
 
 # --------------------------------------------------------------------------
 #  Reports and mode constraints
 # --------------------------------------------------------------------------
-# One session a level, mode and corner, whose stem is MODE_CORNER. The
-# slow session of each mode also writes the mode's constraints as they
-# were read, so that the file needs no mode variable.
+# One session a level, mode and corner, whose stem is MODE_CORNER, each
+# with its own key. The slow session of each mode also writes the mode's
+# constraints as they were read, so that the file needs no mode variable.
 mode_of   = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
+mode_sdc  = $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
 
-$(HANDOFF_REPORTS)/rimu_engine/%_summary.txt: $(ENGINE_DIR)/6_final.odb $(ENGINE_VIEW_FILES) $(ENGINE_SDC) \
-        $(ENGINE_FLOW) flow/handoff/reports.tcl
+REPORT_STEMS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(REPORT_CORNERS),$(mode)_$(corner)))
+REPORT_SUMMARIES := $(foreach level,$(HANDOFF_LEVELS),$(REPORT_STEMS:%=$(HANDOFF_REPORTS)/$(level)/%_summary.txt))
+
+# $(call report_settings,STEM,MACRO_LIBS)
+report_settings = $(PNR_VERSION) $(call cell_libs,$(call kit_corner,$(call corner_of,$(1)))) $(2) $(CELL_LEFS)
+
+# $(call mode_sdc_written,LEVEL,STEM) fails the slow session that wrote no
+# constraints, so that its summary is deleted with it.
+mode_sdc_written = $(if $(filter slow,$(call corner_of,$(2))),@test -s $(call mode_sdc,$(1),$(call mode_of,$(2))) \
+    || { echo "handoff: $@ written, but no $(call mode_sdc,$(1),$(call mode_of,$(2)))"; exit 1; })
+
+$(REPORT_STEMS:%=$(HANDOFF_WORK)/rimu_engine_%_reports.key): $(HANDOFF_WORK)/rimu_engine_%_reports.key: \
+        $(ENGINE_DIR)/6_final.odb $(ENGINE_VIEW_FILES) $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/handoff/reports.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(call report_settings,$*,$(MACRO_LIBS) $(MACRO_LEFS)))
+
+$(REPORT_STEMS:%=$(HANDOFF_REPORTS)/rimu_engine/%_summary.txt): $(HANDOFF_REPORTS)/rimu_engine/%_summary.txt: \
+        $(HANDOFF_WORK)/rimu_engine_%_reports.key
 	$(call handoff_run,flow/handoff/reports.tcl,rimu_engine_reports_$*,$(call ENGINE_LEVEL_ENV,$(call corner_of,$*)) \
 	    MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SDC_FILE=$(ENGINE_SDC) \
 	    SPEF_FILE=$(ENGINE_VIEWS)/rimu_engine_$(call corner_of,$*).spef REPORT_DIR=$(@D) \
-	    $(if $(filter slow,$(call corner_of,$*)),SDC_OUT=$(HANDOFF_ENGINE)/rimu_engine_$(call mode_of,$*).sdc))
+	    $(if $(filter slow,$(call corner_of,$*)),SDC_OUT=$(call mode_sdc,rimu_engine,$(call mode_of,$*))))
+	$(call mode_sdc_written,rimu_engine,$*)
 
-$(HANDOFF_REPORTS)/rimu_bpd/%_summary.txt: $(TOP_DIR)/6_final.odb $(TOP_VIEW_FILES) $(ENGINE_VIEW_FILES) $(TOP_SDC) \
-        $(TOP_FLOW) flow/handoff/reports.tcl
+$(REPORT_STEMS:%=$(HANDOFF_WORK)/rimu_bpd_%_reports.key): $(HANDOFF_WORK)/rimu_bpd_%_reports.key: \
+        $(TOP_DIR)/6_final.odb $(TOP_VIEW_FILES) $(ENGINE_VIEW_FILES) $(TOP_SDC) $(TOP_FLOW) $(LAYOUT_EXTRAS) \
+        flow/handoff/reports.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(call report_settings,$*,))
+
+$(REPORT_STEMS:%=$(HANDOFF_REPORTS)/rimu_bpd/%_summary.txt): $(HANDOFF_REPORTS)/rimu_bpd/%_summary.txt: \
+        $(HANDOFF_WORK)/rimu_bpd_%_reports.key
 	$(call handoff_run,flow/handoff/reports.tcl,rimu_bpd_reports_$*,$(call TOP_LEVEL_ENV,$(call corner_of,$*)) \
 	    MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) SDC_FILE=$(TOP_SDC) \
 	    SPEF_FILE=$(HANDOFF_TOP)/rimu_bpd_$(call corner_of,$*).spef REPORT_DIR=$(@D) \
-	    $(if $(filter slow,$(call corner_of,$*)),SDC_OUT=$(HANDOFF_TOP)/rimu_bpd_$(call mode_of,$*).sdc))
+	    $(if $(filter slow,$(call corner_of,$*)),SDC_OUT=$(call mode_sdc,rimu_bpd,$(call mode_of,$*))))
+	$(call mode_sdc_written,rimu_bpd,$*)
 
-mode_sdc = $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
+# Each mode's constraints come with its slow summary.
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+    $(eval $(call mode_sdc,$(level),$(mode)): $(HANDOFF_REPORTS)/$(level)/$(mode)_slow_summary.txt ;)))
 
-define mode_sdc_rule
-$(call mode_sdc,$(1),$(2)): $(HANDOFF_REPORTS)/$(1)/$(2)_slow_summary.txt
-	@test -s $$@ || { echo "handoff: $$< wrote no $$@"; exit 1; }
-endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc_rule,$(level),$(mode)))))
+$(HANDOFF_WORK)/summary.key: $(REPORT_SUMMARIES) FORCE
+	$(call write_key,$(filter-out FORCE,$^),)
 
-REPORT_SUMMARIES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-    $(foreach corner,$(REPORT_CORNERS),$(HANDOFF_REPORTS)/$(level)/$(mode)_$(corner)_summary.txt)))
-
-$(HANDOFF_REPORTS)/summary.txt: $(REPORT_SUMMARIES)
-	cat $^ > $@
+$(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_WORK)/summary.key
+	cat $(REPORT_SUMMARIES) > $@
 
 # --------------------------------------------------------------------------
 #  Manifest
