@@ -96,7 +96,8 @@ clean-%:
 # Full sign-off
 # --------------------------------------------------------------------------
 # Both levels are built to GDS, the engine and its views first, because the
-# top is laid out against the routed engine's views. Each level then gets
+# top is laid out against the routed engine's views, and then the hand-off
+# views and reports, which the hand-off checks read. Each level then gets
 # one whole sign-off run with its figures recorded, the engine first, since
 # the top's levels check reads the engine's run. The own checks come last,
 # on both final layouts. A failed build stops the target. A failed run or
@@ -119,6 +120,7 @@ signoff:
 	@mkdir -p $(BUILD)
 	@rm -f $(SIGNOFF_MISSES) $(CHECKS_SUMMARY)
 	$(MAKE) --no-print-directory TOP_ENGINE_VIEWS=$(ENGINE_VIEWS) gds-engine views-engine gds-top
+	$(MAKE) --no-print-directory TOP_ENGINE_VIEWS=$(ENGINE_VIEWS) handoff-views handoff-reports
 	$(SIGNOFF) run signoff/rimu_engine.toml -j $(SIGNOFF_JOBS) --record || true
 	@$(call signoff_verdict,$(BUILD)/signoff/rimu_engine/report.json) || echo rimu_engine >> $(SIGNOFF_MISSES)
 	$(SIGNOFF) run signoff/rimu_bpd.toml -j $(SIGNOFF_JOBS) --record || true

@@ -322,13 +322,18 @@ check-targets-fault: $(wildcard $(TARGETS_CASE)/*)
 #  All checks
 # --------------------------------------------------------------------------
 # One at a time, each with its planted fault. CHECKS_CI are quick enough
-# for every landing.
+# for every landing. The hand-off checks read the views of make handoff
+# and fail when those are missing. The model's fault case reads the flat
+# timing that check-handoff-model writes, so it comes after it.
 CHECKS := check-reset-x check-reset-x-fault \
           check-mbist-mutants check-mbist-mutants-fault \
           check-targets-engine check-targets-top check-targets-fault \
           check-scan-engine check-scan-top check-scan-fault \
           check-mbist-gates check-mbist-gates-fault \
-          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault
+          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault \
+          check-handoff-pins check-handoff-pins-fault \
+          check-handoff-sdc check-handoff-sdc-fault \
+          check-handoff-model check-handoff-model-fault
 CHECKS_CI := check-reset-x check-reset-x-fault check-mbist-mutants check-mbist-mutants-fault
 
 $(CHECKS): PNR_THREADS := $(CHECK_THREADS)
