@@ -210,7 +210,8 @@ check-handoff-pins-fault: $(PINS_CASE)/damage.awk $(PINS_CASE)/expected.txt
 # Each written mode SDC read back in a session without the mode variable,
 # against the final netlist.
 # $(call sdc_readback,LEVEL,MODE,SDC,LOG,NETLISTS,LIBS)
-sdc_readback = $(HANDOFF_ENV) DESIGN=$(1) MODE=$(2) SDC_FILE=$(3) LOG_FILE=$(4) NETLISTS="$(5)" LIB_FILES="$(6)" \
+sdc_readback = $(HANDOFF_ENV) DESIGN=$(1) MODE=$(2) SDC_FILE=$(3) PROJECT_SDC=constraints/$(1).sdc LOG_FILE=$(4) \
+    NETLISTS="$(5)" LIB_FILES="$(6)" \
     $(PNR_RUN) flow/handoff/sdc_readback.tcl
 SDC_LIBS_rimu_engine = $(call cell_libs,SS) $(MACRO_LIBS)
 SDC_LIBS_rimu_bpd    = $(call cell_libs,SS) $(HANDOFF_ENGINE)/rimu_engine_slow.lib
@@ -229,18 +230,23 @@ check-handoff-sdc:
 	        log=$(HANDOFF_CHECKS)/sdc_$${level}_$$mode.log; \
 	        $(call sdc_readback,$$level,$$mode,$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc,$$log,$(HANDOFF_DIR)/$$level/$$level.v,$$libs) \
 	            > $$log 2>&1 || failed=1; \
+	        grep -m 10 '^fault: ' $$log || true; \
 	        grep -E '^(PASS|FAIL)  ' $$log || { tail -5 $$log; failed=1; }; \
 	    done; \
 	done; \
 	exit $$failed
 
 # The case reads the committed constraints, which need the mode variable,
-# as if they were a written view.
-check-handoff-sdc-fault: $(SDC_CASE)/expected.txt
-	$(call require,$(HANDOFF_TOP)/rimu_bpd.v $(HANDOFF_ENGINE)/rimu_engine_slow.lib)
+# as if they were a written view, and then the top's func view with two
+# constraints taken out, which reads cleanly.
+check-handoff-sdc-fault: $(SDC_CASE)/expected.txt $(SDC_CASE)/damage.awk $(SDC_CASE)/expected_lost.txt
+	$(call require,$(HANDOFF_TOP)/rimu_bpd.v $(HANDOFF_ENGINE)/rimu_engine_slow.lib $(call mode_sdc,rimu_bpd,func))
 	@mkdir -p $(HANDOFF_CHECKS)
 	@bash scripts/expect_fault.sh $(SDC_CASE)/expected.txt $(HANDOFF_CHECKS)/sdc_fault.log \
 	    env $(call sdc_readback,rimu_bpd,func,$(TOP_SDC),$(HANDOFF_CHECKS)/sdc_fault_run.log,$(HANDOFF_TOP)/rimu_bpd.v,$(SDC_LIBS_rimu_bpd))
+	awk -f $(SDC_CASE)/damage.awk $(call mode_sdc,rimu_bpd,func) > $(HANDOFF_CHECKS)/sdc_lost.sdc
+	@bash scripts/expect_fault.sh $(SDC_CASE)/expected_lost.txt $(HANDOFF_CHECKS)/sdc_lost.log \
+	    env $(call sdc_readback,rimu_bpd,func,$(HANDOFF_CHECKS)/sdc_lost.sdc,$(HANDOFF_CHECKS)/sdc_lost_run.log,$(HANDOFF_TOP)/rimu_bpd.v,$(SDC_LIBS_rimu_bpd))
 
 # The top's model against flat timing of both netlists on the port paths,
 # at the slow and fast corners. The model may differ by 10 ps at a port,

@@ -2,10 +2,12 @@
 #  sdc_readback.tcl : a written mode SDC read back on its own
 # ==========================================================================
 
-set design $::env(DESIGN)
-set mode   $::env(MODE)
-set sdc    $::env(SDC_FILE)
-set again  [file rootname $::env(LOG_FILE)]_again.sdc
+set design  $::env(DESIGN)
+set mode    $::env(MODE)
+set sdc     $::env(SDC_FILE)
+set stem    [file rootname $::env(LOG_FILE)]
+set again   ${stem}_again.sdc
+set project ${stem}_project.sdc
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -23,26 +25,52 @@ proc commands_of {path} {
     lsearch -all -inline -not -regexp [split $text "\n"] {^\s*(#|$)}
 }
 
+# The constraints of a written SDC, one command a line, in a form that
+# compares between two files
+proc constraints_of {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    regsub -all {\\\n\s*} $text " " text
+    set constraints {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(#|$|current_design )} $line]} {
+            continue
+        }
+        regsub -all {\s-reference_pin \[get_pins \{[^\}]*\}\]} $line "" line
+        regsub -all {\s+} [string trim $line] " " line
+        lappend constraints $line
+    }
+    return $constraints
+}
+
+# Messages of one read, each warning or error a fault
+proc read_faults {prefix script} {
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $script} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    set faults {}
+    if {$failed} {
+        lappend faults "$prefix: $message"
+    }
+    foreach line [lsearch -all -inline -regexp [split $log "\n"] {(?i)warning|error}] {
+        lappend faults "$prefix with: $line"
+    }
+    return $faults
+}
+
 # --------------------------------------------------------------------------
 #  Read back
 # --------------------------------------------------------------------------
 # The session has no mode variable, so a file that still needs one fails
 # here. Any warning fails it too, as a name that matches nothing would.
 unset -nocomplain ::env(RIMU_MODE)
-set faults {}
-utl::redirectStringBegin
-set failed [catch {read_sdc $sdc} message]
-set log [utl::redirectStringEnd]
-puts -nonewline $log
-if {$failed} {
-    lappend faults "does not read: $message"
-}
-foreach line [lsearch -all -inline -regexp [split $log "\n"] {(?i)warning|error}] {
-    lappend faults "reads with: $line"
-}
+set faults [read_faults "does not read" {read_sdc -mode written $sdc}]
+set failed [llength $faults]
 
 # --------------------------------------------------------------------------
-#  Same constraints
+#  Same commands
 # --------------------------------------------------------------------------
 # Written again from this session, the file must give the same commands,
 # and those of its mode: the clk period and the test_mode value.
@@ -50,7 +78,7 @@ set period     [dict get {func 909 shift 10000 capture 909 mbist 909} $mode]
 set test_mode  [dict get {func 0 shift 1 capture 1 mbist 0} $mode]
 set commands   [commands_of $sdc]
 if {!$failed} {
-    write_sdc $again
+    write_sdc -mode written $again
     set rewritten [commands_of $again]
     if {$rewritten ne $commands} {
         set first [lsearch -exact -not [lmap a $commands b $rewritten {expr {$a eq $b}}] 1]
@@ -64,6 +92,60 @@ if {![llength [lsearch -all -regexp $commands "^set_case_analysis $test_mode \\\
     lappend faults "test_mode is not held at $test_mode"
 }
 
+# --------------------------------------------------------------------------
+#  Same constraints as the project's
+# --------------------------------------------------------------------------
+# The project constraints are read with the mode set into a mode of their
+# own, and both are written by the timer, so that every clock, port delay,
+# case value, exception, derate, drive and load compares as the timer holds
+# it. Two items are left out. The reference pin of a port delay is the
+# register nearest the mean arrival of the routed tree, which this session
+# has no parasitics to find. The written file's set_propagated_clock comes
+# from the report session, which propagates the clocks after reading the
+# constraints, as every stage from the clock tree on does.
+set left_out {set_propagated_clock}
+if {!$failed} {
+    set ::env(RIMU_MODE) $mode
+    set project_faults [read_faults "project constraints do not read" {read_sdc -mode project $::env(PROJECT_SDC)}]
+    unset ::env(RIMU_MODE)
+    if {[llength $project_faults]} {
+        set faults [concat $faults $project_faults]
+    } else {
+        write_sdc -mode project $project
+        set held {written {} project {}}
+        set kinds {}
+        foreach {side path} [list written $again project $project] {
+            foreach constraint [constraints_of $path] {
+                set kind [lindex [split $constraint " "] 0]
+                if {$kind ni $left_out} {
+                    dict set held $side $constraint $kind
+                    dict set kinds $kind 1
+                }
+            }
+        }
+        if {"create_clock" ni [dict values [dict get $held project]]} {
+            lappend faults "the project constraints, written by the timer, hold no clock"
+        }
+        foreach {from to word} {project written lost written project added} {
+            dict for {constraint kind} [dict get $held $from] {
+                if {![dict exists [dict get $held $to] $constraint]} {
+                    lappend faults "$word in writing: $constraint"
+                }
+            }
+        }
+        puts [format "%-24s %8s %8s" kind written project]
+        foreach kind [lsort [dict keys $kinds]] {
+            set counts [lmap side {written project} {
+                llength [lsearch -all -exact [dict values [dict get $held $side]] $kind]
+            }]
+            puts [format "%-24s %8d %8d" $kind {*}$counts]
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
+#  Verdict
+# --------------------------------------------------------------------------
 foreach fault $faults {
     puts "fault: $fault"
 }
