@@ -222,7 +222,9 @@ The other targets are listed in the following table.
 | `make gds-engine`, `make views-engine`, `make gds-top` | each level to GDS, and the engine's views |
 | `make signoff-engine` | the engine to GDS, then its whole sign-off run, not recorded |
 | `make coverage-engine`, `make coverage-top` | the coverage step of CI for one level, in `build/ci/` |
-| `make checks` | the project's own checks on each level's latest layout |
+| `make handoff` | both levels to GDS, then under `build/handoff/` the hand-off views of both levels, timing reports of every mode at SS and FF and a manifest of checksums, and the checks of the views |
+| `make pin-table` | the pin table of the Rimu-BPD Integration Notes (section 2), written from the top's hand-off abstract |
+| `make checks` | the project's own checks on each level's latest layout, and the checks of the hand-off views |
 | `python3 model/make_cases.py` | the decoder test cases in `tests/cases/` |
 | `python3 model/selftest.py` | the reference model's own checks |
 
