@@ -104,9 +104,34 @@ if {![llength [lsearch -all -regexp $commands "^set_case_analysis $test_mode \\\
 # from the report session, which propagates the clocks after reading the
 # constraints, as every stage from the clock tree on does.
 set left_out {set_propagated_clock}
+
+# Both files come from one writer, which could drop a kind of constraint
+# from both. Every constraint command that the project constraints run is
+# counted, and each kind must appear in what the timer writes.
+set traced {
+    create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_uncertainty
+    set_input_delay set_output_delay set_case_analysis set_false_path set_multicycle_path
+    set_max_delay set_min_delay set_disable_timing set_timing_derate set_driving_cell set_load
+    set_input_transition set_max_transition set_max_capacitance set_max_fanout
+}
+set ran {}
+proc count_run {command args} {
+    dict incr ::ran [lindex $command 0]
+}
+
 if {!$failed} {
     set ::env(RIMU_MODE) $mode
+    foreach command $traced {
+        if {[info commands $command] ne ""} {
+            trace add execution $command enter count_run
+        }
+    }
     set project_faults [read_faults "project constraints do not read" {read_sdc -mode project $::env(PROJECT_SDC)}]
+    foreach command $traced {
+        if {[info commands $command] ne ""} {
+            trace remove execution $command enter count_run
+        }
+    }
     unset ::env(RIMU_MODE)
     if {[llength $project_faults]} {
         set faults [concat $faults $project_faults]
@@ -123,8 +148,13 @@ if {!$failed} {
                 }
             }
         }
-        if {"create_clock" ni [dict values [dict get $held project]]} {
-            lappend faults "the project constraints, written by the timer, hold no clock"
+        dict for {kind count} $ran {
+            if {![dict exists $kinds $kind]} {
+                lappend faults "the project constraints ran $kind $count times, and the timer wrote none"
+            }
+        }
+        if {![dict size $ran]} {
+            lappend faults "no constraint command of the project constraints was counted"
         }
         foreach {from to word} {project written lost written project added} {
             dict for {constraint kind} [dict get $held $from] {
@@ -133,12 +163,12 @@ if {!$failed} {
                 }
             }
         }
-        puts [format "%-24s %8s %8s" kind written project]
+        puts [format "%-24s %8s %8s %8s" kind written project ran]
         foreach kind [lsort [dict keys $kinds]] {
             set counts [lmap side {written project} {
                 llength [lsearch -all -exact [dict values [dict get $held $side]] $kind]
             }]
-            puts [format "%-24s %8d %8d" $kind {*}$counts]
+            puts [format "%-24s %8d %8d %8s" $kind {*}$counts [expr {[dict exists $ran $kind] ? [dict get $ran $kind] : "--"}]]
         }
     }
 }
