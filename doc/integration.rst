@@ -117,6 +117,8 @@ in its constraints.
 
 ``make handoff`` runs the checks given in the following table after the
 views are written, each also on a planted fault, and fails when one fails.
+``make checks`` runs them too, and they fail there when the views have not
+been written.
 
 ===========================  ===================================================
 Check                        Test
@@ -128,6 +130,10 @@ Check                        Test
                              in a session without the mode variable, without a
                              warning, written again to the same commands, with
                              the mode's clk period and ``test_mode`` value.
+                             As the timer writes them, its constraints must
+                             equal those of the block's constraints read with
+                             the mode set, reference pins aside, and every kind
+                             of constraint that those run must be written.
 ``checks.handoff_model``     The top's model against flat timing of both
                              netlists at SS and FF, slack at every port within
                              its clock, within 10 ps.
