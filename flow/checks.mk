@@ -84,7 +84,10 @@ KIT_CELL_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t
 MACRO_MODELS    := $(MACROS:%=macros/%.v)
 CELL_MODELS     := $(CHECK_DIR)/cell_models.v
 
-$(CELL_MODELS): scripts/cell_models.py $(KIT_CELL_MODELS)
+$(CHECK_DIR)/cell_models.key: scripts/cell_models.py $(KIT_CELL_MODELS) FORCE
+	$(call write_key,$(filter-out FORCE,$^),)
+
+$(CELL_MODELS): $(CHECK_DIR)/cell_models.key
 	@mkdir -p $(@D)
 	python3 scripts/cell_models.py $@ $(KIT_CELL_MODELS)
 
@@ -408,14 +411,19 @@ check-targets-fault: $(wildcard $(TARGETS_CASE)/*)
 #  All checks
 # --------------------------------------------------------------------------
 # One at a time, each with its planted fault. CHECKS_CI are quick enough
-# for every landing.
+# for every landing. The hand-off checks read the views of make handoff
+# and fail when those are missing. The model's fault case reads the flat
+# timing that check-handoff-model writes, so it comes after it.
 CHECKS := check-reset-x check-reset-x-fault \
           check-mbist-mutants check-mbist-mutants-fault \
           check-targets-engine check-targets-top check-targets-fault \
           check-scan-engine check-scan-top check-scan-fault \
           check-fifo-capture check-fifo-capture-fault \
           check-mbist-gates check-mbist-gates-fault \
-          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault check-port-skew-fault
+          $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault check-port-skew-fault \
+          check-handoff-pins check-handoff-pins-fault \
+          check-handoff-sdc check-handoff-sdc-fault \
+          check-handoff-model check-handoff-model-fault
 CHECKS_CI := check-reset-x check-reset-x-fault check-mbist-mutants check-mbist-mutants-fault
 
 $(CHECKS): PNR_THREADS := $(CHECK_THREADS)
