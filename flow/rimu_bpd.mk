@@ -105,14 +105,14 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.key
 # --------------------------------------------------------------------------
 #  2. Floorplan and power grid
 # --------------------------------------------------------------------------
-$(TOP_DIR)/2_1_floorplan.key: $(TOP_DIR)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) $(TOP_SDC) $(TOP_FLOW) \
+$(TOP_DIR)/2_1_floorplan.key: $(TOP_DIR)/1_synth.v $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB) $(TOP_SDC) $(TOP_FLOW) $(LAYOUT_EXTRAS) \
         flow/$(TOP)/floorplan.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(call cell_libs,SS) $(CELL_LEFS))
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/2_1_floorplan.key
 	$(call top_stage,floorplan.tcl,2_1_floorplan)
 
-$(TOP_DIR)/2_2_pdn.key: $(TOP_DIR)/2_1_floorplan.odb $(TOP_FLOW) flow/$(TOP)/pdn.tcl FORCE
+$(TOP_DIR)/2_2_pdn.key: $(TOP_DIR)/2_1_floorplan.odb $(TOP_SDC) $(TOP_FLOW) $(LAYOUT_EXTRAS) flow/$(TOP)/pdn.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION))
 
 $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/2_2_pdn.def &: $(TOP_DIR)/2_2_pdn.key
@@ -121,13 +121,14 @@ $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/2_2_pdn.def &: $(TOP_DIR)/2_2_pdn.key
 # --------------------------------------------------------------------------
 #  3. Placement
 # --------------------------------------------------------------------------
-$(TOP_DIR)/3_1_gplace.key: $(TOP_DIR)/2_2_pdn.odb $(TOP_FLOW) flow/$(TOP)/place.tcl flow/$(TOP)/scan_chains.tcl FORCE
+$(TOP_DIR)/3_1_gplace.key: $(TOP_DIR)/2_2_pdn.odb $(TOP_SDC) $(TOP_ENGINE_LIB) $(TOP_FLOW) $(LAYOUT_EXTRAS) \
+        flow/$(TOP)/place.tcl flow/$(TOP)/scan_chains.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(TOP_LAYOUT_DONT_USE))
 
 $(TOP_DIR)/3_1_gplace.odb: $(TOP_DIR)/3_1_gplace.key
 	$(call top_stage,place.tcl,3_1_gplace,PLACE_STEP=global DONT_USE='$(TOP_LAYOUT_DONT_USE)')
 
-$(TOP_DIR)/3_place.key: $(TOP_DIR)/3_1_gplace.odb $(TOP_FLOW) flow/$(TOP)/place.tcl FORCE
+$(TOP_DIR)/3_place.key: $(TOP_DIR)/3_1_gplace.odb $(TOP_SDC) $(TOP_ENGINE_LIB) $(TOP_FLOW) $(LAYOUT_EXTRAS) flow/$(TOP)/place.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(PNR_VERSION) $(TOP_LAYOUT_DONT_USE))
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/3_place.key

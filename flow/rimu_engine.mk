@@ -74,13 +74,13 @@ $(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/1_synth.key
 # --------------------------------------------------------------------------
 # 2. Floorplan and power grid
 # --------------------------------------------------------------------------
-$(ENGINE_DIR)/2_1_floorplan.key: $(ENGINE_DIR)/1_synth.v $(ENGINE_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/floorplan.tcl FORCE
+$(ENGINE_DIR)/2_1_floorplan.key: $(ENGINE_DIR)/1_synth.v $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/floorplan.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/2_1_floorplan.odb: $(ENGINE_DIR)/2_1_floorplan.key
 	$(call engine_stage,floorplan.tcl,2_1_floorplan)
 
-$(ENGINE_DIR)/2_2_pdn.key: $(ENGINE_DIR)/2_1_floorplan.odb $(ENGINE_FLOW) flow/$(ENGINE)/pdn.tcl FORCE
+$(ENGINE_DIR)/2_2_pdn.key: $(ENGINE_DIR)/2_1_floorplan.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/pdn.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/2_2_pdn.key
@@ -89,13 +89,13 @@ $(ENGINE_DIR)/2_2_pdn.odb: $(ENGINE_DIR)/2_2_pdn.key
 # --------------------------------------------------------------------------
 # 3. Placement
 # --------------------------------------------------------------------------
-$(ENGINE_DIR)/3_1_gplace.key: $(ENGINE_DIR)/2_2_pdn.odb $(ENGINE_FLOW) flow/$(ENGINE)/place.tcl FORCE
+$(ENGINE_DIR)/3_1_gplace.key: $(ENGINE_DIR)/2_2_pdn.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/place.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/3_1_gplace.odb: $(ENGINE_DIR)/3_1_gplace.key
 	$(call engine_stage,place.tcl,3_1_gplace,PLACE_STEP=global)
 
-$(ENGINE_DIR)/3_place.key: $(ENGINE_DIR)/3_1_gplace.odb $(ENGINE_FLOW) flow/$(ENGINE)/place.tcl FORCE
+$(ENGINE_DIR)/3_place.key: $(ENGINE_DIR)/3_1_gplace.odb $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/$(ENGINE)/place.tcl FORCE
 	$(call write_key,$(filter-out FORCE,$^),$(ENGINE_LAYOUT_SETTINGS))
 
 $(ENGINE_DIR)/3_place.odb $(ENGINE_DIR)/3_place.def &: $(ENGINE_DIR)/3_place.key
@@ -236,7 +236,10 @@ signoff-engine: $(ENGINE_DIR)/6_final.def $(ENGINE_DIR)/6_final.gds
 # Targets
 # --------------------------------------------------------------------------
 # Drop map of each rail on the routed engine, in the open tool's window
-$(ENGINE_DIR)/reports/6_final_ir_VDD.png: $(ENGINE_DIR)/6_final.def $(ENGINE_FLOW) flow/$(ENGINE)/ir_map.tcl
+$(ENGINE_DIR)/6_final_ir.key: $(ENGINE_DIR)/6_final.def $(ENGINE_SDC) $(ENGINE_FLOW) flow/$(ENGINE)/ir_map.tcl FORCE
+	$(call write_key,$(filter-out FORCE,$^),$(VIEWER_VERSION) $(TT_LIBS) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(ENGINE_DIR)/reports/6_final_ir_VDD.png: $(ENGINE_DIR)/6_final_ir.key
 	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
 	$(ENGINE_ENV) LIB_FILES='$(TT_LIBS)' $(IR_MAP_RUN) flow/$(ENGINE)/ir_map.tcl > $(ENGINE_DIR)/logs/6_final_ir_map.log 2>&1 \
 	    || { tail -30 $(ENGINE_DIR)/logs/6_final_ir_map.log; exit 1; }
