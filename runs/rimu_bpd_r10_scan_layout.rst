@@ -87,6 +87,13 @@ overflow or router violations. The top's own share stays above 4%, as
 section 10.2 of the specification derives: its 48 crossings take
 7.71 mm of the 15.70 mm of scan-only nets.
 
+The project's scan checks passed on both trial layouts: shift through
+every chain with each chain's output after exactly its length, and capture
+with scan_en low (engine 3 chains of 2,413 to 2,414 flops; top 24 chains
+of 2,540 to 2,542 flops, 115,840 engine and 5,896 top captures, 0 faults).
+The target check's planted faults, with the engine's result given twice its
+scan wire, failed as expected (whole block 7.260%).
+
 4. Not checked
 ==============
 
