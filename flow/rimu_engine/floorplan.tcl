@@ -61,7 +61,11 @@ if {$width > $max_aspect * $height} {
 # then fall at the same place between two strap pairs, clear of the straps.
 set width  [expr {round($width / $m5_pitch) * $m5_pitch}]
 set height [flow::snap [expr {max($core_area / $width, $post_column + 2 * $halo_other_side)}] $row_height]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
+          $cell_area $macro_area $width $height [expr {100 * $target_utilization}]]
+lassign $frozen_core width height
+puts [format "floorplan: frozen core %.2f x %.2f um, %.1f%% of it taken by cells, taps and macros" \
+          $width $height [expr {100 * ($cell_area + $macro_area + $tap_area) / ($width * $height)}]]
 
 set core_lx $core_margin
 set core_ly $core_margin

@@ -15,6 +15,10 @@ set target_utilization 0.46
 set max_aspect         1.5
 set core_margin        1.08
 
+# The outline was frozen at RTL freeze (run r16, 46% at floorplan), and
+# later syntheses keep it: core width and height in um.
+set frozen_core {153.90 151.47}
+
 set site_width  0.054
 set row_height  0.270
 
