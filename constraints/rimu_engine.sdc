@@ -73,20 +73,21 @@ set_load 10 [all_outputs]
 #   170 um of M4/M5 in four repeated
 #   segments, with wire resistance       200
 #   5% late derate on the above           15
-#   skew, top against engine registers    65
+#   skew, top against engine registers    85
 #   margin for detours round a macro      25
 #   -----------------------------------------
-#   input delay                          395
+#   input delay                          415
 #
 # The skew is that of a boundary path as timed, late launch against early
 # capture with the common-path credit. Both derates fall on the engine's own
 # tree and on the top's tree below its branch to the engines, about 660 ps
 # at SS, so the skew stays over 30 ps even where the port registers of both
-# levels have equal mean arrivals (56.4 ps in top run r9).
+# levels have equal mean arrivals (56.4 ps in top run r9, 73.9 ps in the
+# integration trial r11, whose mean arrivals were 8 ps apart).
 #
 # On the way out the top needs the same wire, its register's setup time
-# (about 10) and the skew, so the output delay is also 395. The engine keeps
-# 909 - 27 - 395 = 487 ps for the pin-side half of either path, which its
+# (about 10) and the skew, so the output delay is also 415. The engine keeps
+# 909 - 27 - 415 = 467 ps for the pin-side half of either path, which its
 # boundary register uses about 100 ps of.
 #
 # The minimum delays are 0 so that hold at the boundary registers holds for
@@ -101,9 +102,9 @@ set functional_inputs [get_ports {rst_n slot_start rep_valid rep_index* rep_data
 set functional_outputs [get_ports {res_valid res_ok res_weight* res_unsat*
                                    cand_valid cand_last cand_data*}]
 
-set_input_delay  {*}$outside -max 395 $functional_inputs
+set_input_delay  {*}$outside -max 415 $functional_inputs
 set_input_delay  {*}$outside -min 0   $functional_inputs
-set_output_delay {*}$outside -max 395 $functional_outputs
+set_output_delay {*}$outside -max 415 $functional_outputs
 set_output_delay {*}$outside -min 0   $functional_outputs
 
 # --------------------------------------------------------------------------

@@ -665,12 +665,12 @@ Share of a boundary path                    Delay
 Top register, clock to output               90 ps
 170 um of M4 and M5 in four segments        200 ps
 5% late derate on the above                 15 ps
-Skew, top against engine port registers     65 ps
+Skew, top against engine port registers     85 ps
 Margin for detours round a macro            25 ps
-Input and output delay of the engine        395 ps
+Input and output delay of the engine        415 ps
 ==========================================  ========
 
-The engine keeps 909 - 27 - 395 = 487 ps for its side of either path, of
+The engine keeps 909 - 27 - 415 = 467 ps for its side of either path, of
 which its boundary register uses about 100 ps. The minimum delays are 0, so
 that hold at the engine's port registers holds for a top register clocked
 up to the whole skew allowance late.
@@ -689,16 +689,21 @@ branch to the engines is common to both registers of a boundary path, about
 105 ps at SS. Below that branch about 330 ps of clock path lead to each of
 the two registers, the engine's own tree of about 200 ps included, and the
 two derates charge about 6% of these 660 ps. The port registers of each
-level also spread over about 15 ps. With the mean arrivals of both levels equal, top
-run r9 measured the skews in the following table. The allowance of 65 ps is
-the worst of them with about 15% margin.
+level also spread over about 15 ps, and the worst path of a direction pairs
+a late register of one level with an early one of the other. Top run r9
+(engine r16) and the integration trial r11 (engine r19, top at six threads)
+measured the skews in the following table. In r11 the engines' port
+registers were clocked 8.2 ps after the top's at SS and 17.0 ps after at FF.
+The allowance of 85 ps is the worst of them with about 15% margin.
 
-=============  ===============  ===============
-Corner         Top to engine    Engine to top
-=============  ===============  ===============
-SS             56.4 ps          44.9 ps
-FF             25.5 ps          36.0 ps
-=============  ===============  ===============
+=============  ===========  ===============  ===============
+Corner         Run          Top to engine    Engine to top
+=============  ===========  ===============  ===============
+SS             r9           56.4 ps          44.9 ps
+SS             r11          44.9 ps          73.9 ps
+FF             r9           25.5 ps          36.0 ps
+FF             r11          17.6 ps          59.3 ps
+=============  ===========  ===============  ===============
 
 A register stands right before and right after every macro. A macro read
 takes 218 ps, or 240 ps with the 10% derate that a typical-only macro model

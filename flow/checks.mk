@@ -318,7 +318,7 @@ FLAT_PARASITICS := $(if $(filter place,$(ENGINE_CHECK_STAGE) $(TOP_CHECK_STAGE))
 
 # Port registers of the engines and the top may differ in clock arrival by
 # the skew that the engine's port budgets allow, common-path credit taken.
-PORT_SKEW_LIMIT_PS := 65
+PORT_SKEW_LIMIT_PS := 85
 
 # $(call flat_timing,MODE,ENGINE_SPEF_SLOW,ENGINE_SPEF_FAST,CLOCKS,REPORTS[,TOP_SPEF])
 flat_timing = LIB_FILES='$(SS_LIBS)' FAST_LIB_FILES='$(FF_LIBS)' \

@@ -61,8 +61,8 @@ load_ff    = 10
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.395]
-output_ns = [0.0, 0.395]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
