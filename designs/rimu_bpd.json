@@ -24,6 +24,7 @@
                  "+test=registers",
                  "+test=reset_all +seed=1",
                  "+test=reset_sweep",
+                 "+test=read_cut",
                  "+test=mbist",
                  "+test=mbist +fault_engine=u_engine_5 +fault_macro=u_msg_1",
                  "+test=mbist +fault_engine=u_engine_2 +fault_macro=u_post_3 +fault_kind=write_disturb",

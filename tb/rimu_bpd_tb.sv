@@ -200,7 +200,7 @@ module rimu_bpd_tb;
         ring_period_ns = 10.0;
         tck_period_ns  = 40.0;
       end
-      "reset_sweep": begin
+      "reset_sweep", "read_cut": begin
         ring_period_ns = 1.0;
         tck_period_ns  = 5.0;
       end
@@ -366,6 +366,11 @@ module rimu_bpd_tb;
   task automatic assert_core_reset();
     @(posedge clk);
     #(clk_period_ns * 0.2);
+    drop_core_reset();
+  endtask
+
+  // The pin falls at once, for a caller that has placed it in the clk cycle
+  task automatic drop_core_reset();
     rst_n = 1'b0;
     ready_forbidden = 1'b1;
     u_syndrome.core_reset();
@@ -1505,6 +1510,39 @@ module rimu_bpd_tb;
     end
   endtask
 
+  // rst_n clears the BIST result. DONE reaches the TAP through a two-stage
+  // synchronizer, so a capture on the next two tck edges can still show it,
+  // and FAIL must read 0 there. The pin falls just after the edge that
+  // enters Capture-DR, so the clk domain is in reset before the capture.
+  task automatic check_result_reset();
+    logic [127:0] captured;
+    logic [95:0]  status;
+
+    u_tap.load_ir(IR_MBIST_CTRL);
+    fork
+      u_tap.shift_dr(4, 128'h0, captured);
+      begin
+        @(negedge tck);
+        repeat (2) @(posedge tck);
+        #(clk_period_ns * 0.2);
+        drop_core_reset();
+      end
+    join
+    if (!captured[1])
+      fail($sformatf("MBIST_CTRL %04b: the capture after rst_n fell missed the DONE synchronizer's delay", captured[3:0]));
+    if (captured[2] !== 1'b0)
+      fail($sformatf("MBIST_CTRL %04b in the first capture after rst_n: FAIL still set", captured[3:0]));
+    hold_reset(63, 4, 0);
+    release_core_reset();
+
+    u_tap.shift_dr(4, 128'h0, captured);
+    if (captured[3:0] !== 4'b0000)
+      fail($sformatf("MBIST_CTRL %04b after rst_n, expected all clear", captured[3:0]));
+    bist_status(status);
+    if (status !== 96'h0)
+      fail($sformatf("TAP STATUS %024h after rst_n, expected all zero", status));
+  endtask
+
   // A failing program, March C- after it, a passing program other than
   // March C-, and ENABLE refused until CONFIGURED is set. With a fault
   // plusarg only that macro fails, and a program that writes and reads ones
@@ -1582,6 +1620,7 @@ module rimu_bpd_tb;
       load_program(march_bits);
       bist_run(1'b1, fault_bits, march_operations(march_bits), cycles_taken);
       note($sformatf("program with a gap, of %0d operations took %0d cycles", march_operations(march_bits), cycles_taken));
+      check_result_reset();
     end
   endtask
 
@@ -1809,6 +1848,8 @@ module rimu_bpd_tb;
       clear_sticky(32'h0);
     end
 
+    check_start_refused();
+
     // A clean run after the resets. Its checks do not rest on the ring and
     // TAP rates, so those clocks run fast from here.
     ring_period_ns = 1.0;
@@ -1817,6 +1858,45 @@ module rimu_bpd_tb;
     if (cycles_taken > MBIST_LIMIT)
       fail($sformatf("March C- after all resets took %0d cycles", cycles_taken));
     $display("FIGURE mbist_cycles %0d", cycles_taken);
+  endtask
+
+  // At the nominal clocks the handshake of a START has ended by the update
+  // of the next scan, so a second START there is refused during the run,
+  // and the scan after it captures REFUSED beside BUSY. REFUSED stays set
+  // after the run, until a START is taken.
+  task automatic check_start_refused();
+    logic [127:0] captured;
+    logic [3:0]   control;
+    logic [95:0]  status;
+
+    u_tap.load_ir(IR_MBIST_CTRL);
+    start_scan_begin = $realtime;
+    u_tap.shift_dr(4, 128'h1, captured);
+    start_scan_end   = $realtime;
+    poll_before_done = -1.0;
+    ready_forbidden = 1'b1;
+    u_corrections.quiet = 1'b1;
+    forget_memories();
+    u_tap.shift_dr(4, 128'h1, captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("MBIST_CTRL %04b after a taken START, expected BUSY alone", captured[3:0]));
+    u_tap.shift_dr(4, 128'h0, captured);
+    if (captured[3:0] !== 4'b1001)
+      fail($sformatf("MBIST_CTRL %04b after a START during the run, expected REFUSED and BUSY", captured[3:0]));
+    expect_bist_refused = 1'b1;
+
+    bist_wait(control);
+    ready_forbidden = 1'b0;
+    u_corrections.quiet = 1'b0;
+    if (control !== 4'b1010)
+      fail($sformatf("MBIST_CTRL %04b at the end of the run, expected REFUSED and DONE", control));
+    bist_status(status);
+    if (status[66:64] !== 3'b101 || status[63:0] !== 64'h0)
+      fail($sformatf("TAP STATUS DONE %0b BUSY %0b REFUSED %0b, fail bits %016h after a refused START",
+                     status[64], status[65], status[66], status[63:0]));
+    check_bist_time(int'(status[95:80]));
+    check_sticky("after a START refused during a BIST run");
+    clear_sticky(32'h0);
   endtask
 
   // A WRITE whose handshake into the core is cut by a reset that starts in
@@ -1895,6 +1975,108 @@ module rimu_bpd_tb;
     u_ring.expect_read(REG_STATUS, 32'h1, 32'h7F, "STATUS after CLEAR in the sweep");
   endtask
 
+  // A READ of ID with rst_n starting in each clk cycle across the frame and
+  // its handshake. A taken READ that the core had not answered when the
+  // reset began is answered after it as lost: FETCH returns 0xDEADDEAD with
+  // DATA, and RING_LOST is set. The core cannot have answered a READ that
+  // the node took at an edge after rst_n fell.
+  int      read_whole   = 0;
+  int      read_refused = 0;
+  int      read_lost    = 0;
+  realtime last_byte_edge  = 0.0;
+  realtime core_reset_fall = 0.0;
+
+  always @(posedge ring_clk)
+    if (ring_in_valid)
+      last_byte_edge = $realtime;
+
+  always @(negedge rst_n)
+    core_reset_fall = $realtime;
+
+  task automatic sweep_read(input int offset, inout logic [31:0] buffer_word);
+    logic [63:0] returned;
+    logic        complete;
+    logic [31:0] word;
+    logic [7:0]  status;
+    logic [31:0] core_status;
+    longint      start_cycle;
+    realtime     take_edge;
+
+    ring_lost_allowed = 1'b1;
+    fork
+      u_ring.frame(4'h2, 4'h0, REG_ID, 32'h0, 8'h00, returned, complete);
+      begin
+        wait (ring_in_valid);
+        start_cycle = cycle;
+        while (cycle < start_cycle + offset)
+          @(posedge clk);
+        core_reset_pulse(64, 4);
+      end
+    join
+    take_edge = last_byte_edge;
+    repeat (4) @(posedge ring_clk);
+
+    status = 8'h08;
+    for (int poll = 0; poll < 20 && status == 8'h08; poll++)
+      u_ring.fetch_once(word, status);
+    u_ring.read(REG_STATUS, core_status);
+
+    if (!complete) begin
+      fail($sformatf("READ with rst_n at offset %0d: frame not forwarded whole", offset));
+    end else if (returned[7:0] == 8'h02) begin
+      read_refused++;
+      if (status != 8'h04 || word != buffer_word)
+        fail($sformatf("rst_n at offset %0d: FETCH after a REFUSED READ gave %08h status %02h, expected %08h with DATA",
+                       offset, word, status, buffer_word));
+      if (core_status[ST_RING_LOST])
+        fail($sformatf("rst_n at offset %0d: RING_LOST set after a REFUSED READ", offset));
+    end else if (returned[7:0] != 8'h01) begin
+      fail($sformatf("rst_n at offset %0d: READ status %02h", offset, returned[7:0]));
+    end else if (status != 8'h04) begin
+      fail($sformatf("rst_n at offset %0d: FETCH after a taken READ gave status %02h, expected DATA", offset, status));
+    end else if (word == REFUSED_READ) begin
+      read_lost++;
+      if (!core_status[ST_RING_LOST])
+        fail($sformatf("rst_n at offset %0d: READ answered as lost without RING_LOST", offset));
+    end else if (word == ID_VALUE) begin
+      read_whole++;
+      if (core_reset_fall < take_edge)
+        fail($sformatf("rst_n at offset %0d fell before the node took the READ, which still returned ID", offset));
+      if (core_status[ST_RING_LOST])
+        fail($sformatf("rst_n at offset %0d: RING_LOST set after a READ that completed", offset));
+    end else begin
+      fail($sformatf("rst_n at offset %0d: FETCH after a taken READ gave %08h, neither ID nor %08h",
+                     offset, word, REFUSED_READ));
+    end
+
+    clear_sticky(32'h0);
+    u_ring.read(REG_STATUS, buffer_word);
+    if ((buffer_word & 32'h7F) != 32'h1)
+      fail($sformatf("STATUS %08h after CLEAR in the READ sweep", buffer_word));
+  endtask
+
+  // The phase between ring_clk and clk moves by about a tenth of a clk
+  // cycle every ring_clk cycle, so each round waits two ring_clk cycles more
+  // to meet the handshake at another phase. Cycles 4 to 15 reach from a
+  // READ refused in reset to one that completes before it.
+  task automatic test_read_cut();
+    logic [31:0] buffer_word;
+
+    u_ring.read(REG_STATUS, buffer_word);
+    for (int round = 0; round < 6; round++) begin
+      for (int offset = 4; offset < 16; offset++) begin
+        u_ring.idle(2 * round);
+        sweep_read(offset, buffer_word);
+      end
+    end
+    note($sformatf("READ with rst_n at clk cycles 4 to 15 of the frame in 6 phases: %0d completed, %0d refused, %0d answered as lost",
+                   read_whole, read_refused, read_lost));
+    if (read_lost == 0)
+      fail("READ sweep: no taken READ was cut by rst_n");
+    if (read_whole == 0 || read_refused == 0)
+      fail("READ sweep: the sweep did not reach from inside the reset to past the handshake");
+  endtask
+
   task automatic test_reset_sweep();
     logic [31:0] value_now;
     string       names [3];
@@ -1926,6 +2108,7 @@ module rimu_bpd_tb;
       if (kind == 0 && sweep_refused == 0)
         fail($sformatf("%s sweep: no WRITE was refused, so the sweep did not start inside the reset", names[kind]));
     end
+
   endtask
 
   // ==========================================================================
@@ -2020,6 +2203,7 @@ module rimu_bpd_tb;
       "registers":   test_registers();
       "reset_all":   test_reset_all();
       "reset_sweep": test_reset_sweep();
+      "read_cut":    test_read_cut();
       "mbist":       test_mbist();
       "test_mode":   test_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
