@@ -140,3 +140,64 @@ $(EQUIV_TOP)/synthesized.pass: $(EQUIV_TOP)/synthesized.yaml $(EQUIV_TOP_IN)/syn
 
 .PHONY: equiv-top
 equiv-top: $(EQUIV_TOP)/synthesized.pass
+
+# --------------------------------------------------------------------------
+#  Mutants proved against the RTL
+# --------------------------------------------------------------------------
+# A mutant that no input at the ports can show is proved instead. The
+# mutated module is synthesized with its stages and checked against the
+# reference of the unmutated RTL, and then against the reference of the
+# mutated RTL, which shows that the netlist is the mutant's. A case whose
+# verdict is "different" holds a mutant that the ports do show, and its
+# first check must end not equivalent.
+MUTANT_CASES_DIR := tests/cases/mutant_equiv
+MUTANT_CASES     := $(patsubst $(MUTANT_CASES_DIR)/%/rtl.patch,%,$(wildcard $(MUTANT_CASES_DIR)/*/rtl.patch))
+EQUIV_MUTANTS    := $(EQUIV_DIR)/mutants
+MUTANT_RTL       := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+
+mutant_field = $(shell awk '$$1 == "$(2)" { print $$2 }' $(MUTANT_CASES_DIR)/$(1)/case.txt)
+
+$(EQUIV_MUTANTS)/%/verdict: $(MUTANT_CASES_DIR)/%/rtl.patch $(MUTANT_CASES_DIR)/%/case.txt \
+        $(MUTANT_RTL) tools/synth_stages.tcl $(EQUIV_JOB_TEMPLATE)
+	@rm -rf $(EQUIV_MUTANTS)/$* && mkdir -p $(EQUIV_MUTANTS)/$*/reports
+	@cp -r rtl $(EQUIV_MUTANTS)/$*/
+	@patch -s -d $(EQUIV_MUTANTS)/$* -p1 < $<
+	@echo "mutant $*: $(EQUIV_MUTANTS)/$*"
+
+	@# Mutated netlist with its stages, one copy for each check
+	@DESIGN=$(call mutant_field,$*,top) REPORT_DIR=$(EQUIV_MUTANTS)/$*/reports \
+	    NETLIST=$(EQUIV_MUTANTS)/$*/mutant.v STAGES_DIR=$(EQUIV_MUTANTS)/$*/stages \
+	    SDC_FILE=$(MUTANT_CASES_DIR)/$(call mutant_field,$*,sdc) SDC_HELPER_DIR=/opt/signoff RIMU_MODE=func \
+	    TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' RC_FILE=$(RC_FILE) \
+	    LIB_FILES='$(call cell_libs,SS)' DONT_USE='$(TOP_DONT_USE)' THREADS=$(EQUIV_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    RTL_FILES='$(MUTANT_RTL:%=$(EQUIV_MUTANTS)/$*/%)' RTL_INCLUDE='' \
+	    $(SYNTH_STAGES_RUN) > $(EQUIV_MUTANTS)/$*/synth.log 2>&1 \
+	    || { tail -30 $(EQUIV_MUTANTS)/$*/synth.log; exit 1; }
+	@for check in original mutated; do \
+	    mkdir -p $(EQUIV_MUTANTS)/$*/$$check/in && \
+	    cp $(EQUIV_MUTANTS)/$*/mutant.v $(EQUIV_MUTANTS)/$*/$$check/in/ && \
+	    cp -r $(EQUIV_MUTANTS)/$*/stages $(EQUIV_MUTANTS)/$*/$$check/in/ || exit 1; \
+	done
+
+	@# References of the unmutated and the mutated RTL
+	@$(call equiv_reference,$(call mutant_field,$*,top),$(call cell_libs,SS),,,$(EQUIV_MUTANTS)/$*/original/in/ref.v,$(MUTANT_RTL)) \
+	    > $(EQUIV_MUTANTS)/$*/original/ref.log 2>&1 || { tail -30 $(EQUIV_MUTANTS)/$*/original/ref.log; exit 1; }
+	@$(call equiv_reference,$(call mutant_field,$*,top),$(call cell_libs,SS),,,$(EQUIV_MUTANTS)/$*/mutated/in/ref.v,$(MUTANT_RTL:%=$(EQUIV_MUTANTS)/$*/%)) \
+	    > $(EQUIV_MUTANTS)/$*/mutated/ref.log 2>&1 || { tail -30 $(EQUIV_MUTANTS)/$*/mutated/ref.log; exit 1; }
+
+	@# Checks and verdict
+	@for check in original mutated; do \
+	    $(call equiv_job,$(EQUIV_MUTANTS)/$*/$$check/check.yaml,check,$(call mutant_field,$*,top),mutant.v,$(call cell_libs,SS),$(call mutant_field,$*,clocks),) || exit 1; \
+	    status=0; ( $(call equiv_run,$(EQUIV_MUTANTS)/$*/$$check,check) ) > $(EQUIV_MUTANTS)/$*/$$check/check.out 2>&1 || status=$$?; \
+	    echo "$$check $$status" >> $(EQUIV_MUTANTS)/$*/status.txt; \
+	    printf '%-9s ' $$check; $(call equiv_summary,$(EQUIV_MUTANTS)/$*/$$check,check) || tail -5 $(EQUIV_MUTANTS)/$*/$$check/check.out; \
+	done
+	@expected=$(if $(filter different,$(call mutant_field,$*,verdict)),$(EQUIV_DIFFERENT),$(EQUIV_EQUAL)); \
+	grep -qx "original $$expected" $(EQUIV_MUTANTS)/$*/status.txt \
+	    || { echo "mutant $*: against the unmutated RTL, expected exit $$expected"; exit 1; }; \
+	grep -qx "mutated $(EQUIV_EQUAL)" $(EQUIV_MUTANTS)/$*/status.txt \
+	    || { echo "mutant $*: the netlist is not proved to be the mutant's"; exit 1; }
+	@cp $(EQUIV_MUTANTS)/$*/status.txt $@
+
+.PHONY: equiv-mutants
+equiv-mutants: $(MUTANT_CASES:%=$(EQUIV_MUTANTS)/%/verdict)
