@@ -2057,19 +2057,19 @@ module rimu_bpd_tb;
 
   // The phase between ring_clk and clk moves by about a tenth of a clk
   // cycle every ring_clk cycle, so each round waits two ring_clk cycles more
-  // to meet the handshake at another phase. Cycles 4 to 15 reach from a
+  // to meet the handshake at another phase. Cycles 2 to 15 reach from a
   // READ refused in reset to one that completes before it.
   task automatic test_read_cut();
     logic [31:0] buffer_word;
 
     u_ring.read(REG_STATUS, buffer_word);
     for (int round = 0; round < 6; round++) begin
-      for (int offset = 4; offset < 16; offset++) begin
+      for (int offset = 2; offset < 16; offset++) begin
         u_ring.idle(2 * round);
         sweep_read(offset, buffer_word);
       end
     end
-    note($sformatf("READ with rst_n at clk cycles 4 to 15 of the frame in 6 phases: %0d completed, %0d refused, %0d answered as lost",
+    note($sformatf("READ with rst_n at clk cycles 2 to 15 of the frame in 6 phases: %0d completed, %0d refused, %0d answered as lost",
                    read_whole, read_refused, read_lost));
     if (read_lost == 0)
       fail("READ sweep: no taken READ was cut by rst_n");
