@@ -218,9 +218,11 @@ module rimu_config_master (
         end
     end
 
-    // Held while the ring node collects it
+    // Held while the ring node collects it. A read acknowledged just before
+    // a core reset is still being collected during the reset, so the word
+    // for a request that the reset cut is loaded only once the reset ends.
     always_ff @(posedge clk) begin
-        if (state == M_IDLE && fresh && request_seen) begin
+        if (rst_n && state == M_IDLE && fresh && request_seen) begin
             read_value <= REFUSED_DATA;
         end else if (state == M_WAIT && wait_count == '0 && (for_bist || !write)) begin
             read_value <= read_return;
