@@ -29,12 +29,20 @@ proc is_physical {master} {
 #  Threshold mix
 # --------------------------------------------------------------------------
 # Cells are the standard cells that carry logic, as the layout stages count
-# them: taps, fill, decap and macros stay out.
+# them: taps, fill, decap and macros stay out, and spare cells are counted
+# apart.
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical [$master getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
         continue
     }
     incr cells
@@ -46,6 +54,7 @@ if {!$cells} {
     error "check_targets: no standard cell in $::env(DEF_FILE)"
 }
 set share [expr {100.0 * $slvt / $cells}]
+puts [format "cells: %d without spares, %d spare cells of %.2f um2" $cells $spares $spare_area]
 item slvt [expr {$share <= 32.0}] [format "%.1f%% SLVT (%d of %d cells), at most 32%%" $share $slvt $cells]
 
 # --------------------------------------------------------------------------

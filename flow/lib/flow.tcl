@@ -1034,17 +1034,180 @@ proc flow::build_enable_tree {net_name buffer_master max_loads max_wire} {
 }
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Every island takes the level's kit of spare cells beside the placed cells
+# that it serves, for metal-only changes later. An island of several parts
+# splits its cells west to east into parts of equal count, one kit a part.
+# Inputs are tied in the island, NAND inputs high and all others low, and
+# outputs stay open. The flop's clock pin goes on the clock net of most of
+# the island's flops: with a tied clock the flop is an unclocked register,
+# which fails check_setup in the flow and at sign-off.
+set flow::spare_prefix spare_
+
+proc flow::island_cells {prefixes} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc flow::island_clock {cells} {
+    set counts [dict create]
+    foreach inst $cells {
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne "NULL"} {
+                dict incr counts [$net getName]
+            }
+        }
+    }
+    if {![dict size $counts]} {
+        return ""
+    }
+    lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0
+}
+
+proc flow::place_spares {kit islands tie_low tie_high} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set core [$block getCoreArea]
+    set site [ord::microns_to_dbu $::site_width]
+    set row [ord::microns_to_dbu $::row_height]
+
+    # Kit positions: the centre of each part's cells
+    set places {}
+    foreach {island parts prefixes} $islands {
+        set cells {}
+        foreach inst [flow::island_cells $prefixes] {
+            if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+                lappend cells [list {*}[flow::centre $inst] $inst]
+            }
+        }
+        if {[llength $cells] < $parts} {
+            error "spares: island $island has [llength $cells] placed cells for $parts parts"
+        }
+        set cells [lsort -integer -index 0 $cells]
+        for {set part 0} {$part < $parts} {incr part} {
+            set slice [lrange $cells [expr {$part * [llength $cells] / $parts}] \
+                           [expr {($part + 1) * [llength $cells] / $parts - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach cell $slice {
+                incr sum_x [lindex $cell 0]
+                incr sum_y [lindex $cell 1]
+            }
+            set name [expr {$parts > 1 ? "${island}_$part" : $island}]
+            set clock [flow::island_clock [lmap cell $slice {lindex $cell 2}]]
+            if {$clock eq ""} {
+                set clock [flow::island_clock [lmap cell $cells {lindex $cell 2}]]
+            }
+            if {$clock eq ""} {
+                error "spares: island $name has no flop to take a clock from"
+            }
+            lappend places $name [expr {$sum_x / [llength $slice]}] [expr {$sum_y / [llength $slice]}] $clock
+        }
+    }
+
+    # Kits in one row from each centre, tied and left to the legalizer
+    set spares {}
+    foreach {name x y clock} $places {
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+        set y [expr {[$core yMin] + (($y - [$core yMin]) / $row) * $row}]
+        set low [odb::dbNet_create $block $flow::spare_prefix${name}_low]
+        set high [odb::dbNet_create $block $flow::spare_prefix${name}_high]
+        set cells {}
+        foreach {master net pin} [list $tie_low $low L $tie_high $high H] {
+            set tie [odb::dbInst_create $block [$db findMaster $master] $flow::spare_prefix${name}_tie_$pin]
+            [$tie findITerm $pin] connect $net
+            lappend cells $tie
+        }
+        set index 0
+        dict for {master count} $kit {
+            for {set k 0} {$k < $count} {incr k} {
+                set inst [odb::dbInst_create $block [$db findMaster $master] $flow::spare_prefix${name}_$index]
+                incr index
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set pin [[$iterm getMTerm] getName]
+                    if {$pin eq "CLK"} {
+                        $iterm connect [$block findNet $clock]
+                    } elseif {[string match NAND* $master]} {
+                        $iterm connect $high
+                    } else {
+                        $iterm connect $low
+                    }
+                }
+                lappend cells $inst
+            }
+        }
+        foreach inst $cells {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x [[$inst getMaster] getWidth]
+        }
+        foreach net [list $low $high] {
+            $net setDoNotTouch 1
+        }
+        lappend spares {*}$cells
+    }
+
+    # Legal and fixed. The flops stay free of don't-touch until the clock
+    # tree has moved their clock pins to its leaves, which the database
+    # refuses on a don't-touch instance.
+    detailed_placement
+    set area 0.0
+    foreach inst $spares {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+        $inst setPlacementStatus FIRM
+        set area [expr {$area + [flow::cell_area $inst]}]
+    }
+    foreach {name x y clock} $places {
+        puts [format "spares: %-14s at (%.1f, %.1f) um, flop on %s" $name \
+                  [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $clock]
+    }
+    puts [format "spares: %d islands, %d cells, %.2f um2" [expr {[llength $places] / 4}] [llength $spares] $area]
+}
+
+proc flow::hold_spares {} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $flow::spare_prefix* [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "spares: $held flops set don't-touch behind the clock tree"
+}
+
+# --------------------------------------------------------------------------
 # Census
 # --------------------------------------------------------------------------
-# Counts of the standard cells by kind and threshold. Taps, fill and
-# macros are counted apart.
+# Counts of the standard cells by kind and threshold. Taps, spare cells,
+# fill and macros are counted apart.
 proc flow::census {} {
-    set counts [dict create cells 0 flops 0 latches 0 clock_gates 0 taps 0 macros 0 \
-                    RVT 0 LVT 0 SLVT 0 cell_area 0.0 macro_area 0.0 tap_area 0.0]
+    set counts [dict create cells 0 flops 0 latches 0 clock_gates 0 taps 0 macros 0 spares 0 \
+                    RVT 0 LVT 0 SLVT 0 cell_area 0.0 macro_area 0.0 tap_area 0.0 spare_area 0.0]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         set area [flow::cell_area $inst]
+        if {[string match $flow::spare_prefix* [$inst getName]]} {
+            dict incr counts spares
+            dict set counts spare_area [expr {[dict get $counts spare_area] + $area}]
+            continue
+        }
         if {[$master isBlock]} {
             dict incr counts macros
             dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
@@ -1088,7 +1251,8 @@ proc flow::report_stage {stage} {
     set dir $::env(REPORT_DIR)
     set counts [flow::census]
     set core [flow::core_area]
-    set used [expr {[dict get $counts cell_area] + [dict get $counts macro_area] + [dict get $counts tap_area]}]
+    set used [expr {[dict get $counts cell_area] + [dict get $counts spare_area] +
+                    [dict get $counts macro_area] + [dict get $counts tap_area]}]
     dict set counts core_area $core
     dict set counts utilization_pct [expr {100.0 * $used / $core}]
 

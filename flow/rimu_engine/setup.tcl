@@ -66,6 +66,29 @@ set supply_nets  {VDD VSS}
 # --------------------------------------------------------------------------
 set place_density 0.60
 
+# Spare cells: one kit at each lane, two along the sequencer, one at the
+# loader and one between the shifters. Each island is given as its name,
+# its parts and the name prefixes of the cells that it serves.
+set spare_kit [dict create \
+    INVx2_ASAP7_75t_R   2 \
+    NAND2x1_ASAP7_75t_R 1 \
+    NOR2x1_ASAP7_75t_R  1 \
+    AO22x1_ASAP7_75t_R  1 \
+    SDFHx1_ASAP7_75t_R  1 \
+    BUFx2_ASAP7_75t_R   1 \
+    BUFx4_ASAP7_75t_R   1]
+set spare_tie_low  TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
+set spare_islands {}
+for {set lane 0} {$lane < 32} {incr lane} {
+    lappend spare_islands lane_$lane 1 [list "g_lane\\\[$lane\\\]."]
+}
+lappend spare_islands \
+    sequencer 2 {u_sequencer.} \
+    loader    1 {u_loader.} \
+    shifters  1 {u_forward. u_reverse.}
+
 # --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
