@@ -23,6 +23,7 @@ clock_tree_synthesis \
     -buf_list $clock_buffers \
     {*}[flow::extra_args cts $clock_max_skew]
 flow::report_macro_clocks [list $engine_master {clk}]
+flow::hold_spares
 
 # --------------------------------------------------------------------------
 #  Constraints behind the tree

@@ -38,6 +38,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     improve_placement
     optimize_mirroring
     flow::build_enable_tree scan_en $enable_buffer $enable_net_loads $enable_net_wire
+    flow::place_spares $spare_kit $spare_islands $spare_tie_low $spare_tie_high
     global_connect
     detailed_placement
     check_placement -verbose

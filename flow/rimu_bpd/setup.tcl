@@ -176,6 +176,33 @@ proc clock_port {inst} {
 }
 
 # --------------------------------------------------------------------------
+#  Spare cells
+# --------------------------------------------------------------------------
+# Each island is given as its name, its parts west to east and the name
+# prefixes of the cells that it serves. The selector chain, the fan-out and
+# the replay spine run along the spine, so they take a kit a column or
+# two.
+set spare_kit [dict create \
+    INVx2_ASAP7_75t_R   4 \
+    NAND2x1_ASAP7_75t_R 2 \
+    NOR2x1_ASAP7_75t_R  2 \
+    AO22x1_ASAP7_75t_R  2 \
+    SDFHx1_ASAP7_75t_R  2 \
+    BUFx2_ASAP7_75t_R   2 \
+    BUFx4_ASAP7_75t_R   1]
+set spare_tie_low  TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+
+set spare_islands {
+    selector 8 {u_selector.}
+    mbist    2 {u_mbist.}
+    tap      1 {u_tap.}
+    ring     2 {u_ring_node. u_config_master.}
+    fanout   4 {u_fanout.}
+    replay   4 {u_replay_spine.}
+}
+
+# --------------------------------------------------------------------------
 #  Constraints
 # --------------------------------------------------------------------------
 # The three reset pins are asynchronous and bounded by set_max_delay, so
