@@ -574,6 +574,70 @@ register on ``scan_en`` at the boundary would delay it by one cycle at the
 engines, so that both at-speed pulses of a capture would still see scan
 enable high and nothing would be captured.
 
+8.4 Spare cells
+---------------
+
+Both levels carry spare cells for metal-only changes. They are placed in
+islands beside the logic that they would serve, with every input tied to a
+tie cell of the island and every output open. Each island holds one kit,
+whose cells are given in the following table with the ASAP7 areas (RVT,
+row height 0.27 um). AO22x1 serves as the 2:1 mux, with one INVx2 of the
+kit on its select, since the kit has no mux cell.
+
+===========  ==========  ==========  ==============  ============  ============
+Cell         Engine kit  Top kit     Unit area um2   Engine um2    Top um2
+===========  ==========  ==========  ==============  ============  ============
+INVx2        2           4           0.0583          0.1166        0.2333
+NAND2x1      1           2           0.0875          0.0875        0.1750
+NOR2x1       1           2           0.0875          0.0875        0.1750
+AO22x1       1           2           0.1312          0.1312        0.2624
+SDFHx1       1           2           0.3645          0.3645        0.7290
+BUFx2        1           2           0.0729          0.0729        0.1458
+BUFx4        1           1           0.1021          0.1021        0.1021
+TIELOx1      1           1           0.0437          0.0437        0.0437
+TIEHIx1      1           1           0.0437          0.0437        0.0437
+Kit          10          17          --              1.0498        1.9100
+===========  ==========  ==========  ==============  ============  ============
+
+NAND2x1 inputs are tied high and all other inputs low. The scan flop's D,
+SI and SE are tied low, so it is in no scan chain and has no timed data
+path, but its clock pin is on the clock net of most of the island's flops.
+A flop with a tied clock pin is an unclocked register, which the timer's
+setup check reports and which no level may have. Every spare cell is
+placed before the last detailed placement, then fixed, and kept from
+repair. The flops are kept from repair only once the clock tree has put
+their clock pins on its leaves. Instance names begin with ``spare_``
+(``spare_lane_7_5``), so that cell counts can give them apart.
+
+An island is placed at the centre of the placed cells whose names it
+lists. An island of several parts splits those cells west to east into
+parts of equal count and takes one kit in each. The islands of both
+levels are given in the following table.
+
+========  ============================================  ========  ======
+Level     Island (cells served)                         Parts     Kits
+========  ============================================  ========  ======
+Engine    One at each lane (``g_lane[k]``)              1 each    32
+Engine    Sequencer (``u_sequencer``)                   2         2
+Engine    Syndrome loader (``u_loader``)                1         1
+Engine    Shifters (``u_forward``, ``u_reverse``)       1         1
+Top       Selector chain (``u_selector``)               8         8
+Top       BIST controller (``u_mbist``)                 2         2
+Top       TAP (``u_tap``)                               1         1
+Top       Ring node, configuration master               2         2
+Top       Syndrome fan-out (``u_fanout``)               4         4
+Top       Replay spine (``u_replay_spine``)             4         4
+========  ============================================  ========  ======
+
+The engine's 36 kits take 37.8 um2, 0.41% of its standard-cell area
+(9,143.0 um2 in engine run r16) and 0.16 points of utilization. The share
+is kept this small by the utilization limit. The engine is floorplanned at
+46%, repair may add up to 3 points, and run r16 stood at 48.71%, which
+leaves 67 um2 below 49%. The kits take about half of that and leave the
+rest to repair (48.38% in engine run r17). The top's 21 kits take
+40.1 um2, 1.86% of its standard-cell area (2,157.7 um2 in top run r8), in
+the spine's rows.
+
 
 9. Clocking and modes
 =====================
