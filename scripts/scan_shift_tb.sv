@@ -223,7 +223,7 @@ module scan_shift_tb #(
         scan_en = 1'b1;
         #5.0;
 
-        capture_misses = faults;
+        capture_misses = faults + spare_faults;
         if (engine_flops != expected_engine_flops) begin
             capture_misses++;
             $display("capture: %0d engine scan flops in the netlist, %0d on the chains", engine_flops, expected_engine_flops);
@@ -238,12 +238,15 @@ module scan_shift_tb #(
         if (faults != 0) begin
             $display("capture: %0d faults, the first %s", faults, first_fault);
         end
+        if (spare_faults != 0) begin
+            $display("capture: %0d spare flop faults, the first %s", spare_faults, first_spare_fault);
+        end
 
         // Verdicts
         $display("%s  checks.scan_shift.%s  %0d chains of %0d to %0d flops, %0d out after exactly their length, pattern %0d bits, seed %0d",
                  failed_chains ? "FAIL" : "PASS", level, CHAINS, shortest, longest, CHAINS - failed_chains, PATTERN, seed);
-        $display("%s  checks.scan_capture.%s  %0d of %0d engine flop captures with scan_en low (2 at-speed pulses), %0d top captures, %0d faults",
-                 capture_misses ? "FAIL" : "PASS", level, engine_captures, 2 * expected_engine_flops, top_captures, faults);
+        $display("%s  checks.scan_capture.%s  %0d of %0d engine flop captures with scan_en low (2 at-speed pulses), %0d top captures, %0d faults, %0d spare flops tied",
+                 capture_misses ? "FAIL" : "PASS", level, engine_captures, 2 * expected_engine_flops, top_captures, faults, spare_flops);
         if (failed_chains != 0 || capture_misses != 0) begin
             $error("scan_shift_tb: %0d chains and %0d capture checks failed", failed_chains, capture_misses);
         end
