@@ -51,6 +51,7 @@ r15e     1bfd9d1    r14, SI reach 15 um               routed       +42.2    0.0 
 r15f     1bfd9d1    r15d, BUFx16f trunk, r15e         routed       +47.1    0.0       +12.0   0         0      9,119.1 / 23,311.2
 r16      1bfd9d1    scan_en along the spanning tree   sign-off     +28.3    0.0       +11.9   0         0      9,143.0 / 23,311.2
 r16b     1bfd9d1    r16, 64 loads and 70 um a net     routed       +33.2    0.0       +12.0   0         0      --
+r17      1bfd9d1    spare cells, 36 islands           routed       +46.4    0.0       +10.1   0         0      9,065.6 / 23,311.2
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -66,6 +67,8 @@ top r7   0040016    r6 rebuilt, bench with BIST       sign-off     +68.2    0.0 
                     checks
 top r8   0040016    engine r16, top scan_en along     sign-off     +60.6    0.0       +12.3   0         0      2,157.7 / 244,887.4
                     the spanning tree
+top r9   0040016    engine r17, spare cells, 21       routed       +30.3    0.0       +10.7   0         0      2,218.8 / 244,887.4
+                    islands
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -100,6 +103,8 @@ r15      ``rimu_engine_r15_scan_measure``  the scan wire check counts clock gate
                                            taken
 r16      ``rimu_engine_r16_scan_tree``     scan_en built along its loads' spanning tree:
                                            engine scan wire 3.53%
+r17      ``rimu_engine_r17_spares``        spare cells in 36 islands, the flops on the
+                                           clock net of their island
 top r1   ``rimu_bpd_r1_place``             rst_n beside clk, engine columns on one pitch
 top r2   ``rimu_bpd_r2_route``             routed engine views whenever they exist; drop
                                            estimate over the top's share
@@ -118,6 +123,7 @@ top r7   ``rimu_bpd_r7_signoff``           make signoff in a fresh clone of 1bad
 top r8   ``rimu_bpd_r8_signoff``           make signoff in a fresh clone of a586f6d:
                                            engine r16 and the top's spanning-tree
                                            scan_en, both levels SIGNOFF PASS
+top r9   ``rimu_bpd_r9_spares``            spare cells in 21 islands along the spine
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
