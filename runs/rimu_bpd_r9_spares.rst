@@ -83,10 +83,53 @@ The port skew stays open in ``signoff/pending`` too, at -66.7 ps in place
 of r8's -82.7 ps. Flat setup went from +28.3 ps (r8 with engine r16) to
 +31.5 ps and flat hold from +11.2 ps to +10.1 ps.
 
-4. Not checked
+The scan check through all 24 chains of the top and the engines passed,
+with the spare flops of both levels (288 in the engines, 42 at the top)
+held to their ties::
+
+    PASS  checks.scan_shift.rimu_bpd  24 chains of 2540 to 2542 flops, 24 out after exactly their length, pattern 256 bits, seed 1
+    PASS  checks.scan_capture.rimu_bpd  115840 of 115840 engine flop captures with scan_en low (2 at-speed pulses), 5896 top captures, 0 faults, 330 spare flops tied
+
+4. Sign-off checks
+==================
+
+The sign-off command ran on the top's trial layout with a subset of its
+checks (``--only lvs,slack,constrained,electrical,clocks,corners,parasitics,sdc,exceptions,structure,placement,macros,grid,routing,equiv,rtl,goals --out build/so_r9 -j 4``).
+Sixteen passed::
+
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  rtl          6 of 6 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 1064 s
+    PASS  slack        90 of 90 items passed, 1130 s
+    PASS  constrained  33 of 33 items passed, 1534 s
+    PASS  routing      6 of 6 items passed, 1854 s
+    ERROR goals        1 of 5 items passed, 0 s
+    SIGNOFF FAIL rimu_bpd (not signed off): 16 passed; failed: goals; not run: lock, design, bench, coverage, mutants, gatesim, size, crossings, frozen, antenna, power, ir, drc, rebuilt, levels, faults, record
+
+The goals check failed because the subset left out the bench, whose
+figures four of its five goals read. The die goal passed (247,160.7 um2,
+at most 247,500). A second run, ``--only bench,goals --out build/so_r9b``,
+passed the bench (14 of 14) and the four bench goals, and failed the die
+goal for want of a layout figure::
+
+    figures: bench_window_interval_cycles=2200 bench_iteration_cycles=160 bench_workload_from_ns=67700 bench_workload_to_ns=73766 bench_decode_latency_cycles=2246 bench_mbist_cycles=2727
+    ERROR goals        4 of 5 items passed, 0 s
+
+Every goal is therefore met on one of the two runs, but no single run
+passed the goals check. Sign-off read setup +36.1 ps and hold +10.5 ps
+(r8: +60.6 ps and +12.3 ps), port skew 4.3 ps and 14,677 placed cells,
+spares counted.
+
+5. Not checked
 ==============
 
-No whole sign-off run was made of the top.
+No whole sign-off run was made of the top, so the top of r9 is not
+signed off. Its drc, gatesim, crossings, power, ir, mutants and coverage
+checks were not run, nor the levels check, which needs a whole run of
+engine r17. ``make equiv-top`` proves the synthesized top, which holds no
+spare cells; the final netlist with its spares rests on sign-off's equiv
+and rtl checks above.
 
 .. figure:: rimu_bpd_r9_route.png
 

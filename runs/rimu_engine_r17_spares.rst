@@ -136,13 +136,24 @@ two earlier faults. The placed engine is proved equal to the RTL
 ``res_ok``). The flat timing check with the top of run r9 is given in that
 run's record.
 
+A second run took the remaining checks that need only the layout and the
+bench (``--only crossings,gatesim,power,ir --out build/so_r17b -j 4``)::
+
+    PASS  crossings    8 of 8 items passed, 318 s
+    PASS  gatesim      22 of 22 items passed, 708 s
+    PASS  power        3 of 3 items passed, 804 s
+    PASS  ir           2 of 2 items passed, 1104 s
+
+The workload's power reads 77.47 mW (r16: 78.19 mW) and the static drop
+0.34% (2.38 mV), both estimates that rest on the macros' stated power.
+
 6. Not checked
 ==============
 
 The bench, coverage, mutants, size, frozen, rebuilt, levels, faults and
 record checks of sign-off were not run on this layout, and no whole
-sign-off run was made. gatesim, crossings, power and ir ran after the
-others, and their result is given below if it came in time.
+sign-off run was made, so the engine of r17 is not signed off. The memory
+BIST check on the final netlists was not run.
 
 .. figure:: rimu_engine_r17_route.png
 
