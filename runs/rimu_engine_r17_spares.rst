@@ -147,6 +147,11 @@ bench (``--only crossings,gatesim,power,ir --out build/so_r17b -j 4``)::
 The workload's power reads 77.47 mW (r16: 78.19 mW) and the static drop
 0.34% (2.38 mV), both estimates that rest on the macros' stated power.
 
+The checks that CI makes on the placed layouts passed on both levels: the
+floorplan and scan check (``check_floorplan rimu_engine: 14 passed``, no
+cell inside a macro halo, and ``check_floorplan rimu_bpd: 13 passed``) and
+``signoff run --early`` (5 passed at each level).
+
 6. Not checked
 ==============
 
