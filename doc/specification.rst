@@ -745,7 +745,8 @@ Every flop except those of the TAP and of the reset synchronizers is a scan
 flop. Core resets are synchronous because the kit's scan flops have no
 asynchronous reset. Clock gates take their test enable from ``scan_en``, so
 the FIFO latches are transparent in shift and are written as in function in
-capture. The latches are not on the chains.
+capture. The latches are not on the chains, and neither are the spare flops
+of section 8.4, whose scan inputs are tied low.
 
 The chains are derived from the flop ceilings. An engine of at most 7,500
 flops has 3 chains of at most 2,500 flops, ordered by placement. The top's
