@@ -152,13 +152,18 @@ floorplan and scan check (``check_floorplan rimu_engine: 14 passed``, no
 cell inside a macro halo, and ``check_floorplan rimu_bpd: 13 passed``) and
 ``signoff run --early`` (5 passed at each level).
 
+March C- on the final netlists of engine r17 and top r9 (``make
+check-mbist-gates``) passed in both of its runs::
+
+    PASS  checks.mbist_gates.march_c  64 of 64 macros pass March C- in 2727 cycles (limit 6000), bench passed
+    PASS  checks.mbist_gates.diagnosis  March C- reports u_engine_5 u_msg_1 alone (STATUS bit 45), 2727 cycles (limit 6000), bench passed
+
 6. Not checked
 ==============
 
 The bench, coverage, mutants, size, frozen, rebuilt, levels, faults and
 record checks of sign-off were not run on this layout, and no whole
-sign-off run was made, so the engine of r17 is not signed off. The memory
-BIST check on the final netlists was not run.
+sign-off run was made, so the engine of r17 is not signed off.
 
 .. figure:: rimu_engine_r17_route.png
 
