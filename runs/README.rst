@@ -67,7 +67,7 @@ top r7   0040016    r6 rebuilt, bench with BIST       sign-off     +68.2    0.0 
                     checks
 top r8   0040016    engine r16, top scan_en along     sign-off     +60.6    0.0       +12.3   0         0      2,157.7 / 244,887.4
                     the spanning tree
-top r9   0040016    engine r17, spare cells, 21       routed       +30.3    0.0       +10.7   0         0      2,218.8 / 244,887.4
+top r12  0040016    engine r17, spare cells, 21       routed       +30.3    0.0       +10.7   0         0      2,218.8 / 244,887.4
                     islands
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
@@ -123,7 +123,7 @@ top r7   ``rimu_bpd_r7_signoff``           make signoff in a fresh clone of 1bad
 top r8   ``rimu_bpd_r8_signoff``           make signoff in a fresh clone of a586f6d:
                                            engine r16 and the top's spanning-tree
                                            scan_en, both levels SIGNOFF PASS
-top r9   ``rimu_bpd_r9_spares``            spare cells in 21 islands along the spine
+top r12  ``rimu_bpd_r12_spares``         spare cells in 21 islands along the spine
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)

@@ -133,7 +133,7 @@ clock edge. Its fault case ties the first spare flop's SE to ``scan_en``,
 which the check reports (``capture: 2670 spare flop faults``), beside its
 two earlier faults. The placed engine is proved equal to the RTL
 (``make equiv-engine``: equivalent in 35 s, and the planted fault caught at
-``res_ok``). The flat timing check with the top of run r9 is given in that
+``res_ok``). The flat timing check with the top of run r12 is given in that
 run's record.
 
 A second run took the remaining checks that need only the layout and the
@@ -152,7 +152,7 @@ floorplan and scan check (``check_floorplan rimu_engine: 14 passed``, no
 cell inside a macro halo, and ``check_floorplan rimu_bpd: 13 passed``) and
 ``signoff run --early`` (5 passed at each level).
 
-March C- on the final netlists of engine r17 and top r9 (``make
+March C- on the final netlists of engine r17 and top r12 (``make
 check-mbist-gates``) passed in both of its runs::
 
     PASS  checks.mbist_gates.march_c  64 of 64 macros pass March C- in 2727 cycles (limit 6000), bench passed

@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   rimu_bpd_r9_spares.rst : spare cells at the top
+   rimu_bpd_r12_spares.rst : spare cells at the top
    ==========================================================================
 
 ==============================
-Top Run r9: Spare Cells
+Top Run r12: Spare Cells
 ==============================
 
 1. Change
@@ -26,11 +26,11 @@ engine r17.
 ==========
 
 The top ran through its whole flow on four threads. The figures of r8 and
-r9 are given in the following table. Setup is the worst flop slack at SS
+r12 are given in the following table. Setup is the worst flop slack at SS
 and hold the worst at FF, from the flow's extracted timing.
 
 =================================  ====================  ====================
-Figure                             r8 (engine r16)       r9 (engine r17)
+Figure                             r8 (engine r16)       r12 (engine r17)
 =================================  ====================  ====================
 Cells without spares               14,100                14,320
 Spare cells, area                  --                    357, 40.11 um2
@@ -70,7 +70,7 @@ The project's targets check on the routed top gave::
     cells: 14320 without spares, 357 spare cells of 40.11 um2
 
 The scan wire stays open in ``signoff/pending`` with its cause, as in r8.
-The flat timing check across engine r17 and top r9, with extracted
+The flat timing check across engine r17 and top r12, with extracted
 parasitics at both levels and propagated clocks, gave::
 
     PASS  checks.flat_timing.func  setup 31.5 ps (func_slow), hold 10.1 ps (func_fast)
@@ -124,13 +124,13 @@ spares counted.
 5. Not checked
 ==============
 
-No whole sign-off run was made of the top, so the top of r9 is not
+No whole sign-off run was made of the top, so the top of r12 is not
 signed off. Its drc, gatesim, crossings, power, ir, mutants and coverage
 checks were not run, nor the levels check, which needs a whole run of
 engine r17. ``make equiv-top`` proves the synthesized top, which holds no
 spare cells; the final netlist with its spares rests on sign-off's equiv
 and rtl checks above.
 
-.. figure:: rimu_bpd_r9_route.png
+.. figure:: rimu_bpd_r12_route.png
 
-   Routed top level of run r9.
+   Routed top level of run r12.
