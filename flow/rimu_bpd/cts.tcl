@@ -39,6 +39,7 @@ foreach inst [flow::macros $engine_master] {
     set_dont_touch $buffer
 }
 flow::report_macro_clocks [list $engine_master {clk}]
+flow::hold_spares
 
 # --------------------------------------------------------------------------
 #  Constraints behind the tree
