@@ -17,13 +17,14 @@
                  "+test=codes",
                  "+test=hazards",
                  "+test=overrun",
-                 "+test=registers",
+                 "+test=rules",
                  "+test=resets",
                  "+test=mbist",
                  "+test=mbist +fault_engine=dut +fault_macro=u_msg_1",
                  "+test=mbist +fault_engine=dut +fault_macro=u_post_2 +fault_kind=write_disturb",
                  "+test=mbist +fault_engine=dut +fault_macro=u_macro",
-                 "+test=mbist +fault_engine=dut +fault_macro=u_macro +fault_kind=write_disturb"]
+                 "+test=mbist +fault_engine=dut +fault_macro=u_macro +fault_kind=write_disturb",
+                 "+test=streams"]
   },
   "spec": "doc/specification.rst",
   "model": "model/decoder.py",

@@ -106,6 +106,11 @@ module engine_monitor (
         miss("res_valid high where no result is due");
       end
 
+      // Result fields outside res_valid
+      if (res_valid !== 1'b1 && {res_ok, res_weight, res_unsat} !== '0)
+        miss($sformatf("res_ok %0d weight %0d unsat %0d while res_valid is low",
+                       res_ok, res_weight, res_unsat));
+
       // Stream words and read data
       if (words.exists(cycle)) begin
         if (words[cycle].optional && {cand_valid, cand_last, cand_data} == '0) begin

@@ -66,9 +66,11 @@ module engine_stimulus (
   int unsigned noise_state = 32'h2545_F491;
   int          rule_errors = 0;
 
-  // Cycles of every cfg_re and stream_go, for the 40-cycle rule, and the
-  // decodes and streams that configuration accesses must keep out of
+  // Cycles of every cfg_re and stream_go, for their spacing rules, and
+  // the decodes and streams that configuration accesses and BIST must keep
+  // out of
   longint pulses [$];
+  bit     pulse_is_read [$];
   longint decode_starts [$];
   longint decode_ends [$];
   longint stream_starts [$];
@@ -112,29 +114,37 @@ module engine_stimulus (
     return free;
   endfunction
 
+  // A read may follow a read once its data has come (7 cycles); every
+  // other pair of cfg_re and stream_go keeps 40 cycles
   function automatic void add_pulse(input longint at, input string what);
+    int spacing;
+    bit is_read;
     if (in_reset)
       return;
+    is_read = what == "cfg_re";
     foreach (pulses[i]) begin
-      if (pulses[i] > at - 40 && pulses[i] < at + 40)
-        rule_broken($sformatf("%s in cycle %0d within 40 cycles of cycle %0d", what, at, pulses[i]));
+      spacing = (is_read && pulse_is_read[i]) ? 7 : 40;
+      if (pulses[i] > at - spacing && pulses[i] < at + spacing)
+        rule_broken($sformatf("%s in cycle %0d within %0d cycles of cycle %0d", what, at, spacing,
+                              pulses[i]));
     end
     pulses.push_back(at);
+    pulse_is_read.push_back(is_read);
   endfunction
 
-  // A configuration access only in idle, and a stream start no later than
-  // 92 cycles into a slot, so that its last word leaves before the slot's
-  // first posterior read
+  // A configuration access only in idle and no later than two cycles
+  // before a slot, and a stream start no later than 92 cycles into a slot,
+  // so that its last word leaves before the slot's first posterior read
   function automatic void check_idle(input longint at, input string what);
     if (in_reset)
       return;
     foreach (decode_starts[i]) begin
-      if (at >= decode_starts[i] && at <= decode_ends[i])
-        rule_broken($sformatf("%s in cycle %0d during the decode from cycle %0d", what, at,
-                              decode_starts[i]));
+      if (at >= decode_starts[i] - 1 && at <= decode_ends[i])
+        rule_broken($sformatf("%s in cycle %0d, after cycle T - 2 or during the decode from cycle T = %0d",
+                              what, at, decode_starts[i]));
     end
     foreach (stream_starts[i]) begin
-      if (at >= stream_starts[i] && at <= stream_starts[i] + 36)
+      if (at >= stream_starts[i] && at <= stream_starts[i] + 35)
         rule_broken($sformatf("%s in cycle %0d during the stream from cycle %0d", what, at,
                               stream_starts[i]));
     end
@@ -156,9 +166,11 @@ module engine_stimulus (
 
   // Block m with rep_valid in cycle start + 4m, slot_start with block 0
   function automatic void add_window(input longint start, input logic [31:0] blocks [32]);
+    if (config_events.exists(start - 1) && config_events[start - 1].sel)
+      rule_broken($sformatf("slot_start in cycle %0d right after a configuration access", start));
     slot_events[start] = 1'b1;
     decode_starts.push_back(start);
-    decode_ends.push_back(start + 2194);
+    decode_ends.push_back(start + 2193);
     for (int m = 0; m < 32; m++)
       replay_events[start + 4 * m] = {5'(m), blocks[m]};
   endfunction
@@ -188,7 +200,26 @@ module engine_stimulus (
     stream_events[at] = 1'b1;
   endfunction
 
+  // BIST mode only in idle, with no read due and no schedule word access
   function automatic void add_bist(input longint at, input bist_event_t fields);
+    if (fields.mode && !in_reset) begin
+      foreach (decode_starts[i]) begin
+        if (at >= decode_starts[i] && at <= decode_ends[i])
+          rule_broken($sformatf("bist_mode in cycle %0d during the decode from cycle %0d", at,
+                                decode_starts[i]));
+      end
+      foreach (stream_starts[i]) begin
+        if (at >= stream_starts[i] && at <= stream_starts[i] + 35)
+          rule_broken($sformatf("bist_mode in cycle %0d during the stream from cycle %0d", at,
+                                stream_starts[i]));
+      end
+      foreach (pulses[i]) begin
+        if (pulse_is_read[i] && pulses[i] <= at && pulses[i] + 6 >= at)
+          rule_broken($sformatf("bist_mode in cycle %0d while the read of cycle %0d is due", at, pulses[i]));
+      end
+      if (config_events.exists(at) && config_events[at].sel && config_events[at].addr < 9'h100)
+        rule_broken($sformatf("bist_mode in cycle %0d with a schedule word access", at));
+    end
     bist_events[at] = fields;
   endfunction
 
@@ -198,7 +229,7 @@ module engine_stimulus (
     longint key;
     longint keys [$];
     foreach (decode_ends[i]) if (decode_ends[i] >= at) decode_ends[i] = at - 1;
-    foreach (stream_starts[i]) if (stream_starts[i] + 36 >= at) stream_starts[i] = at - 37;
+    foreach (stream_starts[i]) if (stream_starts[i] + 35 >= at) stream_starts[i] = at - 36;
     foreach (slot_events[key])   if (key >= at) keys.push_back(key);
     foreach (keys[i]) slot_events.delete(keys[i]);
     keys.delete();
@@ -303,6 +334,8 @@ module engine_stimulus (
         bist_raddr = filler[15:8];
         bist_wdata = filler[16];
         bist_rexp  = filler[17];
+        bist_we    = filler[18];
+        bist_re    = filler[19];
       end
     end
 

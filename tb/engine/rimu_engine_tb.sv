@@ -882,6 +882,305 @@ module rimu_engine_tb;
   endtask
 
   // ==========================================================================
+  // Port rules at their limits
+  // ==========================================================================
+
+  // Value that the loaded case writes to an engine-local address
+  function automatic logic [31:0] case_value(input int engine, input logic [8:0] addr);
+    logic [47:0] line;
+    for (int k = 0; k < ENGINE_WORDS; k++) begin
+      line = config_lines[1 + ENGINE_WORDS * engine + k];
+      if (line[47:32] == 16'h1000 + 16'h200 * 16'(engine) + 16'(addr))
+        return line[31:0];
+    end
+    fail($sformatf("case %s: no word for local address %03h of engine %0d", case_name, addr, engine));
+    return '0;
+  endfunction
+
+  // One BIST cycle with bist_mode high
+  function automatic void bist_at(input longint at, input logic we, input logic re, input int waddr,
+                                  input int raddr, input logic wdata, input logic rexp,
+                                  input logic clear = 1'b0);
+    u_stimulus.add_bist(at, '{mode: 1'b1, we: we, re: re, waddr: 8'(waddr), raddr: 8'(raddr),
+                              wdata: wdata, rexp: rexp, clear: clear});
+  endfunction
+
+  task automatic section(input string name);
+    u_monitor.label = {name, ": "};
+    note(name);
+  endtask
+
+  // Configuration accesses on the edges of decodes and streams, a stream
+  // at its latest start, and a slot right after BIST
+  task automatic rules_slots();
+    localparam int ENGINE = 2;
+    logic [31:0] own_norm;
+    logic [31:0] entry_zero;
+    longint      start;
+    longint      result;
+    longint      go;
+
+    load_case("cols13", -1);
+    own_norm   = case_value(ENGINE, LOCAL_NORM);
+    entry_zero = case_value(ENGINE, 9'h000);
+
+    // NORM and schedule entry 0 written in cycles T - 3 and T - 2 over
+    // wrong values, a read in the first cycle after the decode, and a
+    // write in the first cycle after the stream
+    section("writes in cycles T - 3 and T - 2, accesses in cycles T + 2,194 and G + 36");
+    configure(ENGINE, 'h29);
+    write_at(cycle + 2, 9'h000, 32'h0);
+    start = cycle + PULSE_SPACING;
+    write_at(start - 3, 9'h000, entry_zero);
+    write_at(start - 2, LOCAL_NORM, own_norm);
+    result = decode_at(start, 1, ENGINE, 1'b0);
+    itime_copy = itime_of(ENGINE);
+    read_at(result, LOCAL_ITIME);
+    go = result + PULSE_SPACING;
+    void'(stream_at(go, 1, ENGINE, 1'b0));
+    write_at(go + 36, LOCAL_NORM, 32'h0000_00A5);
+    read_at(go + 40, LOCAL_NORM);
+    read_at(go + 47, LOCAL_ITIME);
+    write_at(go + 48, LOCAL_NORM, own_norm);
+    wait_for(go + 56);
+
+    // A read in cycle T - 2 with its data inside the decode, and two
+    // windows back to back, the first streamed in cycle T + 92 of the second
+    section("read in cycle T - 2, stream in cycle T + 92 of the next slot");
+    start = u_stimulus.pulse_free(cycle + PULSE_SPACING);
+    read_at(start - 2, LOCAL_CODE);
+    void'(decode_at(start, 3, ENGINE, 1'b0));
+    result = decode_at(start + SLOT_CYCLES, 5, ENGINE, 1'b0);
+    void'(stream_at(start + SLOT_CYCLES + 92, 3, ENGINE, 1'b0));
+    go = result + 5;
+    void'(stream_at(go, 5, ENGINE, 1'b0));
+    wait_for(go + 36);
+
+    // BIST reads a schedule word and clears its fail bit three cycles
+    // later, and the slot starts in the first cycle with bist_mode low
+    section("slot_start in the first cycle after BIST");
+    go = cycle + 2;
+    bist_at(go, 1'b0, 1'b1, 0, 200, 1'b0, 1'b0);
+    bist_at(go + 1, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(go + 2, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(go + 3, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0, 1'b1);
+    start  = go + 4;
+    result = decode_at(start, 7, ENGINE, 1'b0);
+    go = result + 4;
+    void'(stream_at(go, 7, ENGINE, 1'b0));
+    wait_for(go + 36);
+    estatus_copy = '0;
+    read_registers();
+  endtask
+
+  // Reset next to a write, a read and a result
+  task automatic rules_resets();
+    localparam int ENGINE = 2;
+    longint      at;
+    longint      start;
+    longint      result;
+    logic [31:0] kept;
+    logic [8:0]  addrs [$];
+
+    section("schedule writes in cycles R - 1 and R");
+    at = cycle + 10;
+    kept = schedule_copy[8'hC1];
+    write_at(at - 1, 9'h0C0, 32'h6B1D_35E2);
+    u_stimulus.add_write(at, 1'b1, 9'h0C1, ~kept);
+    reset_engine(at, RESET_CYCLES);
+    wait_for(cycle + 2);
+    addrs = '{9'h0C0, 9'h0C1};
+    read_list(addrs);
+
+    section("read data due in cycle R + 2");
+    at = u_stimulus.pulse_free(cycle + 2);
+    read_at(at, 9'h0C0);
+    reset_engine(at + 4, RESET_CYCLES);
+    wait_for(cycle + 2);
+
+    section("result due in cycle R + 2");
+    configure(ENGINE, -1);
+    start  = cycle + PULSE_SPACING;
+    result = decode_at(start, 0, ENGINE, 1'b0);
+    reset_engine(result - 2, RESET_CYCLES);
+    wait_for(cycle + 2);
+
+    section("decode after the resets");
+    configure(ENGINE, -1);
+    decode_one(2, ENGINE, 1'b0, '0, 1'b1, itime_of(ENGINE), 4);
+  endtask
+
+  // Configuration reads and writes at their closest spacing
+  task automatic rules_configuration();
+    longint at;
+
+    section("read in the cycle after a write");
+    at = u_stimulus.pulse_free(cycle + 2);
+    write_at(at, LOCAL_NORM, 32'h0000_003C);
+    read_at(at + 1, LOCAL_NORM);
+    write_at(at + 8, 9'h0A5, 32'hC3A5_0F96);
+    read_at(at + 9, 9'h0A5);
+    wait_for(at + 17);
+
+    section("writes in the six cycles after a read");
+    at = u_stimulus.pulse_free(cycle + 2);
+    read_at(at, LOCAL_NORM);
+    for (int k = 1; k <= 6; k++)
+      write_at(at + k, LOCAL_NORM, 32'(8'h11 * k));
+    read_at(at + 7, 9'h0A5);
+    for (int k = 1; k <= 6; k++)
+      write_at(at + 7 + k, 9'h0A5, 32'h0101_0101 * k);
+    read_at(at + 14, LOCAL_NORM);
+    read_at(at + 21, 9'h0A5);
+    wait_for(at + 28);
+
+    section("reads seven cycles apart");
+    at = u_stimulus.pulse_free(cycle + 2);
+    foreach (schedule_copy[k]) begin
+      if (k % 37 == 5)
+        write_at(at++, 9'(k), {8'(k), ~8'(k), 8'(k) ^ 8'h3C, 8'hA5});
+    end
+    at++;
+    read_at(at, LOCAL_CODE);
+    for (int k = 1; k < 8; k++)
+      read_at(at + 7 * k, 9'(37 * k + 5 - 37));
+    read_at(at + 56, LOCAL_NORM);
+    wait_for(at + 64);
+  endtask
+
+  // BIST inputs, fail bit timing and bist_clear at their limits. The
+  // schedule words that BIST overwrites are not decoded again.
+  task automatic rules_bist();
+    longint at;
+
+    section("BIST operations with bist_mode low");
+    at = u_stimulus.pulse_free(cycle + 2);
+    bist_at(at, 1'b1, 1'b0, 9, 0, 1'b0, 1'b0, 1'b1);
+    u_stimulus.add_bist(at + 1, '{mode: 1'b0, we: 1'b1, re: 1'b1, waddr: 8'd9, raddr: 8'd9,
+                                  wdata: 1'b1, rexp: 1'b1, clear: 1'b0});
+    u_stimulus.add_bist(at + 2, '{mode: 1'b0, we: 1'b1, re: 1'b0, waddr: 8'd9, raddr: 8'd0,
+                                  wdata: 1'b1, rexp: 1'b0, clear: 1'b0});
+    bist_at(at + 5, 1'b0, 1'b1, 0, 9, 1'b0, 1'b0);
+    estatus_copy = '0;
+    read_at(at + 6, LOCAL_ESTATUS);
+
+    // A schedule word write right after the read, seen by BIST in that
+    // macro alone
+    write_at(at + 7, 9'h009, 32'hFFFF_FFFF);
+    bist_at(at + 13, 1'b0, 1'b1, 0, 9, 1'b0, 1'b0);
+    estatus_copy = 32'h0000_8000;
+    read_at(at + 17, LOCAL_ESTATUS);
+    wait_for(at + 24);
+
+    section("ESTATUS read in cycle B + 4");
+    at = cycle + 2;
+    bist_at(at, 1'b1, 1'b0, 5, 0, 1'b0, 1'b0, 1'b1);
+    bist_at(at + 3, 1'b0, 1'b1, 0, 5, 1'b0, 1'b1);
+    estatus_copy = 32'h0000_FF00;
+    read_at(at + 7, LOCAL_ESTATUS);
+    wait_for(at + 14);
+
+    section("bist_clear with bist_mode low, the read in cycle K - 3");
+    at = cycle + 2;
+    bist_at(at, 1'b0, 1'b1, 0, 5, 1'b0, 1'b1);
+    u_stimulus.add_bist(at + 3, '{mode: 1'b0, clear: 1'b1, default: '0});
+    estatus_copy = '0;
+    read_at(at + 4, LOCAL_ESTATUS);
+    wait_for(at + 11);
+
+    section("bist_clear with bist_mode low, the read in cycle K - 2");
+    at = cycle + 2;
+    bist_at(at, 1'b0, 1'b1, 0, 5, 1'b0, 1'b1);
+    u_stimulus.add_bist(at + 2, '{mode: 1'b0, clear: 1'b1, default: '0});
+    estatus_copy = 32'h0000_FF00;
+    read_at(at + 4, LOCAL_ESTATUS);
+    wait_for(at + 11);
+
+    section("bist_clear with bist_mode high, the read in cycle K - 3");
+    at = cycle + 2;
+    bist_at(at, 1'b0, 1'b1, 0, 5, 1'b0, 1'b1);
+    bist_at(at + 1, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(at + 2, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(at + 3, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0, 1'b1);
+    estatus_copy = '0;
+    read_at(at + 4, LOCAL_ESTATUS);
+    wait_for(at + 11);
+
+    section("bist_clear with bist_mode high, the read in cycle K - 2");
+    at = cycle + 2;
+    bist_at(at, 1'b0, 1'b1, 0, 5, 1'b0, 1'b1);
+    bist_at(at + 1, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(at + 2, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0, 1'b1);
+    estatus_copy = 32'h0000_FF00;
+    read_at(at + 4, LOCAL_ESTATUS);
+    wait_for(at + 11);
+
+    // The two-port macros compare the read. The schedule macro makes the
+    // write alone, which the read three cycles later shows.
+    section("BIST read and write in one cycle");
+    at = cycle + 2;
+    u_stimulus.add_bist(at, '{mode: 1'b0, clear: 1'b1, default: '0});
+    bist_at(at + 1, 1'b1, 1'b0, 7, 0, 1'b0, 1'b0);
+    bist_at(at + 2, 1'b1, 1'b0, 8, 0, 1'b0, 1'b0);
+    bist_at(at + 5, 1'b1, 1'b1, 8, 7, 1'b1, 1'b1);
+    bist_at(at + 8, 1'b0, 1'b1, 0, 8, 1'b0, 1'b1);
+    estatus_copy = 32'h0000_7F00;
+    read_at(at + 12, LOCAL_ESTATUS);
+    wait_for(at + 19);
+  endtask
+
+  task automatic test_rules();
+    test_registers();
+    rules_configuration();
+    rules_slots();
+    rules_resets();
+    rules_bist();
+    section("end");
+  endtask
+
+  // A correction streamed twice, and streamed right after BIST reads. Word
+  // 31 of both posterior banks is first set to ones by BIST, beyond NCOLS,
+  // so that a word left over from another read shows.
+  task automatic test_streams();
+    localparam int ENGINE = 2;
+    longint start;
+    longint result;
+    longint go;
+
+    load_case("cols13", -1);
+    start = cycle + 2;
+    bist_at(start, 1'b1, 1'b0, 31, 0, 1'b1, 1'b0);
+    bist_at(start + 1, 1'b1, 1'b0, 63, 0, 1'b1, 1'b0);
+    wait_for(start + 4);
+    configure(ENGINE, -1);
+
+    section("second stream_go 40 cycles after the first");
+    start  = cycle + PULSE_SPACING;
+    result = decode_at(start, 0, ENGINE, 1'b0);
+    go = result + 4;
+    void'(stream_at(go, 0, ENGINE, 1'b0));
+    void'(stream_at(go + PULSE_SPACING, 0, ENGINE, 1'b0));
+    wait_for(go + PULSE_SPACING + 36);
+
+    // The reads' fail bits are cleared three cycles after the last read
+    section("stream_go in the first cycle after BIST reads");
+    start  = cycle + PULSE_SPACING;
+    result = decode_at(start, 2, ENGINE, 1'b0);
+    bist_at(result + 1, 1'b0, 1'b1, 0, 31, 1'b0, 1'b1);
+    bist_at(result + 2, 1'b0, 1'b1, 0, 63, 1'b0, 1'b1);
+    bist_at(result + 3, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(result + 4, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0);
+    bist_at(result + 5, 1'b0, 1'b0, 0, 0, 1'b0, 1'b0, 1'b1);
+    go = result + 6;
+    void'(stream_at(go, 2, ENGINE, 1'b0));
+    wait_for(go + 36);
+    estatus_copy = '0;
+    itime_copy   = itime_of(ENGINE);
+    read_registers();
+    section("end");
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -909,6 +1208,8 @@ module rimu_engine_tb;
       "registers": test_registers();
       "resets":    test_resets();
       "mbist":     test_mbist();
+      "rules":     test_rules();
+      "streams":   test_streams();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_for(cycle + 8);
