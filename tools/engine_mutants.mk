@@ -18,7 +18,8 @@ ENGINE_MUTANT_RESET    := 70
 
 # With registers that no reset sets held fixed, the jobs of mutants 4 and
 # 96 ended with no answer after 1,384 and 1,433 s, the tool naming this
-# setting as the way out.
+# setting as the way out. Mutant 96 then ended with no answer after 1,153 s
+# as well.
 ENGINE_MUTANT_UNSET    ?= chosen_after_reset
 
 # Scan enable is held low in every job. Mutant 4 also holds bist_mode low,
