@@ -138,9 +138,11 @@ module rimu_engine_decision (
   // Correction stream
   // ==========================================================================
 
-  // Column 0 of the decoded bank is read at cycle 2192 and held in the
-  // posterior output register, so word 0 can leave three cycles after
-  // stream_go. Words 1 to 31 are read from then on.
+  // Column 0 of the decoded bank is read at cycle 2192 and kept from the
+  // posterior output register in cycle 2195, so word 0 can leave three
+  // cycles after stream_go. Words 1 to 31 are read from then on. The output
+  // register itself changes with any later read, a second stream or a BIST
+  // read, so word 0 is not taken from it.
   logic       stream_bank;
   logic       stream_running;
   logic [4:0] stream_column;
@@ -193,10 +195,17 @@ module rimu_engine_decision (
     end
   end
 
+  logic [31:0] word_zero;
+
+  always_ff @(posedge clk)
+    if (!slot_start && slot_cycle == RESULT + 12'd3)
+      word_zero <= posterior_signs;
+
   // Words of columns at or beyond NCOLS are zero
   assign current_column = go_ready ? 5'd0 : word_column;
   assign stream_valid   = go_ready | word_running;
   assign stream_last    = stream_valid & (current_column == 5'd31);
-  assign stream_word    = (stream_valid & ({1'b0, current_column} < ncols)) ? posterior_signs : 32'd0;
+  assign stream_word    = (stream_valid & ({1'b0, current_column} < ncols)) ?
+                          (go_ready ? word_zero : posterior_signs) : 32'd0;
 
 endmodule
