@@ -53,6 +53,8 @@ r16      1bfd9d1    scan_en along the spanning tree   sign-off     +28.3    0.0 
 r16b     1bfd9d1    r16, 64 loads and 70 um a net     routed       +33.2    0.0       +12.0   0         0      --
 r17      1bfd9d1    spare cells, 36 islands           routed       +46.4    0.0       +10.1   0         0      9,065.6 / 23,311.2
 r18      1bfd9d1    r16, long edges in chain 2-opt    routed       +27.8    0.0       +12.8   0         0      9,033.1 / 23,311.2
+r19      1bfd9d1    all closure changes, budgets 395  routed       +34.7    0.0       +12.3   0         0      9,151.8 / 23,394.3
+r20      1bfd9d1    r19, frozen outline, 415, spares  sign-off     +37.8    0.0       +12.5   0         0      9,108.6 / 23,311.2
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -74,6 +76,8 @@ top r10  0040016    engine r18, chains from the       routed       +71.2    0.0 
                     returns, no band rows
 top r12  0040016    engine r17, spare cells, 21       routed       +30.3    0.0       +10.7   0         0      2,218.8 / 244,887.4
                     islands
+top r11  3b0690c    engine r19, all closure changes   routed       +39.8    0.0       +10.4   0         0      2,202.1 / 244,887.4
+top r13  3b0690c    engine r20, spares, RTL fix       routed       +102.5   0.0       +12.2   0         0      --
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -136,6 +140,9 @@ top r10  ``rimu_bpd_r10_scan_layout``      top chains laid out from the engine
                                            returns, engine r18 chain order: whole
                                            block scan wire 3.864%
 top r12  ``rimu_bpd_r12_spares``           spare cells in 21 islands along the spine
+top r13  ``rimu_bpd_r13_integration``     both levels with every closure change:
+                                           outline frozen, skew allowance 85 ps,
+                                           engine r20 SIGNOFF PASS
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
