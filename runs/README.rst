@@ -140,7 +140,7 @@ top r10  ``rimu_bpd_r10_scan_layout``      top chains laid out from the engine
                                            returns, engine r18 chain order: whole
                                            block scan wire 3.864%
 top r12  ``rimu_bpd_r12_spares``           spare cells in 21 islands along the spine
-top r13  ``rimu_bpd_r13_integration``     both levels with every closure change:
+top r13  ``rimu_bpd_r13_integration``      both levels with every closure change:
                                            outline frozen, skew allowance 85 ps,
                                            engine r20 SIGNOFF PASS
 --       ``gate_mbist``                    March C- at gate level on the final
