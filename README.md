@@ -110,7 +110,11 @@ Closed:
 - Every layout, view and picture stage is keyed on the content of its
   inputs.
 - The project's own checks, each seen to fail on its planted bad input.
-- CI, as given under Use.
+- CI: `.ci/run` passed on commit 5e96acd in a fresh clone with an empty
+  home folder, 17 of 17 steps in 1,556 s, beside the top's whole sign-off
+  run of r13. That is over the 20-minute aim: the top's source sign-off
+  with its mutants took 1,348 s of it in its lane. On an idle machine
+  (commit 2412f63) CI took 761 s.
 
 Open:
 
@@ -134,6 +138,8 @@ Open:
   the command's note gives.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
+- CI's 20-minute aim was missed on a loaded machine (above); it has not
+  been timed idle since the new bench runs.
 
 ## Use
 
