@@ -81,7 +81,17 @@ drawn at the placement estimate's activity and agrees with sign-off's
 ==============
 
 Engine r20 was built before the engine's stream fix of commit 817fef9, so
-its RTL is not that of the closure run. The top's whole sign-off run of
-r13 was started and is recorded in the README only if it ended. The other
-own checks (scan shift and capture, BIST at gate level, FIFO capture,
-hand-off views) were not run on these layouts.
+its RTL is not that of the closure run.
+
+The top's whole sign-off run of r13 (``build/so_top_r13``, ``-j 4``) was
+stopped after 105 minutes, before its end, so that the work could land. By
+then 25 checks had passed (lock, size, structure, design, rtl, equiv,
+placement, crossings, grid, bench, coverage, parasitics, electrical, slack
+with 90 of 90 items, corners, macros, lvs, power, constrained, clocks,
+exceptions, sdc, routing, ir with a worst drop of 11.4 mV or about 1.6%,
+and gatesim with 20 of 20 items). The drc check had finished 237 of its 512
+windows and the mutant check had not ended, so neither gave a verdict, and
+the run gave none. No check had failed.
+
+The other own checks (scan shift and capture, BIST at gate level, FIFO
+capture, hand-off views) were not run on these layouts.

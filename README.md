@@ -120,8 +120,9 @@ Open:
 
 - No `make signoff` of the closure work yet, so neither level is signed off
   at the current commit; release 1.0 waits on it.
-- The top's whole sign-off run of r13 was started beside this update; its
-  verdict is given in the closing note of the session, not here.
+- The top's whole sign-off run of r13 was stopped before its end: 25
+  checks had passed and none had failed, and drc (237 of 512 windows) and
+  mutants had not ended (`runs/rimu_bpd_r13_integration.rst`).
 - The engine's spare cells take 0.41% of its logic area, not a few per
   cent, because the utilization target (46% with 3 points for repair)
   leaves no more room in the frozen outline; the top's take 1.86%.
