@@ -4,29 +4,37 @@
 
 SIGNOFF ?= signoff
 CI_DIR  := $(BUILD)/ci
-CI_JOBS ?= 4
-CI_TOP_JOBS ?= 8
 
-# The steps in two lanes that run side by side, the top's mutants alone in
-# the first with CI_TOP_JOBS cores and the rest in order in the second with
-# CI_JOBS. A step that fails is open when signoff/pending lists it as
-# ci.STEP with its reason, and a listed step that passes is a fault.
+# The steps in three lanes that run side by side: the top's mutants alone
+# in the first, on CI_TOP_JOBS cores; the sign-off of the engine's sources,
+# the coverage of both levels and the own RTL checks in the second, on
+# CI_JOBS cores; the placement of both levels with their equivalence, early
+# sign-off and floorplan checks in the third, whose flows keep their own
+# thread counts. The first lane is the longest, so it takes what the
+# machine has beyond the other two (at least four cores). A step that fails
+# is open when signoff/pending lists it as ci.STEP with its reason, and a
+# listed step that passes is a fault.
+CI_CORES    := $(shell nproc 2>/dev/null || echo 8)
+CI_JOBS     ?= 3
+CI_TOP_JOBS ?= $(shell c=$$(( $(CI_CORES) - $(CI_JOBS) - 2 )); [ $$c -lt 4 ] && c=4; echo $$c)
+
 CI_STEPS := \
     function-top \
     -- \
     function-engine \
     coverage-engine \
     coverage-top \
+    $(CHECKS_CI) \
+    -- \
     place-engine \
     equiv-engine \
-    equiv-top \
     early-engine \
     check-floorplan-engine \
     check-floorplan-faults \
     place-top \
     early-top \
     check-floorplan-top \
-    $(CHECKS_CI)
+    equiv-top
 
 .PHONY: ci $(filter-out -- place-engine place-top equiv-engine equiv-top,$(CI_STEPS))
 

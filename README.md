@@ -156,10 +156,13 @@ the engine flow through global placement, the equivalence checks of the
 placed engine and the synthesized top against the RTL, early sign-off of
 both levels, the floorplan and scan check with its planted faults, and the
 reset check and the BIST controller's mutant check of the own checks, each
-with its planted fault. `scripts/ci.sh` runs the steps in two lanes side by
-side: the top's source sign-off with its mutants alone in one, on
-`CI_TOP_JOBS` cores (8), and the other steps one after the other in the
-second, on `CI_JOBS` cores (4). It prints each step's log once both lanes
+with its planted fault. `scripts/ci.sh` runs the steps in three lanes side
+by side: the top's source sign-off with its mutants alone in the first, on
+`CI_TOP_JOBS` cores (the machine's cores less five, at least four); the
+engine's source sign-off, both coverage steps and the own RTL checks in the
+second, on `CI_JOBS` cores (3); and the placement of both levels with their
+equivalence, early sign-off and floorplan steps in the third, at the flows'
+own thread counts. It prints each step's log once all lanes
 have ended, and a summary line for each step. A step that fails is open,
 not failed, only while `signoff/pending` lists it as `ci.STEP` with its
 reason. The other sign-off steps are judged by the command's exit code,
