@@ -124,7 +124,7 @@ report_settings = $(PNR_VERSION) $(call cell_libs,$(call kit_corner,$(call corne
 # $(call mode_sdc_written,LEVEL,STEM) fails the slow session that wrote no
 # constraints, so that its summary is deleted with it.
 mode_sdc_written = $(if $(filter slow,$(call corner_of,$(2))),@test -s $(call mode_sdc,$(1),$(call mode_of,$(2))) \
-    || { echo "handoff: $@ written, but no $(call mode_sdc,$(1),$(call mode_of,$(2)))"; exit 1; })
+    || { echo "handoff: $@ written but no $(call mode_sdc,$(1),$(call mode_of,$(2)))"; exit 1; })
 
 $(REPORT_STEMS:%=$(HANDOFF_WORK)/rimu_engine_%_reports.key): $(HANDOFF_WORK)/rimu_engine_%_reports.key: \
         $(ENGINE_DIR)/6_final.odb $(ENGINE_VIEW_FILES) $(ENGINE_SDC) $(ENGINE_FLOW) $(LAYOUT_EXTRAS) flow/handoff/reports.tcl FORCE
