@@ -175,8 +175,13 @@ bumps-top: signoff/rimu_bpd_bumps.toml
 # workload gives its power, on the DEF of one stage: the grid alone by
 # default (make ir-top), or a later stage (make ir-top IR_STAGE=6_final).
 # The map of each net, with its bumps, needs the open tool's window.
+# IR_ENGINE_MW sets each engine's power in mW, as the engine's sign-off run
+# gives it on the workload (make ir-map-top IR_STAGE=6_final IR_ENGINE_MW=77.77);
+# left empty, the setup's estimate stands.
 IR_STAGE ?= 2_2_pdn
-TOP_IR_ENV = LIB_FILES='$(call cell_libs,TT) $(TOP_ENGINE_VIEWS)/rimu_engine_typical.lib' IR_STAGE=$(IR_STAGE)
+IR_ENGINE_MW ?=
+TOP_IR_ENV = LIB_FILES='$(call cell_libs,TT) $(TOP_ENGINE_VIEWS)/rimu_engine_typical.lib' IR_STAGE=$(IR_STAGE) \
+    $(if $(IR_ENGINE_MW),IR_ENGINE_MW=$(IR_ENGINE_MW))
 
 # $(call top_ir,RUN,LOG,EXTRA_ENV)
 define top_ir
@@ -188,7 +193,7 @@ endef
 # The estimate and the map share one key.
 $(TOP_DIR)/$(IR_STAGE)_ir.key: $(TOP_DIR)/$(IR_STAGE).def $(TOP_SDC) $(TOP_ENGINE_LEF) $(TOP_ENGINE_VIEWS)/rimu_engine_typical.lib \
         $(TOP_FLOW) flow/$(TOP)/ir.tcl FORCE
-	$(call write_key,$(filter-out FORCE,$^),$(VIEWER_VERSION) $(call cell_libs,TT) $(CELL_LEFS))
+	$(call write_key,$(filter-out FORCE,$^),$(VIEWER_VERSION) $(call cell_libs,TT) $(CELL_LEFS) engine_mw=$(IR_ENGINE_MW))
 
 $(TOP_DIR)/reports/$(IR_STAGE)_ir.rpt: $(TOP_DIR)/$(IR_STAGE)_ir.key
 	$(call top_ir,$(IR_RUN),$(IR_STAGE)_ir)

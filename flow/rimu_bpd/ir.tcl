@@ -34,6 +34,12 @@ dict for {layer ohms} $ir_layer_ohms {
 # Before placement only the engines draw current, since the top's own
 # cells stand nowhere yet.
 set_power_activity -global -activity $ir_activity
+if {[info exists ::env(IR_ENGINE_MW)] && $::env(IR_ENGINE_MW) ne ""} {
+    if {![string is double -strict $::env(IR_ENGINE_MW)] || $::env(IR_ENGINE_MW) <= 0} {
+        error "ir: IR_ENGINE_MW must be a power in mW, not '$::env(IR_ENGINE_MW)'"
+    }
+    set ir_engine_power [expr {$::env(IR_ENGINE_MW) / 1000.0}]
+}
 set engines [flow::macros $engine_master]
 foreach inst $engines {
     set_pdnsim_inst_power -inst [$inst getName] -power $ir_engine_power
