@@ -55,6 +55,8 @@ r17      1bfd9d1    spare cells, 36 islands           routed       +46.4    0.0 
 r18      1bfd9d1    r16, long edges in chain 2-opt    routed       +27.8    0.0       +12.8   0         0      9,033.1 / 23,311.2
 r19      1bfd9d1    all closure changes, budgets 395  routed       +34.7    0.0       +12.3   0         0      9,151.8 / 23,394.3
 r20      1bfd9d1    r19, frozen outline, 415, spares  sign-off     +37.8    0.0       +12.5   0         0      9,108.6 / 23,311.2
+r21      817fef9    make signoff of e2ded4e,          sign-off     +31.1    0.0       +11.9   0         0      9,120.1 / 23,311.2
+                    closure
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -78,6 +80,8 @@ top r12  0040016    engine r17, spare cells, 21       routed       +30.3    0.0 
                     islands
 top r11  3b0690c    engine r19, all closure changes   routed       +39.8    0.0       +10.4   0         0      2,202.1 / 244,887.4
 top r13  3b0690c    engine r20, spares, RTL fix       routed       +102.5   0.0       +12.2   0         0      --
+top r14  817fef9    make signoff of e2ded4e, engine   sign-off     +50.9    0.0       +10.9   0         0      2,193.6 / 244,887.4
+                    r21 (closure)
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -143,6 +147,13 @@ top r12  ``rimu_bpd_r12_spares``           spare cells in 21 islands along the s
 top r13  ``rimu_bpd_r13_integration``      both levels with every closure change:
                                            outline frozen, skew allowance 85 ps,
                                            engine r20 SIGNOFF PASS
+top r14  ``rimu_bpd_r14_signoff``          closure run: make signoff in a fresh
+                                           clone of e2ded4e, engine r21 and top
+                                           r14 SIGNOFF PASS; drop maps of both
+                                           levels
+1.0      ``rimu_bpd_release_1_0``          release 1.0: hand-off views and manifest
+                                           of r14, release runs of both levels
+                                           SIGNOFF PASS, test summaries
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
