@@ -17,10 +17,10 @@ and the top logic. The ports, registers and transfer rules are those of the
 Rimu-BPD Interface Specification. The design, floorplan and budgets are given
 in the Rimu-BPD Specification.
 
-Figures in these notes come from the layouts of top run r8 and engine run
-r16, the layouts that gave SIGNOFF PASS at both levels, unless another run
-is named. The block is not yet signed off against every target of the
-specification (section 11).
+These notes describe release 1.0. Its figures come from the layouts of the
+closure run, top run r14 and engine run r21, built by ``make signoff`` in a
+fresh clone of commit e2ded4e, unless another run is named. What that run
+left open is given in section 11.
 
 
 1. Views
@@ -88,8 +88,8 @@ hold arcs already include the block's 5% derates. The chip therefore applies
 the 5% cell derates of the block's SDC to the model. Timed that way, the
 model of ``rimu_bpd`` agreed with flat timing of both netlists, with the
 parasitics of every engine copy, at every port path within its own clock,
-to 2.3 ps at SS and 1.0 ps at FF (check ``checks.handoff_model`` on the r8
-views, section 1.5). In a trial session on the same views without the
+to 2.0 ps at SS and 0.9 ps at FF (check ``checks.handoff_model`` on the
+views of run r14, section 1.5). In a trial session on the same views without the
 derates, the clock-to-output arcs read about 5% short of flat timing.
 
 The models leave out the exceptions between clocks. A path from a port into
@@ -143,7 +143,7 @@ Check                        Test
 2. Pins and placement
 =====================
 
-The block is a 2:1 rectangle of 703.080 x 351.540 um (top run r8). Its
+The block is a 2:1 rectangle of 703.080 x 351.540 um (top run r14). Its
 signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the south edge. No pin is on the north edge. The syndrome pins
 stand on the west edge and the correction pins on the east edge, both level
@@ -189,18 +189,18 @@ given in the following table, as the earliest and latest arrival with the
 derates, in func mode. At ``clk`` the engines' registers count through
 their models' clock tree delays, and the earliest arrival is at an engine.
 The figures come from the timing reports of section 10 on the layouts of
-top run r8 and engine run r16.
+top run r14 and engine run r21.
 
 ==========  ===================  ===================
 Clock pin   SS (ps)              FF (ps)
 ==========  ===================  ===================
-clk         388.5 to 471.8       260.6 to 307.5
-ring_clk    141.4 to 175.8       95.1 to 116.9
-tck         154.2 to 183.7       102.1 to 120.2
+clk         402.1 to 485.2       267.1 to 322.6
+ring_clk    123.6 to 149.5       84.3 to 101.2
+tck         157.1 to 186.9       105.1 to 122.5
 ==========  ===================  ===================
 
-Inside an engine the tree takes 180.4 to 237.3 ps at SS and 115.6 to
-152.4 ps at FF from the engine's own ``clk`` pin (run r16).
+Inside an engine the tree takes 188.3 to 249.4 ps at SS and 121.0 to
+160.4 ps at FF from the engine's own ``clk`` pin (run r21).
 
 3.3 Resets
 ----------
@@ -335,9 +335,9 @@ on the M9 straps of its rail under it. The straps are 4 um wide, and those of
 each rail stand 10 um apart, between those of the other. M8 and M9
 carry power only. The supply is 0.63 V at the SS corner.
 
-The block took 631.6 mW at TT on the sustained workload, the eight engines
-78.19 mW each (top run r8, engine run r16). At 0.70 V that is 0.90 A, or
-18.4 mA for each ``VDD`` bump on average. The SRAM share of the power is an
+The block took 628.4 mW at TT on the sustained workload, the eight engines
+77.77 mW each (top run r14, engine run r21). At 0.70 V that is 0.90 A, or
+18.3 mA for each ``VDD`` bump on average. The SRAM share of the power is an
 estimate.
 
 6.2 Static drop
@@ -353,10 +353,16 @@ measured drops are given in the following table, at the workload's power.
 ===========================  ==========  ================================
 Level                        Share       Measured
 ===========================  ==========  ================================
-Engine, inside               0.4%        0.34% (2.38 mV), run r16
-Top, bumps to engine pins    2.0%        1.64% (11.46 mV), run r8
-Total                        2.4%        1.98%
+Engine, inside               0.4%        0.34% (2.39 mV), run r21
+Top, bumps to engine pins    2.0%        1.63% (11.39 mV), run r14
+Total                        2.4%        1.97%
 ===========================  ==========  ================================
+
+``make ir-map-engine`` and ``make ir-map-top IR_STAGE=6_final
+IR_ENGINE_MW=77.77`` draw the drop of each rail in the open tool, the top
+with each engine at its sign-off power. On the layouts of runs r21 and r14
+they read 0.34% inside the engine and 1.57% on ``VDD`` and 1.63% on ``VSS`` at the top; the maps
+stand in the run record of r14.
 
 
 7. TAP
@@ -425,8 +431,8 @@ applied as follows:
 so both at-speed pulses see ``scan_en`` low. ``scan_en`` is timed in shift
 with the 4.5 ns scan budget, which is why the tester leaves a shift period
 around each change of it. The scan shift and capture check of the project
-ran this procedure on the final netlists of run r8 in the simulator without
-timing. Every chain shifted out after exactly its length, and every engine
+ran this procedure on the final netlists of run r14 in the simulator
+without timing. Every chain shifted out after exactly its length, and every engine
 flop captured on both pulses.
 
 8.3 Chains
@@ -434,7 +440,8 @@ flop captured on both pulses.
 
 Each copy has 24 chains from ``scan_in[k]`` to ``scan_out[k]``. Chain
 3e + j runs through a segment of top flops and then through chain j of
-engine ``u_engine_e``. The chains of run r8 are given in the following
+engine ``u_engine_e``. The chains of run r14, as the scan check traced
+them (``build/checks/rimu_bpd_chains.txt``), are given in the following
 table. The shift length is the flop count, since the lockup latches add no
 cycle. A chain with an odd number of inversions between its pins gives out
 the complement of the bits shifted in.
@@ -443,30 +450,30 @@ the complement of the bits shifted in.
 Chain    Engine  Flops    Top flops   Lockup         Inverts
                                       latches
 =======  ======  =======  ==========  =============  ==========
-0        0       2,540    127         1              no
-1        0       2,540    127         1              no
-2        0       2,541    127         1              yes
-3        1       2,540    127         1              no
-4        1       2,540    127         1              no
-5        1       2,541    127         1              yes
-6        2       2,540    127         1              no
-7        2       2,541    128         1              yes
-8        2       2,541    127         1              yes
-9        3       2,540    127         2              no
-10       3       2,541    128         2              yes
-11       3       2,541    127         1              yes
-12       4       2,540    127         1              no
-13       4       2,540    127         1              no
-14       4       2,542    128         1              no
-15       5       2,540    127         1              no
-16       5       2,540    127         1              no
-17       5       2,542    128         1              no
-18       6       2,540    127         1              no
-19       6       2,540    127         1              no
-20       6       2,542    128         1              no
-21       7       2,541    128         2              yes
-22       7       2,541    128         2              yes
-23       7       2,542    128         1              no
+0        0       2,551    127         1              yes
+1        0       2,551    127         1              yes
+2        0       2,551    127         1              yes
+3        1       2,551    127         1              yes
+4        1       2,551    127         1              yes
+5        1       2,551    127         1              yes
+6        2       2,551    127         1              yes
+7        2       2,552    128         1              no
+8        2       2,551    127         1              yes
+9        3       2,551    127         2              yes
+10       3       2,553    129         2              yes
+11       3       2,551    127         1              yes
+12       4       2,551    127         1              yes
+13       4       2,551    127         1              yes
+14       4       2,552    128         1              no
+15       5       2,551    127         1              yes
+16       5       2,551    127         1              yes
+17       5       2,552    128         1              no
+18       6       2,551    127         1              yes
+19       6       2,551    127         1              yes
+20       6       2,552    128         1              no
+21       7       2,552    128         2              no
+22       7       2,551    127         2              yes
+23       7       2,552    128         1              no
 =======  ======  =======  ==========  =============  ==========
 
 The block has lockup latches at the entry of every engine chain and
@@ -478,7 +485,7 @@ tree.
 ---------------
 
 For a tester with one scan channel, ``SCAN_SETUP.SERIAL`` joins the 24
-chains into one of 60,976 flops, from ``scan_in[0]`` to ``scan_out[23]``.
+chains into one of 61,232 flops, from ``scan_in[0]`` to ``scan_out[23]``.
 SERIAL is loaded through the TAP before the test, and ``trst_n`` must then
 stay high and ``tck`` low while the chains shift, because a TAP reset clears
 it.
@@ -504,7 +511,7 @@ TAP while the block is idle, as follows:
    cleared ``CONFIGURED`` and ``ENABLE`` and overwritten the memories.
 
 March C- took 2,727 clk cycles at gate level on the final netlists of run
-r8, within the specification's 6,000, and passed on all 64 macros. A run
+r14, within the specification's 6,000, and passed on all 64 macros. A run
 with a fault planted in ``u_msg_1`` of ``u_engine_5`` reported that macro
 alone.
 
@@ -556,25 +563,30 @@ session, on its extracted layout. The reports stand in
 worst path of each port group with its budget), ``MODE_CORNER_clocks.rpt``
 (insertion and skew at the registers) and ``MODE_CORNER_summary.txt``, and
 ``summary.txt`` joins the summaries. The worst slacks of the layouts of top
-run r8 and engine run r16 are given in the following table. Setup is taken
+run r14 and engine run r21 are given in the following table. Setup is taken
 at the flops, macros and outputs, since the engine's FIFO latches borrow.
 
 ===========  =======  ===========  ==========  ===========  ==========
 Level        Mode     Setup SS     Hold SS     Setup FF     Hold FF
 ===========  =======  ===========  ==========  ===========  ==========
-rimu_bpd     func     +56.0 ps     +30.7 ps    +237.1 ps    +12.6 ps
-rimu_bpd     shift    +187.2 ps    +30.7 ps    +295.7 ps    +12.6 ps
-rimu_bpd     capture  +56.0 ps     +30.7 ps    +237.1 ps    +12.6 ps
-rimu_bpd     mbist    +56.0 ps     +30.7 ps    +237.1 ps    +12.6 ps
-rimu_engine  func     +28.3 ps     +26.0 ps    +216.4 ps    +12.0 ps
-rimu_engine  shift    +1,205.1 ps  +26.0 ps    +2,169.7 ps  +12.0 ps
-rimu_engine  capture  +28.3 ps     +26.0 ps    +216.4 ps    +12.0 ps
-rimu_engine  mbist    +28.3 ps     +26.0 ps    +216.4 ps    +12.0 ps
+rimu_bpd     func     +45.4 ps     +29.1 ps    +237.8 ps    +11.1 ps
+rimu_bpd     shift    +210.9 ps    +29.1 ps    +310.2 ps    +11.1 ps
+rimu_bpd     capture  +45.4 ps     +29.1 ps    +237.8 ps    +11.1 ps
+rimu_bpd     mbist    +45.4 ps     +29.1 ps    +237.8 ps    +11.1 ps
+rimu_engine  func     +31.1 ps     +27.4 ps    +261.9 ps    +12.0 ps
+rimu_engine  shift    +1,322.8 ps  +27.4 ps    +2,233.4 ps  +12.0 ps
+rimu_engine  capture  +31.1 ps     +27.4 ps    +261.9 ps    +12.0 ps
+rimu_engine  mbist    +31.1 ps     +27.4 ps    +261.9 ps    +12.0 ps
 ===========  =======  ===========  ==========  ===========  ==========
 
+In the engine's port reports the ``scan_in`` group shows 0.0 ps of setup
+slack: each ``scan_in`` pin ends at a lockup latch, which borrows what the
+path needs, and the report gives the time left to the start point in its
+borrowing section (161.4 ps at SS in shift).
+
 These reports extract the layouts with the flow's own extraction. The
-sign-off command extracts again and read +60.6 ps of setup and +12.3 ps of
-hold at the top in run r8.
+sign-off command extracts again and read +50.9 ps of setup and +10.9 ps of
+hold at the top in run r14.
 
 10.2 Port budgets
 -----------------
@@ -586,13 +598,13 @@ the slack left inside it.
 ============  ==========  =========  ============  ============
 Ports         Clock       Budget     Setup slack   Hold slack
 ============  ==========  =========  ============  ============
-syn_* in      clk         410 ps     +91.8 ps      +100.6 ps
-syn_ready     clk         410 ps     +180.1 ps     +162.4 ps
-corr_*        clk         365 ps     +125.5 ps     +122.0 ps
-ring_in_*     ring_clk    4.5 ns     +4,754.6 ps   +85.8 ps
-ring_out_*    ring_clk    4.5 ns     +5,062.2 ps   +276.8 ps
-tms, tdi      tck         18 ns      +21,487.8 ps  +124.7 ps
-tdo           tck         18 ns      +1,677.1 ps   +20,220.4 ps
+syn_* in      clk         410 ps     +70.9 ps      +103.6 ps
+syn_ready     clk         410 ps     +179.7 ps     +207.8 ps
+corr_*        clk         365 ps     +125.6 ps     +137.9 ps
+ring_in_*     ring_clk    4.5 ns     +4,675.0 ps   +98.6 ps
+ring_out_*    ring_clk    4.5 ns     +5,048.5 ps   +244.3 ps
+tms, tdi      tck         18 ns      +21,513.7 ps  +152.8 ps
+tdo           tck         18 ns      +1,639.3 ps   +20,251.1 ps
 ============  ==========  =========  ============  ============
 
 Outside shift the scan ports keep a nominal budget of 5% of the period, and
@@ -604,25 +616,30 @@ in shift 4.5 ns. The minimum budget of every port is 0 ps.
 
 The known limits of the delivered block are listed below.
 
-- The block is not signed off. Both levels gave SIGNOFF PASS in run r8, but
-  two targets of the specification are missed on the project's own
-  measures: the top's scan wire reads 11.88% of its routed signal wire
-  against 4%, and the port-register skew across the engine boundary reads
-  82.7 ps against 30 ps (flat timing across the hierarchy, which credits
-  the common clock path, is met). The sign-off mutant check puts no mutant
-  in the BIST controller, and the project's own mutant check stands in.
+- The block is not signed off. Both levels gave SIGNOFF PASS in the
+  closure run (top r14, engine r21), and every target of the
+  specification is met on the project's own measures, but the sign-off
+  mutant check puts no mutant in the BIST controller; the project's own
+  mutant check of the controller stands in (28 of its 30 mutants caught).
+  Some mutants of the RTL survive the testbenches and are listed as misses
+  in the testbench notes.
 - The SRAM macros have typical-only timing models, derated by 10%, so every
   timing figure of a path through a macro is an estimate. The macros have
   no layout in the kit and stay empty cells in the GDS. Their power for the
   drop analysis is the specification's estimate.
-- The top's drc check ran the deck on 512 of the die's 2,556 windows, and a
-  second run on another 512. The other windows were not checked.
+- The drc check runs the deck on a sample of windows: in the closure run
+  512 of the top's 2,556 and 52 of the engine's 256. The other windows
+  were not checked.
 - The Liberty models hold func mode only, carry no derate on their
   clock-to-output arcs, and leave out the bounds between clocks
   (section 1.3).
 - Serial scan mode was not simulated through the chains. The scan check ran
   the 24 chains in parallel with SERIAL clear, and the testbench checks only
   that ``SCAN_SETUP`` captures SERIAL.
-- Some rules of the Rimu-BPD Interface Specification were read from the RTL
-  and not simulated, among them what FETCH returns after a READ cut by a
-  core reset.
+- The FIFO latch array of each engine (9,180 latches) is on no chain and
+  under no BIST. It is tested through scan capture (specification 10.3),
+  and a gate-level capture simulation shows a stuck latch bit at a scan
+  output; no production pattern set for it has been generated.
+- The engine's spare cells take 0.41% of its logic area (360 cells), since
+  the utilization target leaves no more room in its frozen outline; the
+  top holds 357 (1.86%).

@@ -11,24 +11,33 @@ picks the syndrome-consistent candidate of least weight and streams it east as
 top logic, with 64 SRAM macros, a configuration ring, an IEEE 1149.1 TAP,
 March memory BIST and full scan.
 
-![Routed top level](runs/rimu_bpd_r8_route.png)
+![Routed top level](runs/rimu_bpd_r14_route.png)
 
-The routed top level (run r8): eight engine partitions in two rows facing
+The routed top level (run r14): eight engine partitions in two rows facing
 the central spine, syndromes entering on the west edge, corrections leaving
 on the east edge, and ring, TAP and scan pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The figures of record come from one
-`make signoff` in a fresh clone of commit a586f6d (top run r8,
-`runs/rimu_bpd_r8_signoff.rst`, with engine run r16), where both levels
-gave SIGNOFF PASS and two own checks missed. Since then the closure work
-below has changed both levels, and no `make signoff` has been made of it
-yet. Its figures come from trial runs, named in each row: the integration
-trial of commit b91a2ac (engine r20, top r13,
-`runs/rimu_bpd_r13_integration.rst`), whose engine gave `SIGNOFF PASS
-rimu_engine: 29 passed` in a whole run, and the trials before it. This
-README was brought up to date at the commit that adds this sentence.
+This is **release 1.0** of Rimu-BPD, at the commit that adds this
+sentence. Its layout is that of the closure run: one `make signoff` in a
+fresh clone of commit e2ded4e (top run r14 with engine run r21,
+`runs/rimu_bpd_r14_signoff.rst`), where both levels gave SIGNOFF PASS
+(`rimu_engine: 28 passed`, `rimu_bpd: 29 passed`) with the outline goals
+of the locked limits met. In the same clone `make handoff` then wrote the
+hand-off views, reports and manifest, and `signoff run --release` of each
+level gave SIGNOFF PASS at the release bars (`rimu_bpd: 30 passed`;
+`rimu_engine: 29 passed`), as `runs/rimu_bpd_release_1_0.rst` records. The
+commits after e2ded4e change no input of those builds: they hold the run
+records, the documents and the top's drop map setting. Every figure below
+comes from those runs.
+
+One item stays open, outside the sign-off command's verdict: its mutant
+check puts no mutant in the BIST controller `rimu_mbist`, which the
+project lists in `signoff/pending` as a tool row, with its own mutant
+check of the controller standing in. The project's `make signoff` counts
+that row as a miss and ends "not signed off", so the block is **not signed
+off on every item** until the command judges the controller's mutants.
 Figures that rest on the fake SRAM models (every path through a macro, and
 the macros' power) are estimates.
 
@@ -36,35 +45,36 @@ The RTL was frozen at commit 5cba30f. Two failing tests of the testbenches
 have since changed it, each named in its commit: the configuration master
 no longer answers a READ cut by a core reset with 0xDEADDEAD as data
 (commit 3b0690c, run `read_cut`), and an engine's stream word 0 is kept in
-a register of its own (commit 817fef9, run `streams`). Engine r20 and top
-r13 were built before the second fix.
+a register of its own (commit 817fef9, run `streams`). The closure run was
+built from that RTL.
 
 The targets of the specification are given against the measured figures in
-the following table.
+the following table. "Own check" names a check of `make checks` in the
+closure run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine +37.8 ps setup at flops (sign-off slack 0 ps, the FIFO latches borrow); top +102.5 ps (flow) | engine r20, top r13 |
-| Hold, with 8 ps uncertainty, also at FF | met | engine +12.1 ps (sign-off); top +12.2 ps (flow) | engine r20, top r13 |
-| Flat timing across the hierarchy | met | func setup +36.4 ps, hold +12.2 ps | r20 and r13 layouts, own check flat_timing |
-| Port-register skew across the engine boundary | within the allowance of the engine's port budgets, 85 ps (specification 9.3) | 52.6 ps at SS and 46.1 ps at FF, with the common-path credit, both directions | r20 and r13 layouts, own check port_skew |
-| Port budgets: syndrome in 410 ps, corrections out 365 ps, engine ports 415 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the slack of engine r20 | engine r20 |
-| SLVT share | at most 32% | engine 6.9%, top 5.4% | r20 and r13 layouts, own check slvt |
-| Outline | engine at most 24,000 um2, top at most 247,500 um2 | engine 23,975.5 um2 (frozen since r16), top 247,160.7 um2 | engine r20, top r13 |
-| Engine utilization, aspect | 46%, at most 1.5 | 48.57% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r20 |
-| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels (r13 layout) |
-| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers; engine drc and lvs pass | engine r20, top r13 |
-| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.38 mV); top 1.64% (11.46 mV) | engine r20, top r8 |
-| Power at TT on the workload | no figure specified | engine 77.89 mW; top 631.6 mW | engine r20, top r8 |
-| Window interval | one window every 2,200 cycles | 2,200 | bench, workload |
-| Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench |
-| Iteration time | at most 160 cycles, 12 iterations | 160 at most (hgp case, engine 1) | bench, ITIME |
-| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists | bench mbist, own check mbist_gates (engine r17, top r12) |
-| Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,540 to 2,542 flops | own check chains (r13 layout) |
-| Scan wire | under 4% of routed signal wire | whole block 3.866% (the top's own wire 10.50%, floor about 5%, specification 10.2); engine 3.48% | r20 and r13 layouts, own check scan_wire |
-| Size | about 26,000 cells an engine, 14,000 top | engine 56,602 placed cells (9,180 FIFO latches) and 360 spare cells; top 13,890 and 357 spare cells (specification 1.1) | engine r20, top r13 |
-| Mutants (85% of 30, 70% of 20 control) | met, BIST controller open | engine 28 of 30, 19 of 20; top 28 of 30, 18 of 20, none in the BIST controller; its 30 listed mutants 28 caught (own check) | commits 817fef9 and 3b0690c, own check mbist_mutants |
-| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | commits 817fef9 and 3b0690c |
+| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine: sign-off slack 0 ps (the FIFO latches borrow), +31.1 ps at the flops in the hand-off report; top +50.9 ps (sign-off) | engine r21, top r14 |
+| Hold, with 8 ps uncertainty, also at FF | met | engine +11.9 ps, top +10.9 ps (sign-off) | engine r21, top r14 |
+| Flat timing across the hierarchy | met | every mode; func setup +31.1 ps, hold +11.1 ps | own check flat_timing, r21 and r14 |
+| Port-register skew across the engine boundary | within the allowance of the engine's port budgets, 85 ps (specification 9.3) | 53.4 ps at SS and 33.4 ps at FF, with the common-path credit, worst of both directions | own check port_skew, r21 and r14 |
+| Port budgets: syndrome in 410 ps, corrections out 365 ps, engine ports 415 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the slack of both levels | engine r21, top r14 |
+| SLVT share | at most 32% | engine 6.5%, top 5.3% | own check slvt, r21 and r14 |
+| Outline | engine at most 24,000 um2, top at most 247,500 um2 | engine 23,975.5 um2 (frozen since r16), top 247,160.7 um2 | goals of both sign-off runs, r21 and r14 |
+| Engine utilization, aspect | 46%, at most 1.5 | 48.62% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r21, own check utilization |
+| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels, r14 |
+| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers; drc and lvs pass at both levels | engine r21, top r14 |
+| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.39 mV); top 1.63% (11.39 mV) | engine r21, top r14 |
+| Power at TT on the workload | no figure specified | engine 77.77 mW; top 628.4 mW | engine r21, top r14 |
+| Window interval | one window every 2,200 cycles | 2,200 | bench, workload (top r14 run) |
+| Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench (top r14 run) |
+| Iteration time | at most 160 cycles, 12 iterations | 160 at most | bench (top r14 run) |
+| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists, all 64 macros passing; the planted fault reported at `u_engine_5 u_msg_1` alone | bench mbist, own check mbist_gates, r21 and r14 |
+| Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,551 to 2,553 flops; shift and capture pass through all 24 at gate level | own checks chains and scan, r14 |
+| Scan wire | under 4% of routed signal wire | whole block 3.870% (the top's own wire 10.78%, floor about 5%, specification 10.2); engine 3.47% | own check scan_wire, r21 and r14 |
+| Size | about 26,000 cells an engine, 14,000 top | engine 57,014 placed cells and top 14,384 by the sign-off count; 360 and 357 spare cells (specification 1.1 and 8.4) | engine r21, top r14 |
+| Mutants (85% of 30, 70% of 20 control) | met, BIST controller open | engine 28 of 30, 19 of 20; top 27 of 30, 18 of 20, none in the BIST controller; its 30 listed mutants 28 caught (own check) | engine r21, top r14 runs, own check mbist_mutants |
+| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r21, top r14 runs |
 
 ## Closed and open
 
@@ -83,14 +93,17 @@ Closed:
   the current RTL. Every interface rule that their notes listed as read
   from the RTL now has a directed run; two of them found the RTL faults
   fixed above.
-- Both levels gave SIGNOFF PASS in `make signoff` of commit a586f6d (r8),
-  and engine r20, with every closure change but the stream fix, in a whole
-  run of its own.
-- Scan wire: the whole block reads 3.866% (3.864% in r10). Each top chain
-  starts at the return of the chain before, with its serial-mode mux there
-  and both ports straight below it, and chain paths drop every long edge
-  (`runs/rimu_bpd_r10_scan_layout.rst`). The check judges the whole block,
-  as section 10.2 states, with the top's own share beside it.
+- Closure run: both levels SIGNOFF PASS in `make signoff` of e2ded4e, with
+  figures recorded in `runs/signoff.csv`.
+- Release 1.0: hand-off views of both levels with their manifest, reports
+  of every mode, test summaries, drop maps of each rail at each level, and
+  `signoff run --release` of both levels passing
+  (`runs/rimu_bpd_release_1_0.rst`).
+- Scan wire: the whole block reads 3.870% in the closure run. Each top
+  chain starts at the return of the chain before, with its serial-mode mux
+  there and both ports straight below it, and chain paths drop every long
+  edge (`runs/rimu_bpd_r10_scan_layout.rst`). The check judges the whole
+  block, as section 10.2 states, with the top's own share beside it.
 - Port-register skew: measured as static timing charges it, with the
   common-path credit, per corner and per direction; a buffer at each
   engine's `clk` pin brings the mean arrivals of the port registers within
@@ -106,41 +119,37 @@ Closed:
   (specification 10.3, `runs/rimu_engine_fifo_capture.rst`).
 - `make handoff`: views, reports of every mode at SS and FF, manifest and
   view checks; integration notes with the generated pin table
-  (`doc/integration.rst`).
+  (`doc/integration.rst`); drop maps of each rail at each level
+  (`make ir-map-engine`, `make ir-map-top`).
 - Every layout, view and picture stage is keyed on the content of its
   inputs.
 - The project's own checks, each seen to fail on its planted bad input.
-- CI: `.ci/run` passed on commit 5e96acd in a fresh clone with an empty
-  home folder, 17 of 17 steps in 1,556 s, beside the top's whole sign-off
-  run of r13. That is over the 20-minute aim: the top's source sign-off
-  with its mutants took 1,348 s of it in its lane. On an idle machine
-  (commit 2412f63) CI took 761 s.
 
 Open:
 
-- No `make signoff` of the closure work yet, so neither level is signed off
-  at the current commit; release 1.0 waits on it.
-- The top's whole sign-off run of r13 was stopped before its end: 25
-  checks had passed and none had failed, and drc (237 of 512 windows) and
-  mutants had not ended (`runs/rimu_bpd_r13_integration.rst`).
+- The sign-off mutant check puts no mutant in `rimu_mbist` (version 1.6d,
+  seen again in the closure run), although its own unmutated runs pass; the
+  item stands in `signoff/pending` as a tool row, and `make
+  check-mbist-mutants` stands in (28 of 30 caught). While it stands, `make
+  signoff` ends "not signed off".
+- Surviving mutants without a catching test: engine 4 and 96 (equivalence
+  undecided), engine 9 (not equivalent inside the engine, not shown at
+  the ports); top 2, 90 and 101 (not proved); top 29, new in the closure
+  run's draw (engine 5's hazard record of column 18, not analysed beyond
+  the RTL); BIST controller 16 and 29. Top mutant 16 is proved equal to the
+  RTL (`make equiv-mutants`). Each stands as a listed miss in its testbench
+  notes.
 - The engine's spare cells take 0.41% of its logic area, not a few per
   cent, because the utilization target (46% with 3 points for repair)
   leaves no more room in the frozen outline; the top's take 1.86%.
-- The sign-off mutant check puts no mutant in `rimu_mbist` (version 1.6d,
-  seen again at commit 3b0690c), although its own unmutated runs pass; the
-  item stands in `signoff/pending` as a tool row, and `make
-  check-mbist-mutants` stands in (28 of 30 caught).
-- Surviving mutants without a catching test: engine 4 and 96 (equivalence
-  undecided), engine 9 (not equivalent inside the engine, not shown at
-  the ports); top 2, 90 and 101 (not proved); BIST controller 16 and 29.
-  Top mutant 16 is proved equal to the RTL (`make equiv-mutants`). Each
-  stands as a listed miss in its testbench notes.
-- The top's drc check runs the deck on 512 of the die's 2,556 windows, as
-  the command's note gives.
+- The drc check runs the deck on a sample of windows, as the command's
+  note gives: 512 of the top's 2,556 and 52 of the engine's 256 in the
+  closure run. The other windows were not checked.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
-- CI's 20-minute aim was missed on a loaded machine (above); it has not
-  been timed idle since the new bench runs.
+- CI's 20-minute aim: the last timed run took 1,556 s beside a whole
+  sign-off run (commit 5e96acd). The steps now run in three lanes with the
+  top's mutants on the spare cores; that has not been timed yet.
 
 ## Use
 
@@ -201,10 +210,10 @@ Run it in a fresh clone for a sign-off of record. In a working tree the
 content keys rebuild only the stages whose inputs changed. `SIGNOFF_JOBS`
 (4 by default) sets the cores of each sign-off run, and the stages keep the
 thread counts of their flow files. `make -n signoff` lists the commands
-that would run; it also writes the content keys. From a fresh clone of 1badb42 with `SIGNOFF_JOBS=8`
-on 15 cores it took 151 min: 7 min to build both levels, 21 min for the
-engine's run, 61 min for the top's and 61 min for the own checks, beside a
-second drc run of the top.
+that would run; it also writes the content keys. The closure run, from a
+fresh clone of e2ded4e with `SIGNOFF_JOBS=8` on 15 cores, took 17 min to
+build both levels, 2 min for the hand-off views and reports, 44 min for the
+engine's run, 102 min for the top's and 109 min for the own checks (beside the release runs).
 
 ### Other targets
 
