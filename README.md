@@ -124,6 +124,10 @@ Closed:
 - Every layout, view and picture stage is keyed on the content of its
   inputs.
 - The project's own checks, each seen to fail on its planted bad input.
+- CI: `.ci/run` passed 17 of 17 steps on commit 3e60d78 in a fresh clone
+  with an empty home folder on 15 otherwise idle cores, in 1,162 s
+  (1,168 s with the package step), within the 20-minute aim; the longest
+  lane was the top's source sign-off with its mutants.
 
 Open:
 
@@ -147,9 +151,10 @@ Open:
   closure run. The other windows were not checked.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
-- CI's 20-minute aim: the last timed run took 1,556 s beside a whole
-  sign-off run (commit 5e96acd). The steps now run in three lanes with the
-  top's mutants on the spare cores; that has not been timed yet.
+- CI's margin: `.ci/run` now passes within the 20-minute aim by only about
+  half a minute (below), since the top's source sign-off with its mutants
+  alone takes 1,162 s on 10 cores; on a slower or busier machine it will
+  exceed the aim.
 
 ## Use
 
