@@ -152,7 +152,7 @@ Open:
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
 - CI's margin: `.ci/run` now passes within the 20-minute aim by only about
-  half a minute (below), since the top's source sign-off with its mutants
+  half a minute (closed list above), since the top's source sign-off with its mutants
   alone takes 1,162 s on 10 cores; on a slower or busier machine it will
   exceed the aim.
 
