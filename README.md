@@ -129,7 +129,9 @@ Closed:
   (1,168 s with the package step), within the 20-minute aim; the longest
   lane was the top's source sign-off with its mutants.
 
-Open:
+Open (each miss also stands in `signoff/pending` with its figure and
+reason: the tool row, and the project's own `miss.*` rows, which the
+sign-off command does not read):
 
 - The sign-off mutant check puts no mutant in `rimu_mbist` (version 1.6d,
   seen again in the closure run), although its own unmutated runs pass; the
