@@ -65,10 +65,12 @@ module rimu_mbist (
     // Start handshake
     // ----------------------------------------------------------------------
 
-    logic start_seen;
-    logic answered;
-    logic decide;
-    logic accept;
+    logic       start_seen;
+    logic       answered;
+    logic       decide;
+    logic       accept;
+    logic       stale;
+    logic [1:0] settle;
 
     rimu_sync u_start_sync (
         .clk (clk),
@@ -76,11 +78,22 @@ module rimu_mbist (
         .q   (start_seen)
     );
 
+    // A request already high when rst_n is released was updated before the
+    // reset, so it is refused. settle covers the synchronizer, so that a
+    // request seen at the first clk edge after the reset is stale too.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settle <= 2'b00;
+        end else begin
+            settle <= {settle[0], 1'b1};
+        end
+    end
+
     // An idle block waits for the configuration master to finish its own
     // request, so that the two never share the engine bus.
-    assign decide        = start_seen & ~answered & (~idle | master_free);
-    assign accept        = decide & idle;
-    assign refused_event = decide & ~idle;
+    assign decide        = start_seen & ~answered & (stale | ~idle | master_free);
+    assign accept        = decide & idle & ~stale;
+    assign refused_event = decide & (stale | ~idle);
 
     // The acknowledge follows the status by one cycle, so the TAP never
     // sees it ahead of the answer.
@@ -89,13 +102,18 @@ module rimu_mbist (
             answered  <= 1'b0;
             refused   <= 1'b0;
             start_ack <= 1'b0;
+            stale     <= 1'b1;
         end else begin
             start_ack <= answered;
             if (decide) begin
                 answered <= 1'b1;
-                refused  <= ~idle;
+                refused  <= stale | ~idle;
+                stale    <= 1'b0;
             end else if (!start_seen) begin
                 answered <= 1'b0;
+                if (settle[1]) begin
+                    stale <= 1'b0;
+                end
             end
         end
     end
@@ -151,13 +169,14 @@ module rimu_mbist (
     assign last_address     = (address == (descending ? 8'h00 : 8'hFF));
     assign previous_address = descending ? address + 8'd1 : address - 8'd1;
 
+    // fail_any and run_cycles are kept through a core reset and cleared by
+    // the next START, because the TAP reads them behind a synchronized DONE
+    // that can still show the last run for two tck edges.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state       <= R_IDLE;
             busy        <= 1'b0;
             done        <= 1'b0;
-            fail_any    <= 1'b0;
-            run_cycles  <= '0;
             element     <= '0;
             address     <= '0;
             operation   <= '0;
@@ -172,6 +191,7 @@ module rimu_mbist (
                     if (accept) begin
                         busy       <= 1'b1;
                         done       <= 1'b0;
+                        fail_any   <= 1'b0;
                         run_cycles <= '0;
                         element    <= '0;
                         state      <= R_CLEAR;
