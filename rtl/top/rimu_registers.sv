@@ -123,7 +123,7 @@ module rimu_registers (
             frame_err         <= frame_error | (frame_err & ~clear);
             cfg_refused_flag  <= cfg_refused | length_refused | (cfg_refused_flag & ~clear);
             ring_lost_flag    <= ring_lost | (ring_lost_flag & ~clear);
-            enable_refused    <= (control_write & reg_wdata[0] & ~configured) |
+            enable_refused    <= (control_write & reg_wdata[0] & ~configured & ~bist_busy) |
                                  (enable_refused & ~clear);
             bist_refused_flag <= bist_refused | (bist_refused_flag & ~clear);
         end
