@@ -435,9 +435,9 @@ module rimu_engine_sequencer (
       schedule_error <= 1'b1;
   end
 
-  // An unfinished decode reads as all ones
+  // An unfinished or overrun decode reads as all ones
   assign itime_load = !slot_start & (slot_cycle == RESULT);
-  assign itime      = finished ? {final_write + 12'd1 - 12'd128, longest} : 20'hFFFFF;
+  assign itime      = (finished & !overrun) ? {final_write + 12'd1 - 12'd128, longest} : 20'hFFFFF;
 
   // ==========================================================================
   // Hard-decision walk
