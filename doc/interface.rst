@@ -39,7 +39,9 @@ rst_n       64 clk cycles and           All ``clk`` logic and every engine retur
             4 ring_clk cycles, both     to their reset state. Configuration
             clocks running              registers, status and the configured bit
                                         are cleared; macro contents are kept but
-                                        are no longer trusted. ``syn_ready`` falls
+                                        are no longer trusted. The last BIST
+                                        run's results are kept behind a cleared
+                                        DONE (section 7.1). ``syn_ready`` falls
                                         in the same cycle as ``rst_n`` (it is gated
                                         by the pin). A window that was being
                                         received is discarded. ``corr_valid`` is low
@@ -573,7 +575,10 @@ Data registers shift least significant bit first. A START is refused
 while a BIST run is going on does not stop the run.
 
 A START reaches the clk domain through a four-phase handshake, and the clk
-domain answers it by starting a run or by refusing it. The values that
+domain answers it by starting a run or by refusing it. A START whose
+request is still high when a core reset ends is acknowledged without a run
+and answered as refused, as a ring request in the same case is marked lost
+(section 4.3). The values that
 MBIST_CTRL and STATUS capture are given in the following table by the state
 of the last START.
 
@@ -588,6 +593,10 @@ refused                as before  as before  as before  1
 
 The fail bits and the cycle count of STATUS read as zero whenever DONE reads
 as zero. REFUSED stays set until a START is taken or ``rst_n`` is asserted.
+After a core reset DONE, BUSY and REFUSED read 0 and the results read as
+zero until the next START is answered, but a capture within two tck edges
+of the reset can still show DONE, and then with the last run's own FAIL,
+fail bits and cycle count.
 A refused START is answered a few clk cycles after its request has passed
 the synchronizer, and the TAP sees the answer two tck edges later. At the
 clock frequencies of section 1 the capture of the next DR scan after the
