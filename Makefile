@@ -99,8 +99,9 @@ clean-%:
 # top is laid out against the routed engine's views, and then the hand-off
 # views and reports, which the hand-off checks read. Each level then gets
 # one whole sign-off run with its figures recorded, the engine first, since
-# the top's levels check reads the engine's run. The own checks come last,
-# on both final layouts. A failed build stops the target. A failed run or
+# the top's levels check reads the engine's run. The own checks read only
+# the final layouts and views, so they run beside the top's run. A failed
+# build stops the target. A failed run or
 # check lets the rest go on, and the target fails at its end unless both
 # levels gave SIGNOFF PASS and every check passed. A check that stands open
 # in signoff/pending is a miss too, because the design is signed off only
@@ -123,12 +124,20 @@ signoff:
 	$(MAKE) --no-print-directory TOP_ENGINE_VIEWS=$(ENGINE_VIEWS) handoff-views handoff-reports
 	$(SIGNOFF) run signoff/rimu_engine.toml -j $(SIGNOFF_JOBS) --record || true
 	@$(call signoff_verdict,$(BUILD)/signoff/rimu_engine/report.json) || echo rimu_engine >> $(SIGNOFF_MISSES)
-	$(SIGNOFF) run signoff/rimu_bpd.toml -j $(SIGNOFF_JOBS) --record || true
-	@$(call signoff_verdict,$(BUILD)/signoff/rimu_bpd/report.json) || echo rimu_bpd >> $(SIGNOFF_MISSES)
-	$(MAKE) --no-print-directory ENGINE_CHECK_STAGE=final TOP_CHECK_STAGE=final checks | tee $(CHECKS_SUMMARY) || echo checks >> $(SIGNOFF_MISSES)
+	$(MAKE) --no-print-directory -j 2 signoff-top-run signoff-checks-run
 	@open=$$(awk '/^open: /{ print $$2 }' $(CHECKS_SUMMARY)); \
 	    if [ "$${open:-missing}" != 0 ]; then echo "checks open: $${open:-no summary}" >> $(SIGNOFF_MISSES); fi
 	@tool=$$(awk '$$2 ~ /^tool:/' signoff/pending | wc -l); \
 	    if [ "$$tool" != 0 ]; then echo "tool rows open: $$tool" >> $(SIGNOFF_MISSES); fi
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "not signed off:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
 	@echo "signed off: both levels SIGNOFF PASS, own checks passed"
+
+.PHONY: signoff-top-run signoff-checks-run
+signoff-top-run:
+	$(SIGNOFF) run signoff/rimu_bpd.toml -j $(SIGNOFF_JOBS) --record || true
+	@$(call signoff_verdict,$(BUILD)/signoff/rimu_bpd/report.json) || echo rimu_bpd >> $(SIGNOFF_MISSES)
+
+signoff-checks-run:
+	$(MAKE) --no-print-directory ENGINE_CHECK_STAGE=final TOP_CHECK_STAGE=final checks > $(CHECKS_SUMMARY) 2>&1 \
+	    || echo checks >> $(SIGNOFF_MISSES)
+	@sed -n '/^==== summary/,$$p' $(CHECKS_SUMMARY)

@@ -204,10 +204,10 @@ The whole design is rebuilt and judged by:
     make signoff
 
 It builds the engine to GDS and writes its views, builds the top to GDS
-against those views, runs one whole sign-off run of each level with
+against those views, and runs one whole sign-off run of each level with
 `--record` (the engine first, because the top's levels check reads the
-engine's run), and then runs the own checks (`make checks`) on both final
-layouts. A failed build stops the target. A sign-off run or check that
+engine's run). The own checks (`make checks`) read only the final layouts
+and views, so they run on both levels beside the top's run. A failed build stops the target. A sign-off run or check that
 fails lets the rest go on, and the target fails at its end unless both
 levels give SIGNOFF PASS and every own check passes. A check that stands
 open in `signoff/pending` is a miss as well. The recorded figures are
