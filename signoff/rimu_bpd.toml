@@ -171,16 +171,4 @@ reason = "the TAP holds the March program while its start request is high, and t
 scheme = "qualified"
 from   = ["u_mbist.fail", "u_mbist.fail_any", "u_mbist.run_cycles"]
 to     = ["u_tap.dr"]
-reason = "the BIST results are still after DONE, and the TAP captures them only while its synchronized DONE is set and no start is pending"
-
-# --------------------------------------------------------------------------
-# Mutants
-# --------------------------------------------------------------------------
-
-# Yosys writes the indexed write of the fail bits (fail[8*read_engine +: 8])
-# as a part-select at a negative offset, which the simulator takes from
-# offset 0. The model as Yosys reads it then loses the fail bits of engines 1
-# to 7, and the mbist runs fail with no mutant on.
-[[mutants.keep]]
-module = "rimu_mbist"
-reason = "the simulator reads Yosys's negative-offset part-select of the indexed fail-bit write from offset 0, so the unmutated model drops the fail bits of engines 1 to 7 and the mbist runs fail"
+reason = "the BIST results are still from DONE until the next START is taken, a core reset included, and the TAP captures them only while its synchronized DONE is set and no start is pending"
