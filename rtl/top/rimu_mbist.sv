@@ -268,9 +268,13 @@ module rimu_mbist (
     assign read_request = (state == R_READ) & ~read_done;
     assign read_addr    = ESTATUS_ADDR;
 
+    // Written as eight constant slices, because the sign-off mutant model
+    // reads an indexed part-select write as a write at offset 0.
     always_ff @(posedge clk) begin
-        if (read_done) begin
-            fail[8*read_engine +: 8] <= read_status;
+        for (int engine = 0; engine < 8; engine++) begin
+            if (read_done && read_engine == 3'(engine)) begin
+                fail[8*engine +: 8] <= read_status;
+            end
         end
     end
 
