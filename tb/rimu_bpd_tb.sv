@@ -1510,37 +1510,129 @@ module rimu_bpd_tb;
     end
   endtask
 
-  // rst_n clears the BIST result. DONE reaches the TAP through a two-stage
-  // synchronizer, so a capture on the next two tck edges can still show it,
-  // and FAIL must read 0 there. The pin falls just after the edge that
-  // enters Capture-DR, so the clk domain is in reset before the capture.
-  task automatic check_result_reset();
+  // The result of a run that ended, captured by a DR scan of MBIST_CTRL or
+  // of STATUS from Run-Test/Idle while rst_n falls `ahead` clk periods
+  // ahead of the rising edge that leaves Capture-DR. DONE may still read 1
+  // there through the TAP's synchronizer, but only with the run's own FAIL,
+  // fail bits and cycle count; DONE 0 comes with FAIL, the fail bits and the
+  // count read as zero. The scan follows an IR scan, which returns on a
+  // rising edge, so its capture edge comes three tck periods later.
+  int      result_done     = 0;
+  int      result_clear    = 0;
+  realtime tck_rise_before = 0.0;
+  realtime tck_rise_last   = 0.0;
+
+  always @(posedge tck) begin
+    tck_rise_before = tck_rise_last;
+    tck_rise_last   = $realtime;
+  end
+
+  task automatic capture_result_in_reset(input bit status_register, input real ahead,
+                                         input logic [63:0] expected_fail);
+    logic [127:0] captured;
+    realtime      edge_at;
+    realtime      fall_at;
+    string        where;
+
+    u_tap.load_ir(status_register ? IR_STATUS : IR_MBIST_CTRL);
+    edge_at = $realtime + 3.0 * (tck_rise_last - tck_rise_before);
+    fall_at = edge_at - ahead * clk_period_ns;
+    fork
+      u_tap.shift_dr(status_register ? 96 : 4, 128'h0, captured);
+      begin
+        #(fall_at - $realtime);
+        drop_core_reset();
+        hold_reset(63, 4, 0);
+        release_core_reset();
+      end
+    join
+    where = $sformatf("%s captured with rst_n falling %0.1f clk cycles ahead",
+                      status_register ? "STATUS" : "MBIST_CTRL", ahead);
+    note($sformatf("%s: %s", where, status_register ? $sformatf("DONE %0b, fail bits %016h, count %0d", captured[64],
+                   captured[63:0], captured[95:80]) : $sformatf("%04b", captured[3:0])));
+    if (u_tap.capture_time < edge_at - 0.001 || u_tap.capture_time > edge_at + 0.001)
+      fail($sformatf("%s: the capture edge came at %0t, not at %0t", where, u_tap.capture_time, edge_at));
+    if (!status_register) begin
+      if (captured[0] !== 1'b0 || captured[3] !== 1'b0)
+        fail($sformatf("%s: MBIST_CTRL %04b, BUSY or REFUSED after a run that ended", where, captured[3:0]));
+      if (captured[1] === 1'b1 && captured[2] !== (expected_fail != 0))
+        fail($sformatf("%s: MBIST_CTRL %04b, DONE with FAIL %0b for a run whose FAIL is %0b",
+                       where, captured[3:0], captured[2], expected_fail != 0));
+      if (captured[1] !== 1'b1 && captured[2] !== 1'b0)
+        fail($sformatf("%s: MBIST_CTRL %04b, FAIL without DONE", where, captured[3:0]));
+      if (captured[1] === 1'b1)
+        result_done++;
+      else
+        result_clear++;
+    end else begin
+      if (captured[66:65] !== 2'b00 || captured[79:67] !== 0)
+        fail($sformatf("%s: STATUS bits 79:65 %04h after a run that ended", where, captured[79:65]));
+      if (captured[64] === 1'b1) begin
+        result_done++;
+        if (captured[63:0] !== expected_fail)
+          fail($sformatf("%s: DONE with fail bits %016h, the run's are %016h", where, captured[63:0], expected_fail));
+        if (captured[95:80] == 0)
+          fail($sformatf("%s: DONE with cycle count 0", where));
+        else
+          check_bist_time(int'(captured[95:80]));
+      end else begin
+        result_clear++;
+        if (captured[63:0] !== 64'h0 || captured[95:80] !== 16'h0)
+          fail($sformatf("%s: DONE 0 with fail bits %016h and cycle count %0d", where, captured[63:0], captured[95:80]));
+      end
+    end
+  endtask
+
+  // After the reset both TAP registers read clear
+  task automatic check_result_cleared();
     logic [127:0] captured;
     logic [95:0]  status;
 
     u_tap.load_ir(IR_MBIST_CTRL);
-    fork
-      u_tap.shift_dr(4, 128'h0, captured);
-      begin
-        @(negedge tck);
-        repeat (2) @(posedge tck);
-        #(clk_period_ns * 0.2);
-        drop_core_reset();
-      end
-    join
-    if (!captured[1])
-      fail($sformatf("MBIST_CTRL %04b: the capture after rst_n fell missed the DONE synchronizer's delay", captured[3:0]));
-    if (captured[2] !== 1'b0)
-      fail($sformatf("MBIST_CTRL %04b in the first capture after rst_n: FAIL still set", captured[3:0]));
-    hold_reset(63, 4, 0);
-    release_core_reset();
-
     u_tap.shift_dr(4, 128'h0, captured);
     if (captured[3:0] !== 4'b0000)
       fail($sformatf("MBIST_CTRL %04b after rst_n, expected all clear", captured[3:0]));
     bist_status(status);
     if (status !== 96'h0)
       fail($sformatf("TAP STATUS %024h after rst_n, expected all zero", status));
+  endtask
+
+  // Failing runs, each captured with rst_n falling 0.7 to 4.7 clk cycles
+  // (0.35 to 2.35 tck periods) ahead of the capture edge, in MBIST_CTRL and
+  // in STATUS at each offset. The first follows the run of up(w0); up(r1),
+  // which left zeros in every macro, and the others follow runs of up(r1)
+  // alone, which fail every macro again.
+  task automatic result_reset_sweep();
+    logic [11:0]  elements [8];
+    logic [96:0]  march_bits;
+    logic [3:0]   control;
+    logic [127:0] captured;
+
+    foreach (elements[i]) elements[i] = 12'h0;
+    elements[0] = march_element(1'b0, 1, R1, R0, R0, R0);
+    march_bits = {1'b1, elements[7], elements[6], elements[5], elements[4], elements[3], elements[2], elements[1], elements[0]};
+    result_done  = 0;
+    result_clear = 0;
+    capture_result_in_reset(1'b0, 0.7, 64'hFFFF_FFFF_FFFF_FFFF);
+    u_tap.load_ir(IR_MBIST_PROG);
+    u_tap.shift_dr(97, 128'(march_bits), captured);
+    for (int point = 1; point < 10; point++) begin
+      bist_start(1'b1, control);
+      ready_forbidden = 1'b1;
+      u_corrections.quiet = 1'b1;
+      if (control[3] || !control[0])
+        fail($sformatf("MBIST_CTRL %04b after a START in idle", control));
+      bist_wait(control);
+      ready_forbidden = 1'b0;
+      u_corrections.quiet = 1'b0;
+      if (control !== 4'b0110)
+        fail($sformatf("MBIST_CTRL %04b at the end of a run of up(r1) over zeros, expected DONE and FAIL", control));
+      capture_result_in_reset(point % 2 == 1, real'(point / 2) + 0.7, 64'hFFFF_FFFF_FFFF_FFFF);
+    end
+    check_result_cleared();
+    note($sformatf("result captured in reset at 10 points: %0d with DONE, %0d with DONE clear", result_done, result_clear));
+    if (result_done == 0 || result_clear == 0)
+      fail("result sweep: the offsets did not reach from DONE still seen to DONE cleared");
   endtask
 
   // A failing program, March C- after it, a passing program other than
@@ -1563,6 +1655,7 @@ module rimu_bpd_tb;
       march_bits = {1'b1, elements[7], elements[6], elements[5], elements[4], elements[3], elements[2], elements[1], elements[0]};
       load_program(march_bits);
       bist_run(1'b1, 64'hFFFF_FFFF_FFFF_FFFF, march_operations(march_bits), cycles_taken);
+      result_reset_sweep();
     end
 
     bist_run(1'b0, fault_bits, MARCH_C_OPS, cycles_taken);
@@ -1620,7 +1713,8 @@ module rimu_bpd_tb;
       load_program(march_bits);
       bist_run(1'b1, fault_bits, march_operations(march_bits), cycles_taken);
       note($sformatf("program with a gap, of %0d operations took %0d cycles", march_operations(march_bits), cycles_taken));
-      check_result_reset();
+      capture_result_in_reset(1'b1, 1.7, fault_bits);
+      check_result_cleared();
     end
   endtask
 

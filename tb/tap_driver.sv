@@ -66,6 +66,9 @@ module tap_driver (
     end
   endtask
 
+  // Time of the last rising edge that left Capture-DR or Capture-IR
+  realtime capture_time = 0.0;
+
   // Each scan starts and ends in Run-Test/Idle
   task automatic scan(input bit instruction, input int length, input logic [DR_MAX-1:0] value,
                       input int pause_at, output logic [DR_MAX-1:0] captured);
@@ -78,6 +81,7 @@ module tap_driver (
       step(1'b1);
     end else begin
       step(1'b0);
+      capture_time = $realtime;
       shift(length, value, pause_at, captured);
     end
     step(1'b1);
