@@ -189,6 +189,10 @@ module rimu_bpd_tb;
   int ring_halves = 0;
   int tck_halves  = 0;
 
+  // Set to stop tck: it falls once more if it is high and then stays low,
+  // as IEEE 1149.1 allows in Run-Test/Idle
+  bit tck_stopped = 1'b0;
+
   // Fast ring and test clocks save time where the check does not rest on
   // their rate. Every run keeps the core clock given by the sign-off command.
   // Where the ring and TAP are only the way in, their edges fall on clk
@@ -259,7 +263,7 @@ module rimu_bpd_tb;
           halves++;
           if (ring_halves != 0 && halves % ring_halves == 0)
             ring_clk = ~ring_clk;
-          if (tck_halves != 0 && halves % tck_halves == 0)
+          if (tck_halves != 0 && halves % tck_halves == 0 && (tck || !tck_stopped))
             tck = ~tck;
         end
       end
@@ -272,7 +276,9 @@ module rimu_bpd_tb;
       if (tck_halves == 0) begin
         #(tck_period_ns * 0.61);
         forever begin
-          #(tck_period_ns / 2.0) tck = ~tck;
+          #(tck_period_ns / 2.0);
+          if (tck || !tck_stopped)
+            tck = ~tck;
         end
       end
     join_none
@@ -1735,6 +1741,7 @@ module rimu_bpd_tb;
     logic [3:0]   control;
     logic [95:0]  bist;
     int           cycles_taken;
+    longint       stopped_cycle;
 
     load_case("probe");
     configure_case(1'b0);
@@ -1795,6 +1802,18 @@ module rimu_bpd_tb;
     if (captured[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE selected by trst_n %08h", captured[31:0]));
 
+    // A START while decoding is enabled is refused, and tck stops low after
+    // the rising edge that enters Run-Test/Idle, so the TAP cannot see the
+    // acknowledge and its request stays high through the reset below. It
+    // must be refused again after the reset, with no run.
+    u_tap.load_ir(IR_MBIST_CTRL);
+    u_tap.shift_dr(4, 128'h1, captured);
+    tck_stopped = 1'b1;
+    stopped_cycle = cycle;
+    u_ring.read(REG_STATUS, value);
+    if (!value[ST_BIST_REFUSED] || value[ST_BIST_BUSY])
+      fail($sformatf("STATUS %08h after a START while decoding is enabled, expected BIST_REFUSED and no BIST_BUSY", value));
+
     // rst_n with window 1 decoding and window 2 two words in
     fork
       begin
@@ -1803,7 +1822,12 @@ module rimu_bpd_tb;
       end
       begin
         wait (u_syndrome.windows_accepted >= 2 && u_syndrome.count >= case_length - 1);
+        note($sformatf("rst_n %0d clk cycles after a START, with tck stopped", cycle - stopped_cycle));
         core_reset_pulse(64, 4);
+        u_ring.read(REG_STATUS, value);
+        if (value[ST_BIST_BUSY] || !value[ST_IDLE] || !value[ST_BIST_REFUSED])
+          fail($sformatf("STATUS %08h after rst_n with a START request still high: expected IDLE and BIST_REFUSED, no BIST_BUSY",
+                         value));
         u_ring.write(REG_CONTROL, ENABLE);
         if (syn_ready)
           fail("syn_ready high after rst_n, before ENABLE");
@@ -1811,10 +1835,12 @@ module rimu_bpd_tb;
         u_ring.expect_read(REG_WINDOW, 32'd16, 32'h1F, "WINDOW after rst_n");
         u_ring.expect_read(REG_WINDOWS, 32'h0, 32'hFFFF_FFFF, "WINDOWS after rst_n");
         expect_enable_refused = 1'b1;
+        expect_bist_refused   = 1'b1;
         check_sticky("after rst_n");
         clear_sticky(32'h0);
         u_ring.expect_read(engine_address(4, LOCAL_CODE), 32'h0, 32'hFF3F, "CODE after rst_n");
         u_ring.expect_read(engine_address(4, LOCAL_ESTATUS), 32'h0, 32'hFF03, "ESTATUS after rst_n");
+        u_ring.write(engine_address(5, 9'h07E), 32'h5A5A_0F0F);
 
         // Registers again; the schedule macros kept their words. The word
         // held on the port is taken in the first cycle syn_ready is high.
@@ -1828,6 +1854,14 @@ module rimu_bpd_tb;
     disable_decoding();
     check_engines(1'b1, iteration_max);
     check_sticky("after rst_n and decoding");
+    u_ring.expect_read(engine_address(5, 9'h07E), 32'h5A5A_0F0F, 32'hFFFF_FFFF,
+                       "schedule word written after rst_n, with a START request left high");
+
+    // tck runs again: the request left high was refused
+    tck_stopped = 1'b0;
+    u_tap.shift_dr(4, 128'h0, captured);
+    if (captured[3:0] !== 4'b1000)
+      fail($sformatf("MBIST_CTRL %04b once tck runs again after rst_n, expected REFUSED alone", captured[3:0]));
 
     // BIST through a TAP reset: the run goes on and its result stays
     bist_start(1'b0, control);
@@ -1841,7 +1875,7 @@ module rimu_bpd_tb;
     ready_forbidden = 1'b0;
     bist_status(bist);
     cycles_taken = bist[95:80];
-    if (bist[63:0] != 0 || !bist[64] || bist[65])
+    if (bist[63:0] != 0 || bist[66:64] !== 3'b001)
       fail($sformatf("BIST across trst_n: STATUS %024h", bist));
     if (cycles_taken < MARCH_C_OPS || cycles_taken > MBIST_LIMIT)
       fail($sformatf("BIST across trst_n took %0d cycles", cycles_taken));
@@ -1942,6 +1976,7 @@ module rimu_bpd_tb;
       clear_sticky(32'h0);
     end
 
+    check_start_reset();
     check_start_refused();
 
     // A clean run after the resets. Its checks do not rest on the ring and
@@ -1952,6 +1987,91 @@ module rimu_bpd_tb;
     if (cycles_taken > MBIST_LIMIT)
       fail($sformatf("March C- after all resets took %0d cycles", cycles_taken));
     $display("FIGURE mbist_cycles %0d", cycles_taken);
+  endtask
+
+  // A START with rst_n falling at each offset after its update, held for 64
+  // clk cycles. The DR scan that judges one offset sets the START of the
+  // next, and a ring READ of STATUS runs beside it. A request that is still
+  // high when the reset ends must be refused with no run; one whose
+  // acknowledge the TAP saw before that ends with no answer after the
+  // reset. No run may start after the reset in either case. The TAP cannot
+  // have seen the acknowledge when the reset falls before the first tck
+  // edge after the update, less one clk cycle in which the acknowledge may
+  // still stand, so there the refusal is required.
+  localparam int START_OFFSETS = 8;
+
+  task automatic check_start_reset();
+    realtime      offsets [START_OFFSETS] = '{0.0, 2.0, 5.0, 9.0, 14.0, 19.0, 40.0, 120.0};
+    logic [127:0] captured;
+    logic [31:0]  status;
+    realtime      update_at;
+    realtime      fall_at;
+    bit           must_refuse;
+    bit           read_done;
+    int           refused;
+    int           answered_before;
+
+    refused         = 0;
+    answered_before = 0;
+    must_refuse     = 1'b0;
+    status          = 32'h0;
+    u_tap.load_ir(IR_MBIST_CTRL);
+    for (int i = 0; i <= START_OFFSETS; i++) begin
+      read_done = (i == 0);
+      fork
+        u_tap.shift_dr(4, (i < START_OFFSETS) ? 128'h1 : 128'h0, captured);
+        if (i > 0) begin
+          u_ring.read(REG_STATUS, status);
+          read_done = 1'b1;
+        end
+        if (i < START_OFFSETS) begin
+          int updates_before;
+
+          updates_before = u_tap.updates;
+          while (u_tap.updates == updates_before)
+            @(u_tap.updates);
+          update_at = u_tap.update_time;
+          #(offsets[i]);
+          if (!read_done)
+            fail("START sweep: the READ of STATUS was still going on when rst_n fell");
+          fall_at = $realtime;
+          forget_memories();
+          drop_core_reset();
+          hold_reset(63, 4, 0);
+          release_core_reset();
+          repeat (16) @(posedge clk);
+        end
+      join
+
+      if (i > 0) begin
+        string where;
+
+        where = $sformatf("START with rst_n %0.1f ns after its update", offsets[i - 1]);
+        if (captured[2:0] !== 3'b000)
+          fail($sformatf("%s: MBIST_CTRL %04b after the reset, a BIST run started", where, captured[3:0]));
+        if (status[ST_BIST_BUSY] || !status[ST_IDLE])
+          fail($sformatf("%s: STATUS %08h after the reset, a BIST run started", where, status));
+        if (status[ST_BIST_REFUSED] !== captured[3])
+          fail($sformatf("%s: STATUS.BIST_REFUSED %0b beside MBIST_CTRL.REFUSED %0b", where,
+                         status[ST_BIST_REFUSED], captured[3]));
+        if ((status & ~(32'h1 << ST_BIST_REFUSED)) !== 32'h1)
+          fail($sformatf("%s: STATUS %08h after the reset", where, status));
+        if (must_refuse && captured[3] !== 1'b1)
+          fail($sformatf("%s: MBIST_CTRL %04b, the request still high at the end of the reset was not refused",
+                         where, captured[3:0]));
+        if (captured[3])
+          refused++;
+        else
+          answered_before++;
+        note($sformatf("%s: MBIST_CTRL %04b, STATUS %08h", where, captured[3:0], status));
+      end
+      if (i < START_OFFSETS)
+        must_refuse = (fall_at + clk_period_ns < update_at + tck_period_ns / 2.0);
+    end
+    note($sformatf("START with rst_n 0 to 120 ns after its update: %0d refused after the reset, %0d answered before it",
+                   refused, answered_before));
+    if (refused == 0 || answered_before == 0)
+      fail("START sweep: the offsets did not reach from a refused request to one answered before the reset");
   endtask
 
   // At the nominal clocks the handshake of a START has ended by the update

@@ -66,8 +66,12 @@ module tap_driver (
     end
   endtask
 
-  // Time of the last rising edge that left Capture-DR or Capture-IR
+  // Times of the last rising edge that left Capture-DR or Capture-IR, and
+  // of the last falling edge in Update-DR or Update-IR, at which the TAP
+  // updates; updates counts the latter
   realtime capture_time = 0.0;
+  realtime update_time  = 0.0;
+  int      updates      = 0;
 
   // Each scan starts and ends in Run-Test/Idle
   task automatic scan(input bit instruction, input int length, input logic [DR_MAX-1:0] value,
@@ -85,7 +89,14 @@ module tap_driver (
       shift(length, value, pause_at, captured);
     end
     step(1'b1);
-    step(1'b0);
+    if (abort)
+      return;
+    @(negedge tck);
+    update_time = $realtime;
+    updates++;
+    tms <= 1'b0;
+    tdi <= 1'b0;
+    @(posedge tck);
   endtask
 
   logic [DR_MAX+18:0] requests [$];
