@@ -1087,6 +1087,28 @@ module rimu_bpd_tb;
     status = captured[95:0];
   endtask
 
+  // Set for the next run, which must begin with CONTROL at CONFIGURED
+  bit control_in_run = 1'b0;
+
+  // While a BIST runs, a CONTROL write of ENABLE and CONFIGURED is ignored
+  // and sets no flag, and CLEAR still acts. STATUS must read BIST_BUSY
+  // alone, which also shows that the run has not ended.
+  task automatic write_control_in_run();
+    u_ring.write(REG_CONTROL, CONFIGURED | ENABLE);
+    u_ring.expect_read(REG_STATUS, 32'h02, 32'hFFFF_FFFF,
+                       "STATUS after a CONTROL write of 0x3 during a BIST run");
+    u_ring.expect_read(REG_CONTROL, 32'h0, 32'hFFFF_FFFF,
+                       "CONTROL after a write of 0x3 during a BIST run");
+    u_ring.write(REG_WINDOW, 32'd5);
+    u_ring.expect_read(REG_STATUS, 32'h0A, 32'hFFFF_FFFF,
+                       "STATUS after a WINDOW write during a BIST run");
+    clear_sticky(CONFIGURED | ENABLE);
+    u_ring.expect_read(REG_STATUS, 32'h02, 32'hFFFF_FFFF,
+                       "STATUS after a CONTROL write of CLEAR, ENABLE and CONFIGURED during a BIST run");
+    u_ring.expect_read(REG_CONTROL, 32'h0, 32'hFFFF_FFFF,
+                       "CONTROL after a write of CLEAR, ENABLE and CONFIGURED during a BIST run");
+  endtask
+
   // A run from START to DONE, with the checks common to every run. An
   // IDCODE scan while the run goes on must not stop it.
   task automatic bist_run(input bit use_program, input logic [63:0] expected_fail,
@@ -1095,7 +1117,10 @@ module rimu_bpd_tb;
     logic [95:0]  status;
     logic [31:0]  value;
     logic [127:0] captured;
+    bit           with_control;
 
+    with_control   = control_in_run;
+    control_in_run = 1'b0;
     bist_start(use_program, control);
     ready_forbidden = 1'b1;
     u_corrections.quiet = 1'b1;
@@ -1104,10 +1129,16 @@ module rimu_bpd_tb;
       fail("BIST START refused in idle");
     if (!control[0] && !control[1])
       fail($sformatf("MBIST_CTRL %04b after START: neither BUSY nor DONE", control));
-    u_tap.load_ir(IR_IDCODE);
-    u_tap.shift_dr(32, 128'h0, captured);
-    if (captured[31:0] != IDCODE_VALUE)
-      fail($sformatf("IDCODE during a BIST run %08h", captured[31:0]));
+    fork
+      begin
+        u_tap.load_ir(IR_IDCODE);
+        u_tap.shift_dr(32, 128'h0, captured);
+        if (captured[31:0] != IDCODE_VALUE)
+          fail($sformatf("IDCODE during a BIST run %08h", captured[31:0]));
+      end
+      if (with_control)
+        write_control_in_run();
+    join
     bist_wait(control);
     ready_forbidden = 1'b0;
     u_corrections.quiet = 1'b0;
@@ -1681,7 +1712,8 @@ module rimu_bpd_tb;
     u_ring.write(REG_CONTROL, CONFIGURED | ENABLE);
     u_ring.expect_read(REG_CONTROL, CONFIGURED | ENABLE, 32'h103, "CONTROL after CONFIGURED and ENABLE");
     disable_decoding();
-    u_ring.write(REG_CONTROL, 32'h0);
+    u_ring.expect_read(REG_CONTROL, CONFIGURED, 32'hFFFF_FFFF, "CONTROL before a run with CONFIGURED set");
+    control_in_run = 1'b1;
 
     foreach (elements[i]) elements[i] = 12'h0;
     if (fault_bits == 0) begin
