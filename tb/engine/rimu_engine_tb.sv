@@ -333,12 +333,15 @@ module rimu_engine_tb;
   endtask
 
   // Writes engine e's configuration of the loaded case on consecutive
-  // cycles, in file order, with NORM replaced when norm is not negative
-  task automatic configure(input int engine, input int norm);
+  // cycles, in file order, with NORM replaced when norm is not negative.
+  // With changed_only set, a schedule word that already holds its value in
+  // the bench's copy is skipped; CODE and NORM are always written.
+  task automatic configure(input int engine, input int norm, input bit changed_only = 1'b0);
     longint      at;
     logic [47:0] line;
     logic [15:0] base;
     logic [31:0] data;
+    logic [8:0]  local_addr;
 
     base = 16'h1000 + 16'h200 * 16'(engine);
     at = cycle + 2;
@@ -348,9 +351,12 @@ module rimu_engine_tb;
       if (line[47:32] < base || line[47:32] > base + 16'h1FF)
         fail($sformatf("case %s: config line %0d is not for engine %0d", case_name,
                        1 + ENGINE_WORDS * engine + k, engine));
-      if (line[47:32] - base == 16'(LOCAL_NORM) && norm >= 0)
+      local_addr = 9'(line[47:32] - base);
+      if (local_addr == LOCAL_NORM && norm >= 0)
         data = 32'(norm);
-      write_at(at, 9'(line[47:32] - base), data);
+      if (changed_only && local_addr < 9'h100 && schedule_copy[local_addr[7:0]] == data)
+        continue;
+      write_at(at, local_addr, data);
       at++;
     end
     engine_used = engine;
@@ -628,7 +634,8 @@ module rimu_engine_tb;
   endtask
 
   // A schedule that overruns, then one that completes with OVERRUN still
-  // set, ECLEAR, and the two schedule errors that set CFG_ERR
+  // set, ECLEAR, the two schedule errors that set CFG_ERR, and windows on
+  // either side of the overrun limit
   task automatic test_overrun();
     longint     at;
     int         entries;
@@ -680,6 +687,62 @@ module rimu_engine_tb;
     wait_for(cycle + 4);
     addrs = '{LOCAL_ESTATUS};
     read_list(addrs);
+
+    overrun_edges();
+  endtask
+
+  // Windows that end on either side of the overrun limit (Rimu-BPD
+  // Decoding Arithmetic and Timing, section 3). In engine/overrun_edge the
+  // last posterior write of engine e lands in cycle w_last = 2,044 + e.
+  // Engines 7 to 4 overrun by 4 to 1 cycles with every entry issued, so
+  // ITIME must read 0xFFFFF; engine 3 (w_last 2,047) completes, and its
+  // result, correction words and ITIME are the model's. Each window follows
+  // an ECLEAR, so that ESTATUS shows that window's own OVERRUN. ITIME is
+  // read after the result, or after the stream when there is one, and
+  // ESTATUS after ITIME's data. Only the first configuration writes every
+  // schedule word.
+  task automatic overrun_edges();
+    int     engines [5] = '{7, 6, 5, 4, 3};
+    int     windows [5] = '{1, 2, 3, 4, 0};
+    int     engine;
+    logic   cut;
+    string  label;
+    longint start;
+    longint result;
+    longint at;
+
+    section("overrun by late writes alone, w_last 2,051 to 2,047");
+    load_case("engine/overrun_edge", -1);
+    if (meta[6] != 32'h0000_00F0 || timing_lines[3][31] || timing_lines[3][19:8] != 12'd1920)
+      fail($sformatf("case engine/overrun_edge: OVERRUN_MASK %02h and engine 3 timing %08h, %s",
+                     meta[6], timing_lines[3], "expected f0 and 1,920 decode cycles"));
+    foreach (engines[i]) begin
+      engine = engines[i];
+      cut = timing_lines[engine][31];
+      label = $sformatf("engine %0d window %0d (w_last %0d)", engine, windows[i], 2044 + engine);
+      u_monitor.label = {label, ": "};
+      configure(engine, -1, i > 0);
+      write_at(cycle + 1, LOCAL_ECLEAR, 32'h1);
+      start  = cycle + 3;
+      result = decode_at(start, windows[i], engine, cut);
+      estatus_copy = cut ? OVERRUN : '0;
+      itime_copy   = itime_of(engine);
+      at = result + 1;
+      if (!cut) begin
+        void'(stream_at(result + 1, windows[i], engine, 1'b0));
+        at = result + 1 + PULSE_SPACING;
+      end
+      wait_for(at);
+      u_monitor.label = {label, ", ITIME: "};
+      read_at(at + 1, LOCAL_ITIME);
+      wait_for(at + 1 + READ_DELAY + 1);
+      u_monitor.label = {label, ", ESTATUS: "};
+      read_at(at + 1 + READ_DELAY + 2, LOCAL_ESTATUS);
+      wait_for(at + 1 + 2 * READ_DELAY + 3);
+      note($sformatf("%0s: %0s, ESTATUS %08h and ITIME %05h expected", label,
+                     cut ? "overrun" : "complete", estatus_copy, itime_copy));
+    end
+    section("end");
   endtask
 
   // Every register written both ways and read back, reset values, unused
