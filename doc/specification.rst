@@ -824,7 +824,13 @@ segment.
 
 A lockup latch stands at the entry of each engine chain, inside the engine,
 because the engine's clock arrives later than the top's and hold would fail at
-FF in shift. Another stands wherever a top segment changes clock domain.
+FF in shift. Another stands wherever a top segment changes clock domain. In
+serial mode each chain after the first is fed from the previous engine's
+chain, so a third kind stands at each of the 23 joins, on the serial input of
+the chain's serial-mode mux. It takes the ``clk`` of the engine that drives
+the join and is open while that clock is low, so the join holds in shift
+while the clock of the segment's first flop (``clk`` or ``ring_clk``) lags
+that engine's clock by less than about half the shift period.
 ``scan_en``, ``test_mode`` and the scan data are not registered at the
 partition boundary (section 8.3), and ``scan_en`` is distributed by a buffer
 tree.
