@@ -87,6 +87,15 @@ foreach column_units [split_even $by_x $engine_columns] {
 # then put at that place, and no join runs along the spine. Each segment is
 # the shortest path of its units from that place to its engine pin, ring_clk
 # units ahead of clk units with one lockup latch between the two clocks.
+# A lockup latch takes the clock of the flop before it and is open while
+# that clock is low, so that a flop clocked later can't race a new bit in.
+#
+# With SERIAL set, chain N > 0 enters its segment from an engine flop on
+# clk, across a partition and, where the segment starts with ring_clk
+# units, across a clock. The mux's serial input is therefore taken through
+# a lockup latch on the clk net of that engine, placed beside the mux. The
+# latch stays out of the scan_in path and of the TAP's select, whose path
+# delay from tck would otherwise end at a latch.
 proc unit_point {unit} {
     lrange [lindex $unit 0] 2 3
 }
@@ -99,6 +108,30 @@ proc unit_path {units first last} {
     lmap index [lrange $path 1 end-1] {lindex $units [expr {$index - 1}]}
 }
 
+# Whether a net is driven from a pin through buffers alone
+proc driven_by {net pin} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {$driver eq $pin} {
+            return 1
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 proc return_pin {engines chain} {
     upvar #0 scan_chains_per_engine per_engine
     set engine [dict get $engines [expr {$chain / $per_engine}]]
@@ -107,6 +140,7 @@ proc return_pin {engines chain} {
 
 set chains [expr {[dict size $engines] * $scan_chains_per_engine}]
 set lockups 0
+set joins 0
 set stitched 0
 set starts {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -124,8 +158,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set clk_units  [lsearch -all -inline -index {0 1} -exact $segment_units clk]
 
     # The first chain starts at its westmost unit.
-    if {$chain == 0} {
+    if {$chain == 0 && [llength $segment_units]} {
         set start [unit_point [lindex [lsort -integer -index {0 2} $segment_units] 0]]
+    } elseif {$chain == 0} {
+        set start [flow::pin_xy $pin]
     } else {
         set start [flow::pin_xy [return_pin $engines [expr {$chain - 1}]]]
     }
@@ -159,12 +195,58 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             }
             set net [[$driver findITerm A] getNet]
         }
-        lassign [unit_point [lindex $order 0]] ux uy
+        if {[llength $order]} {
+            lassign [unit_point [lindex $order 0]] ux uy
+        } else {
+            lassign [dict get $starts $chain] ux uy
+        }
         foreach inst $moved {
             $inst setLocation [lindex [dict get $starts $chain] 0] $uy
             $inst setPlacementStatus PLACED
         }
         puts "scan: chain $chain starts at [dict get $starts $chain] with [lmap inst $moved {$inst getName}]"
+    }
+
+    # Join: the mux inputs that the engine before drives take its bit
+    # through the lockup latch. Repair may have given two of them buffers
+    # of their own, which then go.
+    if {$chain > 0} {
+        set mux [lindex $moved end]
+        set upstream [dict get $engines [expr {($chain - 1) / $scan_chains_per_engine}]]
+        set upstream_pin [return_pin $engines [expr {$chain - 1}]]
+        set serial_pins {}
+        foreach iterm [$mux getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [driven_by [$iterm getNet] $upstream_pin]} {
+                lappend serial_pins $iterm
+            }
+        }
+        if {![llength $serial_pins]} {
+            error "scan: the mux of chain $chain takes nothing from [$upstream getName]/scan_out"
+        }
+        set clock_net [[$upstream findITerm clk] getNet]
+        if {$clock_net eq "NULL"} {
+            error "scan: [$upstream getName] has no net on clk"
+        }
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_join_lockup_$chain]
+        $latch setLocation [lindex [dict get $starts $chain] 0] $uy
+        $latch setPlacementStatus PLACED
+        [$latch findITerm CLK] connect $clock_net
+        [$latch findITerm D] connect [[lindex $serial_pins 0] getNet]
+        set link [odb::dbNet_create $block scan_join_lockup_${chain}_q]
+        [$latch findITerm Q] connect $link
+        set freed {}
+        foreach iterm $serial_pins {
+            lappend freed [[$iterm getNet] getName]
+            $iterm disconnect
+            $iterm connect $link
+        }
+        foreach name [lsort -unique $freed] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                flow::remove_dangling $net
+            }
+        }
+        incr joins
     }
 
     # Stitch: entry net, the flops in order, then the engine pin
@@ -195,7 +277,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $pin connect $net
 }
-puts "scan: $stitched flops in [dict size $segments] segments, $lockups lockup latches"
+puts "scan: $stitched flops in [dict size $segments] segments, $lockups lockup latches between clocks, $joins at the serial joins"
 
 # --------------------------------------------------------------------------
 #  Serial-mode muxes and scan ports
