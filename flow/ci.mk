@@ -34,6 +34,7 @@ CI_STEPS := \
     place-top \
     early-top \
     check-floorplan-top \
+    check-scan-join-fault \
     equiv-top
 
 .PHONY: ci $(filter-out -- place-engine place-top equiv-engine equiv-top,$(CI_STEPS))
@@ -112,6 +113,20 @@ check-floorplan-top: $(BUILD)/rimu_bpd/3_place.def $(CI_DIR)/engine_chains.txt
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_top.log 2>&1 \
 	    || { grep -E '^(PASS|FAIL|OPEN)|check_floorplan|Error' $(CI_DIR)/check_floorplan_top.log; exit 1; }
 	@grep -E '^(PASS|FAIL|OPEN)|check_floorplan' $(CI_DIR)/check_floorplan_top.log
+
+# The check must fail on the serial joins that the case damages in the
+# placed top: a lockup latch bypassed, one moved to ring_clk and one made
+# open while the clock is high.
+JOIN_CASE := tests/cases/scan_join_fault
+
+check-scan-join-fault: $(BUILD)/rimu_bpd/3_place.def $(CI_DIR)/engine_chains.txt $(JOIN_CASE)/damage.tcl $(JOIN_CASE)/expected.txt
+	@mkdir -p $(CI_DIR)
+	$(CHECK_TOP_ENV) DEF_FILE=$< BAD_DEF=$(CI_DIR)/scan_join_fault.def \
+	    $(PNR_RUN) $(JOIN_CASE)/damage.tcl > $(CI_DIR)/scan_join_fault_damage.log 2>&1 \
+	    || { tail -20 $(CI_DIR)/scan_join_fault_damage.log; exit 1; }
+	@bash scripts/expect_fault.sh $(JOIN_CASE)/expected.txt $(CI_DIR)/scan_join_fault_check.log \
+	    env $(CHECK_TOP_ENV) DEF_FILE=$(CI_DIR)/scan_join_fault.def ENGINE_CHAINS=$(CI_DIR)/engine_chains.txt \
+	    $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The check must fail on the faults that the case plants in the placed
 # engine, each on its expected item.

@@ -118,7 +118,9 @@ proc signal_ports {} {
 # --------------------------------------------------------------------------
 # A chain is traced back from its end through scan flops (SI), lockup
 # latches (D) and buffers, to the port, macro pin or cell that feeds it.
-# A scan flop whose SI takes its own QN has not been stitched.
+# A scan flop whose SI takes its own QN has not been stitched. The trace
+# also gives the flops and latches that it passed, last first, and the cell
+# where it ended.
 proc driver {net} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -136,41 +138,101 @@ proc driver {net} {
 proc trace_chain {net} {
     set flops 0
     set latches 0
+    set passed {}
     for {set step 0} {$step < 100000} {incr step} {
         lassign [driver $net] kind what
         if {$kind ne "pin"} {
-            return [list $flops $latches $kind $what]
+            return [list $flops $latches $kind $what $passed ""]
         }
         set inst [$what getInst]
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock]} {
-            return [list $flops $latches macro "[$inst getName]/[[$what getMTerm] getName]"]
+            return [list $flops $latches macro "[$inst getName]/[[$what getMTerm] getName]" $passed $inst]
         }
         switch -glob -- $master {
             SDF* {
                 set scan_input [[$inst findITerm SI] getNet]
                 if {$scan_input eq [[$inst findITerm QN] getNet]} {
-                    return [list $flops $latches unstitched [$inst getName]]
+                    return [list $flops $latches unstitched [$inst getName] $passed $inst]
                 }
                 incr flops
+                lappend passed $inst
                 set net $scan_input
             }
             DLL* - DHL* {
                 incr latches
+                lappend passed $inst
                 set net [[$inst findITerm D] getNet]
             }
             *BUF* - *INV* - HB* {
                 set net [[$inst findITerm A] getNet]
             }
             default {
-                return [list $flops $latches cell "[$inst getName] ($master)"]
+                return [list $flops $latches cell "[$inst getName] ($master)" $passed $inst]
             }
         }
         if {$net eq "NULL"} {
-            return [list $flops $latches open [$inst getName]]
+            return [list $flops $latches open [$inst getName] $passed $inst]
         }
     }
     error "check: chain trace did not end"
+}
+
+# Whether a net comes from a pin through buffers, inverters and latches,
+# as {reached latches}, the latches nearest the net first.
+proc serial_route {net pin} {
+    set latches {}
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        lassign [driver $net] kind what
+        if {$kind ne "pin"} {
+            return [list 0 {}]
+        }
+        if {$what eq $pin} {
+            return [list 1 $latches]
+        }
+        set inst [$what getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            return [list 0 {}]
+        }
+        switch -glob -- $master {
+            DLL* - DHL* {
+                lappend latches $inst
+                set net [[$inst findITerm D] getNet]
+            }
+            *BUF* - *INV* - HB* {
+                set net [[$inst findITerm A] getNet]
+            }
+            default {
+                return [list 0 {}]
+            }
+        }
+    }
+    return [list 0 {}]
+}
+
+# The clock port that reaches a net through buffers, inverters and clock
+# gates.
+proc net_clock {net} {
+    for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        lassign [driver $net] kind what
+        if {$kind ne "pin"} {
+            return ""
+        }
+        set inst [$what getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 proc chain_lengths_ok {name lengths most} {
@@ -536,6 +598,98 @@ if {$level eq "rimu_bpd"} {
         item chains/longest 0 "no chain traced"
         item chains/balance 0 "no chain traced"
     }
+
+    # Serial joins: with SERIAL set, chain k > 0 takes engine chain k - 1
+    # through its serial-mode mux. Between the engine's scan_out pin and the
+    # first flop of the segment (or the next engine, where it is empty)
+    # there must be exactly one lockup latch, open while the clock is low,
+    # on the clock of the engine that drives the join. Every mux input that
+    # the engine drives must pass it.
+    set faults {}
+    set joins 0
+    set farthest 0.0
+    set per_engine $scan_chains_per_engine
+    set chains [expr {[dict size $engines] * $per_engine}]
+    for {set chain 1} {$chain < $chains} {incr chain} {
+        set engine [dict get $engines [expr {$chain / $per_engine}]]
+        set upstream [dict get $engines [expr {($chain - 1) / $per_engine}]]
+        set upstream_pin [$upstream findITerm "scan_out\[[expr {($chain - 1) % $per_engine}]\]"]
+        set launch [net_clock [[$upstream findITerm clk] getNet]]
+        lassign [trace_chain [[$engine findITerm "scan_in\[[expr {$chain % $per_engine}]\]"] getNet]] \
+            flops latches kind what passed mux
+        if {$kind ne "cell"} {
+            lappend faults "chain $chain: starts at $kind $what, not at its mux"
+            continue
+        }
+
+        # Latches after the mux, up to the first flop
+        set found {}
+        set first ""
+        foreach inst [lreverse $passed] {
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                set first $inst
+                break
+            }
+            lappend found $inst
+        }
+
+        # Latches on each mux input that the engine drives
+        set routes {}
+        foreach iterm [$mux getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [serial_route [$iterm getNet] $upstream_pin] reached route
+            if {$reached} {
+                lappend routes $route
+            }
+        }
+        if {![llength $routes]} {
+            lappend faults "chain $chain: $what is not fed from [$upstream getName]/scan_out"
+            continue
+        }
+        incr joins
+        set label [expr {$first eq "" ? "[$engine getName]/scan_in" : "[$first getName] ([clock_port $first])"}]
+        if {[llength [lsort -unique $routes]] > 1} {
+            lappend faults "chain $chain: the inputs of $what from [$upstream getName] pass different latches"
+            continue
+        }
+        set found [concat $found [lindex $routes 0]]
+        if {![llength $found]} {
+            set crossing [expr {$first ne "" && [clock_port $first] ne $launch ? ", a $launch to [clock_port $first] crossing" : ""}]
+            lappend faults "chain $chain: no lockup latch before $label$crossing"
+            continue
+        }
+        if {[llength $found] > 1} {
+            lappend faults "chain $chain: [llength $found] latches before $label"
+            continue
+        }
+        set latch [lindex $found 0]
+        set master [[$latch getMaster] getName]
+        set clock [net_clock [[$latch findITerm CLK] getNet]]
+        if {![string match DLL* $master]} {
+            lappend faults "chain $chain: [$latch getName] is $master, open while the clock is high"
+        }
+        if {$clock ne $launch} {
+            lappend faults "chain $chain: [$latch getName] is on [expr {$clock eq "" ? "no clock" : $clock}], the join is launched on $launch"
+        }
+        lassign [flow::centre $latch] lx ly
+        lassign [flow::centre $mux] mx my
+        set farthest [expr {max($farthest, [um [expr {abs($lx - $mx) + abs($ly - $my)}]])}]
+    }
+    set expected [expr {$chains - 1}]
+    foreach fault $faults {
+        puts "serial join: $fault"
+    }
+    if {[llength $faults]} {
+        set crossings [lsearch -all -inline $faults {*crossing*}]
+        set shown [concat $crossings [lsearch -all -inline -not $faults {*crossing*}]]
+        set chains_hit [lsort -integer -unique [lmap fault $faults {lindex [regexp -inline {^chain (\d+)} $fault] 1}]]
+        set figure "[llength $faults] faults at [llength $chains_hit] of $expected joins (chains [join $chains_hit ,]): [join [lrange $shown 0 3] {; }][expr {[llength $shown] > 4 ? "; [expr {[llength $shown] - 4}] more" : ""}]"
+    } else {
+        set figure [format "%d joins, each through a low-transparent lockup latch on the engine's clock, at most %.1f um from its mux" $joins $farthest]
+    }
+    item serial_joins [expr {$joins == $expected && $expected > 0 && ![llength $faults]}] $figure
 }
 
 # --------------------------------------------------------------------------
