@@ -34,6 +34,7 @@ TOP_CHECK_VIEWS  := $(if $(wildcard $(BUILD)/rimu_engine/views/rimu_engine.lef),
 # time step without end.
 SCAN_LIMIT_ENGINE := 40m
 SCAN_LIMIT_TOP    := 4h
+SCAN_LIMIT_SERIAL := 2h
 FLAT_LIMIT        := 30m
 
 # $(call require,FILES) stops a recipe on the first file that is missing.
@@ -97,9 +98,13 @@ $(CHECK_DIR)/rimu_engine_chains.txt: $(CELL_MODELS) scripts/scan_chains.py $(fil
 	$(call require,$(ENGINE_CHECK_NETLIST))
 	python3 scripts/scan_chains.py --top rimu_engine --out $@ --models $(CELL_MODELS) $(MACRO_MODELS) -- $(ENGINE_CHECK_NETLIST)
 
-$(CHECK_DIR)/rimu_bpd_chains.txt: $(CELL_MODELS) scripts/scan_chains.py $(filter $(CHECK_DIR)/%,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST)) FORCE
+# The top's second table follows each scan_out back to scan_in[0] with
+# SCAN_SETUP.SERIAL set.
+$(CHECK_DIR)/rimu_bpd_chains.txt $(CHECK_DIR)/rimu_bpd_serial_chains.txt &: $(CELL_MODELS) scripts/scan_chains.py \
+        $(filter $(CHECK_DIR)/%,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST)) FORCE
 	$(call require,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST))
-	python3 scripts/scan_chains.py --top rimu_bpd --out $@ --models $(CELL_MODELS) $(MACRO_MODELS) -- \
+	python3 scripts/scan_chains.py --top rimu_bpd --out $(CHECK_DIR)/rimu_bpd_chains.txt \
+	    --serial-out $(CHECK_DIR)/rimu_bpd_serial_chains.txt --models $(CELL_MODELS) $(MACRO_MODELS) -- \
 	    $(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST)
 
 # --------------------------------------------------------------------------
@@ -176,6 +181,45 @@ check-scan-top: $(CHECK_DIR)/rimu_bpd_chains.txt $(CELL_MODELS)
 	timeout $(SCAN_LIMIT_TOP) $(call scan_sim,24,$<,rimu_bpd,$(ENGINE_CHECK_NETLIST) $(TOP_CHECK_NETLIST),scripts/scan_top_harness.sv) \
 	    > $(CHECK_DIR)/scan_rimu_bpd.log 2>&1 || { echo "exit $$? (124: past $(SCAN_LIMIT_TOP))"; tail -20 $(CHECK_DIR)/scan_rimu_bpd.log; exit 1; }
 	@grep -E '^(PASS|FAIL)  checks\.' $(CHECK_DIR)/scan_rimu_bpd.log
+
+# --------------------------------------------------------------------------
+#  Scan shift through the serial chain
+# --------------------------------------------------------------------------
+# The chains are loaded in parallel, SERIAL is set through the TAP, and the
+# block shifts on as one chain for the longest chain and the pattern, so
+# that every join carries at least the pattern's length. ring_clk lags clk
+# by 2 ns at every edge, which a join from clk into ring_clk without a
+# lockup latch does not survive in the simulator. A bit changes with a
+# chance of one in eight, which keeps the netlist's activity low. The
+# whole serial length would take over ten times as many cycles.
+SERIAL_CASE := tests/cases/scan_serial_fault
+RING_LAG_NS := 2.0
+SCAN_TOGGLE := 8
+
+# $(call serial_sim,CHAINS_TABLE,SERIAL_TABLE,TOP_NETLIST)
+serial_sim = $(call sim_netlist,scan_shift_tb,CHAINS=24,+chains=$(1) +serial_chains=$(2) +level=rimu_bpd \
+    +ring_lag=$(RING_LAG_NS) +toggle=$(SCAN_TOGGLE) $(CELL_MODELS) $(MACRO_MODELS) $(ENGINE_CHECK_NETLIST) $(3) \
+    $(SCAN_TB) scripts/scan_top_harness.sv scripts/scan_shift_tb.sv)
+
+.PHONY: check-scan-serial check-scan-serial-fault
+
+check-scan-serial: $(CHECK_DIR)/rimu_bpd_chains.txt $(CHECK_DIR)/rimu_bpd_serial_chains.txt $(CELL_MODELS)
+	timeout $(SCAN_LIMIT_SERIAL) $(call serial_sim,$(CHECK_DIR)/rimu_bpd_chains.txt,$(CHECK_DIR)/rimu_bpd_serial_chains.txt,$(TOP_CHECK_NETLIST)) \
+	    > $(CHECK_DIR)/scan_serial_rimu_bpd.log 2>&1 || { echo "exit $$? (124: past $(SCAN_LIMIT_SERIAL))"; tail -30 $(CHECK_DIR)/scan_serial_rimu_bpd.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  checks\.' $(CHECK_DIR)/scan_serial_rimu_bpd.log
+
+# The case bypasses the lockup latch of one join and puts another on the
+# clock of the flop that it feeds, in a copy of the top netlist.
+check-scan-serial-fault: $(CELL_MODELS) $(SERIAL_CASE)/damage.py $(SERIAL_CASE)/expected.txt \
+        $(filter $(CHECK_DIR)/%,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST))
+	$(call require,$(TOP_CHECK_NETLIST) $(ENGINE_CHECK_NETLIST))
+	@mkdir -p $(CHECK_DIR)/scan_serial_fault
+	python3 $(SERIAL_CASE)/damage.py $(TOP_CHECK_NETLIST) $(CHECK_DIR)/scan_serial_fault/rimu_bpd.v
+	python3 scripts/scan_chains.py --top rimu_bpd --out $(CHECK_DIR)/scan_serial_fault/chains.txt \
+	    --serial-out $(CHECK_DIR)/scan_serial_fault/serial_chains.txt --models $(CELL_MODELS) $(MACRO_MODELS) -- \
+	    $(CHECK_DIR)/scan_serial_fault/rimu_bpd.v $(ENGINE_CHECK_NETLIST)
+	@bash scripts/expect_fault.sh $(SERIAL_CASE)/expected.txt $(CHECK_DIR)/scan_serial_fault/run.log \
+	    timeout $(SCAN_LIMIT_SERIAL) $(call serial_sim,$(CHECK_DIR)/scan_serial_fault/chains.txt,$(CHECK_DIR)/scan_serial_fault/serial_chains.txt,$(CHECK_DIR)/scan_serial_fault/rimu_bpd.v)
 
 # The case damages two scan enables of the engine netlist, which the chain
 # trace does not see.
@@ -418,6 +462,7 @@ CHECKS := check-reset-x check-reset-x-fault \
           check-mbist-mutants check-mbist-mutants-fault \
           check-targets-engine check-targets-top check-targets-fault \
           check-scan-engine check-scan-top check-scan-fault \
+          check-scan-serial check-scan-serial-fault \
           check-fifo-capture check-fifo-capture-fault \
           check-mbist-gates check-mbist-gates-fault \
           $(FLAT_MODES:%=check-flat-timing-%) check-flat-timing-fault check-port-skew-fault \

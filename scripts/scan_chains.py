@@ -253,19 +253,41 @@ class Design:
             net = cells[driver[2]][1].get("A")
         return False
 
-    def trace(self, name, output_port, expected_input):
-        """Flops, latches, inversions and path of one chain, backwards."""
-        key = (name, output_port)
+    def block_source(self, name, net, depth=16):
+        """The block output that drives a net through buffers, inverters
+        and lockup latches, with the number of inversions on the way."""
+        module, drivers, cells, root = self.view(name)
+        inverted = 0
+        for _ in range(depth):
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "block":
+                return driver[2], driver[3], inverted % 2
+            if LATCHES.match(driver[1]):
+                net = cells[driver[2]][1].get("D")
+                continue
+            if not (BUFFERS.match(driver[1]) or INVERTERS.match(driver[1])):
+                return None
+            inverted += 1 if INVERTERS.match(driver[1]) else 0
+            net = cells[driver[2]][1].get("A")
+        return None
+
+    def trace(self, name, output_port, expected_input, serial=False):
+        """Flops, latches, inversions, the flops inside blocks and the
+        block chains passed, of one chain, backwards."""
+        key = (name, output_port, serial)
         if key in self.chain_cache:
             return self.chain_cache[key]
         module, drivers, cells, root = self.view(name)
         net = root(output_port)
         flops = latches = inversions = block_flops = 0
+        blocks = []
         for _ in range(1_000_000):
             if net in module.ports and module.ports[net] == "input":
                 if net != expected_input:
                     raise SystemExit(f"scan_chains: {name} {output_port} starts at {net}, {expected_input} expected")
-                result = (flops, latches, inversions, block_flops)
+                result = (flops, latches, inversions, block_flops, blocks)
                 self.chain_cache[key] = result
                 return result
             driver = drivers.get(net)
@@ -283,6 +305,7 @@ class Design:
                 latches += inner[1]
                 inversions += inner[2]
                 block_flops += inner[0]
+                blocks.append((instance, pin))
                 net = pins.get(entry)
             elif SCAN_FLOPS.match(master):
                 flops += 1
@@ -298,12 +321,22 @@ class Design:
                 net = pins.get("A")
             elif INVERTING_GATES.match(master) or PLAIN_GATES.match(master):
                 # A steering gate passes the input that leads back to this
-                # chain's own scan input, with serial chaining off.
+                # chain's own scan input, with serial chaining off, and the
+                # one that leads back to a block's scan output with it on.
                 inputs = [pin for pin in pins if pin not in self.outputs[master][0]]
-                leading = {pins[pin] for pin in inputs if self.input_path(name, pins[pin], expected_input)}
+                if serial:
+                    # Repair may feed one gate twice from the same block
+                    # pin through different buffers.
+                    sources = {pins[pin]: self.block_source(name, pins[pin]) for pin in inputs}
+                    leading = {net for net, source in sources.items() if source}
+                    if len({sources[net] for net in leading}) == 1:
+                        leading = {min(leading)}
+                else:
+                    leading = {pins[pin] for pin in inputs if self.input_path(name, pins[pin], expected_input)}
                 if len(leading) != 1:
+                    source = "a block's scan output" if serial else expected_input
                     raise SystemExit(f"scan_chains: {name} {output_port} meets {instance} ({master}) "
-                                     f"with {len(leading)} input nets from {expected_input}")
+                                     f"with {len(leading)} input nets from {source}")
                 if INVERTING_GATES.match(master):
                     inversions += 1
                 net = leading.pop()
@@ -319,6 +352,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", required=True, nargs="+", help="cell and macro models, for their output pins")
     parser.add_argument("--out", required=True, help="chain table to write")
+    parser.add_argument("--serial-out", help="table of the serial chain to write, each row from scan_in[0]")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -333,12 +367,38 @@ def main():
         sys.exit(f"scan_chains: {arguments.top} has no scan_out port")
 
     lines = ["# chain flops latches inversions block_flops"]
+    chains = {}
     for index, port in ends:
-        flops, latches, inversions, block_flops = design.trace(arguments.top, port, f"scan_in[{index}]")
+        chains[index] = design.trace(arguments.top, port, f"scan_in[{index}]")
+        flops, latches, inversions, block_flops, blocks = chains[index]
         lines.append(f"{index} {flops} {latches} {inversions} {block_flops}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     lengths = [int(line.split()[1]) for line in lines[1:]]
     print(f"scan_chains: {arguments.top} has {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+
+    if arguments.serial_out:
+        write_serial(design, arguments.top, ends, chains, arguments.serial_out)
+
+
+def write_serial(design, top, ends, chains, out):
+    """Each scan_out traced back to scan_in[0] with serial chaining on. It
+    must pass through the block chains of its own chain and of every chain
+    before it, last first, and hold their flops."""
+    indices = [index for index, port in ends]
+    if indices != list(range(len(indices))):
+        raise SystemExit(f"scan_chains: {top} scan outputs are not numbered from 0 without gaps")
+    lines = ["# serial chain from scan_in[0]: chain flops latches inversions block_flops"]
+    for index, port in ends:
+        flops, latches, inversions, block_flops, blocks = design.trace(top, port, "scan_in[0]", serial=True)
+        expected = [block for chain in range(index, -1, -1) for block in chains[chain][4]]
+        if blocks != expected:
+            raise SystemExit(f"scan_chains: serial {port} passes {blocks[:3]}, {expected[:3]} expected")
+        total = sum(chains[chain][0] for chain in range(index + 1))
+        if flops != total:
+            raise SystemExit(f"scan_chains: serial {port} has {flops} flops, {total} in chains 0 to {index}")
+        lines.append(f"{index} {flops} {latches} {inversions} {block_flops}")
+    Path(out).write_text("\n".join(lines) + "\n")
+    print(f"scan_chains: {top} serial chain of {flops} flops and {latches} latches from scan_in[0] to {ends[-1][1]}")
 
 
 if __name__ == "__main__":

@@ -8,6 +8,11 @@ package scan_check_pkg;
     bit   capturing;
     event capture_done;
 
+    // Serial mode, which a harness with a TAP sets on request and reads back
+    event serial_request;
+    bit   serial_answered;
+    logic serial_readback;
+
     // Census of the scan flops, by partition, and the spare flops apart
     int engine_flops;
     int top_flops;

@@ -12,6 +12,10 @@ module scan_shift_tb #(
 
     localparam int PATTERN   = 256;
     localparam int MAX_CHAIN = 4096;
+    localparam int MAX_CYCLE = 2 * MAX_CHAIN + PATTERN;
+
+    // Least number of changes that each serial join must carry
+    localparam int MIN_CHANGES = 8;
 
     // ----------------------------------------------------------------------
     // Design under test
@@ -60,8 +64,10 @@ module scan_shift_tb #(
     int    expected_engine_flops;
     int    expected_top_flops;
 
-    task automatic read_table();
-        string file_name;
+    // One row a chain: chain, flops, latches, inversions, flops in blocks
+    task automatic read_rows(input string file_name, input int most,
+                             output int flop_count[CHAINS], output int inverted_count[CHAINS],
+                             output int inner_count[CHAINS]);
         string line;
         int    file;
         int    chain;
@@ -71,9 +77,6 @@ module scan_shift_tb #(
         int    inner;
         int    rows;
 
-        if (!$value$plusargs("chains=%s", file_name) || !$value$plusargs("level=%s", level)) begin
-            $fatal(1, "scan_shift_tb: +chains=FILE and +level=NAME are required");
-        end
         file = $fopen(file_name, "r");
         if (file == 0) begin
             $fatal(1, "scan_shift_tb: cannot read %s", file_name);
@@ -84,18 +87,27 @@ module scan_shift_tb #(
                 continue;
             end
             if ($sscanf(line, "%d %d %d %d %d", chain, flops, latches, inverted, inner) != 5
-                || chain < 0 || chain >= CHAINS || flops < 1 || flops > MAX_CHAIN) begin
+                || chain < 0 || chain >= CHAINS || flops < 1 || flops > most) begin
                 $fatal(1, "scan_shift_tb: unreadable row in %s: %s", file_name, line);
             end
-            length[chain]      = flops;
-            inversions[chain]  = inverted;
-            block_flops[chain] = inner;
+            flop_count[chain]     = flops;
+            inverted_count[chain] = inverted;
+            inner_count[chain]    = inner;
             rows++;
         end
         $fclose(file);
         if (rows != CHAINS) begin
             $fatal(1, "scan_shift_tb: %s has %0d chains, %0d expected", file_name, rows, CHAINS);
         end
+    endtask
+
+    task automatic read_table();
+        string file_name;
+
+        if (!$value$plusargs("chains=%s", file_name) || !$value$plusargs("level=%s", level)) begin
+            $fatal(1, "scan_shift_tb: +chains=FILE and +level=NAME are required");
+        end
+        read_rows(file_name, MAX_CHAIN, length, inversions, block_flops);
 
         longest  = 0;
         shortest = MAX_CHAIN;
@@ -117,13 +129,23 @@ module scan_shift_tb #(
     // Clocks
     // ----------------------------------------------------------------------
     // Shift runs clk and ring_clk at 100 MHz in phase. Inputs change and
-    // outputs are read while both clocks are low.
+    // outputs are read while both clocks are low. With +ring_lag=NS each
+    // ring_clk edge comes that much after its clk edge, as a skew that a
+    // join from clk into ring_clk without a lockup latch would not survive.
+    real ring_lag = 0.0;
+
     task automatic shift_cycle();
         #5.0;
-        clk      = 1'b1;
+        clk = 1'b1;
+        if (ring_lag > 0.0) begin
+            #(ring_lag);
+        end
         ring_clk = 1'b1;
-        #5.0;
-        clk      = 1'b0;
+        #(5.0 - ring_lag);
+        clk = 1'b0;
+        if (ring_lag > 0.0) begin
+            #(ring_lag);
+        end
         ring_clk = 1'b0;
     endtask
 
@@ -143,7 +165,8 @@ module scan_shift_tb #(
     // Chain k of L flops gives the bit shifted in at cycle n - L + 1 on
     // scan_out after cycle n, inverted when the path inverts an odd number
     // of times. From an unknown start its output stays unknown until then.
-    bit sent       [CHAINS][MAX_CHAIN + PATTERN + 1];
+    int seed;
+    bit sent       [CHAINS][MAX_CYCLE + 1];
     int first_known[CHAINS];
     int matched    [CHAINS];
     int mismatched [CHAINS];
@@ -169,12 +192,154 @@ module scan_shift_tb #(
     endtask
 
     // ----------------------------------------------------------------------
+    // Serial mode
+    // ----------------------------------------------------------------------
+    // With +serial_chains=FILE the chains are loaded in parallel, SERIAL is
+    // set through the TAP with the clocks still, and the chains shift on as
+    // one for their longest length and the pattern. Chain k > 0 must then
+    // give out what chain k - 1 gave out its own length earlier, inverted
+    // where the serial table's inversions up to the two chains differ in
+    // parity. Each join is judged on the bits that crossed it, from the
+    // outputs alone. The pattern changes its bit with a chance of one in
+    // +toggle, which keeps the netlist's activity and run time low; the
+    // scan_in of chains after the first carry such a pattern too, which
+    // serial mode must ignore.
+    int   serial_flops     [CHAINS];
+    int   serial_inversions[CHAINS];
+    int   serial_inner     [CHAINS];
+    logic seen             [CHAINS][MAX_CYCLE + 1];
+    int   crossed          [CHAINS];
+    int   changes          [CHAINS];
+    int   toggle;
+
+    function automatic bit next_bit(bit previous);
+        return previous ^ ($urandom_range(toggle - 1, 0) == 0);
+    endfunction
+
+    task automatic run_serial(input string file_name);
+        int  load;
+        int  total;
+        int  failed;
+        int  least;
+        int  fewest;
+        bit  link;
+        bit  loaded;
+        bit  good;
+        string failures;
+        logic expected;
+        logic value;
+
+        read_rows(file_name, CHAINS * MAX_CHAIN, serial_flops, serial_inversions, serial_inner);
+        for (int k = 0; k < CHAINS; k++) begin
+            if (serial_flops[k] - (k > 0 ? serial_flops[k - 1] : 0) != length[k]) begin
+                $fatal(1, "scan_shift_tb: %s gives chain %0d %0d flops, the chain table %0d",
+                       file_name, k, serial_flops[k] - (k > 0 ? serial_flops[k - 1] : 0), length[k]);
+            end
+        end
+        if (!$value$plusargs("toggle=%d", toggle) || toggle < 2) begin
+            toggle = 2;
+        end
+
+        // Parallel load
+        load = longest;
+        for (int cycle = 1; cycle <= load; cycle++) begin
+            for (int k = 0; k < CHAINS; k++) begin
+                sent[k][cycle] = next_bit(sent[k][cycle - 1]);
+                scan_in[k]     = sent[k][cycle];
+            end
+            shift_cycle();
+            for (int k = 0; k < CHAINS; k++) begin
+                seen[k][cycle] = scan_out[k];
+                observe(k, cycle, scan_out[k]);
+            end
+        end
+
+        // SERIAL through the TAP
+        #20.0;
+        -> serial_request;
+        #4000.0;
+        if (!serial_answered || serial_readback !== 1'b1) begin
+            $display("FAIL  checks.scan_serial.%s  SERIAL not set through the TAP (answered %0d, read back %b)",
+                     level, serial_answered, serial_readback);
+            $error("scan_shift_tb: serial mode not set");
+            $finish;
+        end
+
+        // Serial shift
+        total = load + longest + PATTERN;
+        for (int cycle = load + 1; cycle <= total; cycle++) begin
+            for (int k = 0; k < CHAINS; k++) begin
+                sent[k][cycle] = next_bit(sent[k][cycle - 1]);
+                scan_in[k]     = sent[k][cycle];
+            end
+            shift_cycle();
+            for (int k = 0; k < CHAINS; k++) begin
+                int entered;
+
+                value          = scan_out[k];
+                seen[k][cycle] = value;
+                entered        = cycle - length[k] + 1;
+                if (k == 0 || entered <= load) begin
+                    expected = sent[k][entered] ^ inversions[k][0];
+                end else begin
+                    link     = serial_inversions[k][0] ^ serial_inversions[k - 1][0];
+                    expected = seen[k - 1][entered - 1] ^ link;
+                    crossed[k]++;
+                    if (seen[k - 1][entered - 1] !== seen[k - 1][entered - 2]) begin
+                        changes[k]++;
+                    end
+                end
+                if (!$isunknown(expected) && value === expected) begin
+                    matched[k]++;
+                end else begin
+                    mismatched[k]++;
+                    if (first_miss[k] == 0) begin
+                        first_miss[k] = cycle;
+                    end
+                end
+            end
+        end
+
+        // Verdict: every chain loaded in parallel, then every output as
+        // predicted, with at least the pattern's length across each join.
+        // A join that races moves every change of the bits that cross it,
+        // so each join must also have carried a few changes.
+        failed   = 0;
+        least    = MAX_CYCLE;
+        fewest   = MAX_CYCLE;
+        failures = "";
+        for (int k = 0; k < CHAINS; k++) begin
+            loaded = first_known[k] == length[k];
+            good   = loaded && mismatched[k] == 0 && (k == 0 || (crossed[k] >= PATTERN && changes[k] >= MIN_CHANGES));
+            if (k > 0) begin
+                least  = (crossed[k] < least) ? crossed[k] : least;
+                fewest = (changes[k] < fewest) ? changes[k] : fewest;
+            end
+            $display("chain %0d: %0d flops, %s, %0d of %0d outputs matched, %0d bits with %0d changes across the join%s",
+                     k, length[k], loaded ? "loaded" : "not loaded", matched[k], total - length[k] + 1,
+                     crossed[k], changes[k], mismatched[k] ? $sformatf(", first miss after cycle %0d", first_miss[k]) : "");
+            if (!good) begin
+                failed++;
+                failures = {failures, $sformatf(" %0d", k)};
+            end
+        end
+        $display("%s  checks.scan_serial.%s  %s, %0d flops from scan_in[0] to scan_out[%0d], SERIAL set through the TAP, ring_clk %.1f ns behind clk, at least %0d bits and %0d changes across each join, seed %0d",
+                 failed ? "FAIL" : "PASS", level,
+                 failed ? $sformatf("%0d of %0d chains failed (%s)", failed, CHAINS, failures.substr(1, failures.len() - 1))
+                        : $sformatf("%0d joins held", CHAINS - 1),
+                 serial_flops[CHAINS - 1], CHAINS - 1, ring_lag, least, fewest, seed);
+        if (failed != 0) begin
+            $error("scan_shift_tb: %0d chains failed in serial mode", failed);
+        end
+    endtask
+
+    // ----------------------------------------------------------------------
     // Test
     // ----------------------------------------------------------------------
-    int seed;
-    int cycles;
-    int failed_chains;
-    int capture_misses;
+    int    cycles;
+    int    failed_chains;
+    int    capture_misses;
+    string serial_table;
 
     initial begin
         read_table();
@@ -182,6 +347,14 @@ module scan_shift_tb #(
             seed = 1;
         end
         void'($urandom(seed));
+        if ($value$plusargs("ring_lag=%f", ring_lag) && (ring_lag < 0.0 || ring_lag >= 5.0)) begin
+            $fatal(1, "scan_shift_tb: +ring_lag=%.3f, from 0 to below half the 10 ns period", ring_lag);
+        end
+
+        if ($value$plusargs("serial_chains=%s", serial_table)) begin
+            run_serial(serial_table);
+            $finish;
+        end
 
         // Load: every chain shifts a random pattern through its whole length
         cycles = longest + PATTERN;
