@@ -57,6 +57,8 @@ r19      1bfd9d1    all closure changes, budgets 395  routed       +34.7    0.0 
 r20      1bfd9d1    r19, frozen outline, 415, spares  sign-off     +37.8    0.0       +12.5   0         0      9,108.6 / 23,311.2
 r21      817fef9    make signoff of e2ded4e,          sign-off     +31.1    0.0       +11.9   0         0      9,120.1 / 23,311.2
                     closure
+r22      408deed    make signoff of 96de72e, repairs  sign-off     +19.9    0.0       +7.5    0         0      9,048.6 / 23,311.2
+                    of release 1.0
 top r1c  f27accf    rst_n beside clk                  placement    +36.7    0.0       +0.2    --        --     --
 top r2a  0040016    routed engine, first views        sign-off     +67.2    0.0       +12.1   0         0      2,154.4 / 244,132.2
 top r2b  0040016    placed engine views by default    global rt.   -1350.4  --        --      --        --     --
@@ -82,6 +84,8 @@ top r11  3b0690c    engine r19, all closure changes   routed       +39.8    0.0 
 top r13  3b0690c    engine r20, spares, RTL fix       routed       +102.5   0.0       +12.2   0         0      --
 top r14  817fef9    make signoff of e2ded4e, engine   sign-off     +50.9    0.0       +10.9   0         0      2,193.6 / 244,887.4
                     r21 (closure)
+top r15  408deed    make signoff of 96de72e, engine   sign-off     +26.5    0.0       +11.8   0         0      2,197.0 / 244,887.4
+                    r22, serial-join latches
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -154,6 +158,13 @@ top r14  ``rimu_bpd_r14_signoff``          closure run: make signoff in a fresh
 1.0      ``rimu_bpd_release_1_0``          release 1.0: hand-off views and manifest
                                            of r14, release runs of both levels
                                            SIGNOFF PASS, test summaries
+top r15  ``rimu_bpd_r15_signoff``          repairs of release 1.0: make signoff in
+                                           a fresh clone of 96de72e, engine r22 and
+                                           top r15 SIGNOFF PASS; serial-join
+                                           latches and their checks; drop maps
+--       ``rimu_bpd_mutants_mbist``        the BIST controller in the sign-off
+                                           mutant check: fail bits written as
+                                           constant slices, its mutants caught
 --       ``gate_mbist``                    March C- at gate level on the final
                                            netlists (engine r12, top r4; engine
                                            r14, top r6)
