@@ -17,9 +17,9 @@ and the top logic. The ports, registers and transfer rules are those of the
 Rimu-BPD Interface Specification. The design, floorplan and budgets are given
 in the Rimu-BPD Specification.
 
-These notes describe release 1.0. Its figures come from the layouts of the
-closure run, top run r14 and engine run r21, built by ``make signoff`` in a
-fresh clone of commit e2ded4e, unless another run is named. What that run
+These notes describe release 1.0 with its repairs. Its figures come from
+the layouts of top run r15 and engine run r22, judged by ``make signoff`` in
+a fresh clone of commit 96de72e, unless another run is named. What that run
 left open is given in section 11.
 
 
@@ -88,8 +88,8 @@ hold arcs already include the block's 5% derates. The chip therefore applies
 the 5% cell derates of the block's SDC to the model. Timed that way, the
 model of ``rimu_bpd`` agreed with flat timing of both netlists, with the
 parasitics of every engine copy, at every port path within its own clock,
-to 2.0 ps at SS and 0.9 ps at FF (check ``checks.handoff_model`` on the
-views of run r14, section 1.5). In a trial session on the same views without the
+to 1.7 ps at SS and 0.8 ps at FF (check ``checks.handoff_model`` on the
+views of run r15, section 1.5). In a trial session on the views of run r14 without the
 derates, the clock-to-output arcs read about 5% short of flat timing.
 
 The models leave out the exceptions between clocks. A path from a port into
@@ -143,7 +143,7 @@ Check                        Test
 2. Pins and placement
 =====================
 
-The block is a 2:1 rectangle of 703.080 x 351.540 um (top run r14). Its
+The block is a 2:1 rectangle of 703.080 x 351.540 um (top run r15). Its
 signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the south edge. No pin is on the north edge. The syndrome pins
 stand on the west edge and the correction pins on the east edge, both level
@@ -187,20 +187,22 @@ In scan shift ``clk`` and ``ring_clk`` both run at 100 MHz in phase and
 The insertion delay from each clock pin to the registers of the block is
 given in the following table, as the earliest and latest arrival with the
 derates, in func mode. At ``clk`` the engines' registers count through
-their models' clock tree delays, and the earliest arrival is at an engine.
-The figures come from the timing reports of section 10 on the layouts of
-top run r14 and engine run r21.
+their models' clock tree delays, and the latest arrival is at an engine.
+The earliest is at the lockup latches of the serial-mode joins, which take
+the ``clk`` net at each engine's pin (section 8.4). The figures come from
+the timing reports of section 10 on the layouts of top run r15 and engine
+run r22.
 
 ==========  ===================  ===================
 Clock pin   SS (ps)              FF (ps)
 ==========  ===================  ===================
-clk         402.1 to 485.2       267.1 to 322.6
-ring_clk    123.6 to 149.5       84.3 to 101.2
-tck         157.1 to 186.9       105.1 to 122.5
+clk         363.5 to 493.7       245.8 to 326.7
+ring_clk    131.3 to 157.6       89.6 to 106.3
+tck         149.9 to 179.0       100.3 to 118.2
 ==========  ===================  ===================
 
-Inside an engine the tree takes 188.3 to 249.4 ps at SS and 121.0 to
-160.4 ps at FF from the engine's own ``clk`` pin (run r21).
+Inside an engine the tree takes 188.7 to 252.8 ps at SS and 119.3 to
+160.2 ps at FF from the engine's own ``clk`` pin (run r22).
 
 3.3 Resets
 ----------
@@ -335,9 +337,9 @@ on the M9 straps of its rail under it. The straps are 4 um wide, and those of
 each rail stand 10 um apart, between those of the other. M8 and M9
 carry power only. The supply is 0.63 V at the SS corner.
 
-The block took 628.4 mW at TT on the sustained workload, the eight engines
-77.77 mW each (top run r14, engine run r21). At 0.70 V that is 0.90 A, or
-18.3 mA for each ``VDD`` bump on average. The SRAM share of the power is an
+The block took 625.2 mW at TT on the sustained workload, the eight engines
+77.35 mW each (top run r15, engine run r22). At 0.70 V that is 0.89 A, or
+18.2 mA for each ``VDD`` bump on average. The SRAM share of the power is an
 estimate.
 
 6.2 Static drop
@@ -353,16 +355,16 @@ measured drops are given in the following table, at the workload's power.
 ===========================  ==========  ================================
 Level                        Share       Measured
 ===========================  ==========  ================================
-Engine, inside               0.4%        0.34% (2.39 mV), run r21
-Top, bumps to engine pins    2.0%        1.63% (11.39 mV), run r14
-Total                        2.4%        1.97%
+Engine, inside               0.4%        0.34% (2.39 mV), run r22
+Top, bumps to engine pins    2.0%        1.62% (11.3 mV), run r15
+Total                        2.4%        1.96%
 ===========================  ==========  ================================
 
 ``make ir-map-engine`` and ``make ir-map-top IR_STAGE=6_final
-IR_ENGINE_MW=77.77`` draw the drop of each rail in the open tool, the top
-with each engine at its sign-off power. On the layouts of runs r21 and r14
-they read 0.34% inside the engine and 1.57% on ``VDD`` and 1.63% on ``VSS`` at the top; the maps
-stand in the run record of r14.
+IR_ENGINE_MW=77.35`` draw the drop of each rail in the open tool, the top
+with each engine at its sign-off power. On the layouts of runs r22 and r15
+they read 0.34% inside the engine and 1.56% on ``VDD`` and 1.62% on
+``VSS`` at the top; the maps stand in the run record of r15.
 
 
 7. TAP
@@ -431,7 +433,7 @@ applied as follows:
 so both at-speed pulses see ``scan_en`` low. ``scan_en`` is timed in shift
 with the 4.5 ns scan budget, which is why the tester leaves a shift period
 around each change of it. The scan shift and capture check of the project
-ran this procedure on the final netlists of run r14 in the simulator
+ran this procedure on the final netlists of run r15 in the simulator
 without timing. Every chain shifted out after exactly its length, and every engine
 flop captured on both pulses.
 
@@ -440,7 +442,7 @@ flop captured on both pulses.
 
 Each copy has 24 chains from ``scan_in[k]`` to ``scan_out[k]``. Chain
 3e + j runs through a segment of top flops and then through chain j of
-engine ``u_engine_e``. The chains of run r14, as the scan check traced
+engine ``u_engine_e``. The chains of run r15, as the scan check traced
 them (``build/checks/rimu_bpd_chains.txt``), are given in the following
 table. The shift length is the flop count, since the lockup latches add no
 cycle. A chain with an odd number of inversions between its pins gives out
@@ -455,13 +457,13 @@ Chain    Engine  Flops    Top flops   Lockup         Inverts
 2        0       2,551    127         1              yes
 3        1       2,551    127         1              yes
 4        1       2,551    127         1              yes
-5        1       2,551    127         1              yes
+5        1       2,552    128         1              no
 6        2       2,551    127         1              yes
 7        2       2,552    128         1              no
-8        2       2,551    127         1              yes
-9        3       2,551    127         2              yes
-10       3       2,553    129         2              yes
-11       3       2,551    127         1              yes
+8        2       2,552    128         1              no
+9        3       2,552    128         2              no
+10       3       2,552    128         2              no
+11       3       2,552    128         1              no
 12       4       2,551    127         1              yes
 13       4       2,551    127         1              yes
 14       4       2,552    128         1              no
@@ -471,24 +473,30 @@ Chain    Engine  Flops    Top flops   Lockup         Inverts
 18       6       2,551    127         1              yes
 19       6       2,551    127         1              yes
 20       6       2,552    128         1              no
-21       7       2,552    128         2              no
-22       7       2,551    127         2              yes
+21       7       2,551    127         1              yes
+22       7       2,552    128         2              no
 23       7       2,552    128         1              no
 =======  ======  =======  ==========  =============  ==========
 
-The block has lockup latches at the entry of every engine chain and
-wherever a chain changes clock domain, but none at ``scan_in``. The chip
-adds one where the scan flop that drives ``scan_in`` is on another clock
-tree.
+The block has lockup latches at the entry of every engine chain, wherever
+a chain changes clock domain, and at each serial-mode join (section 8.4),
+but none at ``scan_in``. The chip adds one where the scan flop that drives
+``scan_in`` is on another clock tree.
 
 8.4 Serial mode
 ---------------
 
 For a tester with one scan channel, ``SCAN_SETUP.SERIAL`` joins the 24
-chains into one of 61,232 flops, from ``scan_in[0]`` to ``scan_out[23]``.
-SERIAL is loaded through the TAP before the test, and ``trst_n`` must then
-stay high and ``tck`` low while the chains shift, because a TAP reset clears
-it.
+chains into one of 61,235 flops, from ``scan_in[0]`` to ``scan_out[23]``,
+which gives out the complement of the bits shifted in. SERIAL is loaded
+through the TAP before the test, and ``trst_n`` must then stay high and
+``tck`` low while the chains shift, because a TAP reset clears it.
+
+Each of the 23 joins passes a lockup latch on the serial input of the
+chain's serial-mode mux, clocked by the ``clk`` of the engine whose chain
+ends there and open while it is low, so the serial chain holds 50 lockup
+latches in all. The scan check traced the serial chain of run r15 through
+every engine chain in order (``build/checks/rimu_bpd_serial_chains.txt``).
 
 
 9. Memory BIST
@@ -511,7 +519,7 @@ TAP while the block is idle, as follows:
    cleared ``CONFIGURED`` and ``ENABLE`` and overwritten the memories.
 
 March C- took 2,727 clk cycles at gate level on the final netlists of run
-r14, within the specification's 6,000, and passed on all 64 macros. A run
+r15, within the specification's 6,000, and passed on all 64 macros. A run
 with a fault planted in ``u_msg_1`` of ``u_engine_5`` reported that macro
 alone.
 
@@ -563,30 +571,30 @@ session, on its extracted layout. The reports stand in
 worst path of each port group with its budget), ``MODE_CORNER_clocks.rpt``
 (insertion and skew at the registers) and ``MODE_CORNER_summary.txt``, and
 ``summary.txt`` joins the summaries. The worst slacks of the layouts of top
-run r14 and engine run r21 are given in the following table. Setup is taken
+run r15 and engine run r22 are given in the following table. Setup is taken
 at the flops, macros and outputs, since the engine's FIFO latches borrow.
 
 ===========  =======  ===========  ==========  ===========  ==========
 Level        Mode     Setup SS     Hold SS     Setup FF     Hold FF
 ===========  =======  ===========  ==========  ===========  ==========
-rimu_bpd     func     +45.4 ps     +29.1 ps    +237.8 ps    +11.1 ps
-rimu_bpd     shift    +210.9 ps    +29.1 ps    +310.2 ps    +11.1 ps
-rimu_bpd     capture  +45.4 ps     +29.1 ps    +237.8 ps    +11.1 ps
-rimu_bpd     mbist    +45.4 ps     +29.1 ps    +237.8 ps    +11.1 ps
-rimu_engine  func     +31.1 ps     +27.4 ps    +261.9 ps    +12.0 ps
-rimu_engine  shift    +1,322.8 ps  +27.4 ps    +2,233.4 ps  +12.0 ps
-rimu_engine  capture  +31.1 ps     +27.4 ps    +261.9 ps    +12.0 ps
-rimu_engine  mbist    +31.1 ps     +27.4 ps    +261.9 ps    +12.0 ps
+rimu_bpd     func     +18.9 ps     +35.6 ps    +209.6 ps    +12.2 ps
+rimu_bpd     shift    +150.5 ps    +35.6 ps    +293.6 ps    +12.2 ps
+rimu_bpd     capture  +18.9 ps     +35.6 ps    +209.6 ps    +12.2 ps
+rimu_bpd     mbist    +18.9 ps     +35.6 ps    +209.6 ps    +12.2 ps
+rimu_engine  func     +19.9 ps     +24.9 ps    +253.0 ps    +9.3 ps
+rimu_engine  shift    +1,829.4 ps  +24.9 ps    +2,568.3 ps  +9.3 ps
+rimu_engine  capture  +19.9 ps     +24.9 ps    +253.0 ps    +9.3 ps
+rimu_engine  mbist    +19.9 ps     +24.9 ps    +253.0 ps    +9.3 ps
 ===========  =======  ===========  ==========  ===========  ==========
 
 In the engine's port reports the ``scan_in`` group shows 0.0 ps of setup
 slack: each ``scan_in`` pin ends at a lockup latch, which borrows what the
 path needs, and the report gives the time left to the start point in its
-borrowing section (161.4 ps at SS in shift).
+borrowing section (151.6 ps at SS in shift).
 
 These reports extract the layouts with the flow's own extraction. The
-sign-off command extracts again and read +50.9 ps of setup and +10.9 ps of
-hold at the top in run r14.
+sign-off command extracts again and read +26.5 ps of setup and +11.8 ps of
+hold at the top in run r15.
 
 10.2 Port budgets
 -----------------
@@ -598,13 +606,13 @@ the slack left inside it.
 ============  ==========  =========  ============  ============
 Ports         Clock       Budget     Setup slack   Hold slack
 ============  ==========  =========  ============  ============
-syn_* in      clk         410 ps     +70.9 ps      +103.6 ps
-syn_ready     clk         410 ps     +179.7 ps     +207.8 ps
-corr_*        clk         365 ps     +125.6 ps     +137.9 ps
-ring_in_*     ring_clk    4.5 ns     +4,675.0 ps   +98.6 ps
-ring_out_*    ring_clk    4.5 ns     +5,048.5 ps   +244.3 ps
-tms, tdi      tck         18 ns      +21,513.7 ps  +152.8 ps
-tdo           tck         18 ns      +1,639.3 ps   +20,251.1 ps
+syn_* in      clk         410 ps     +81.2 ps      +61.2 ps
+syn_ready     clk         410 ps     +141.9 ps     +241.7 ps
+corr_*        clk         365 ps     +143.6 ps     +151.4 ps
+ring_in_*     ring_clk    4.5 ns     +4,652.2 ps   +135.8 ps
+ring_out_*    ring_clk    4.5 ns     +4,996.0 ps   +252.9 ps
+tms, tdi      tck         18 ns      +21,541.2 ps  +133.9 ps
+tdo           tck         18 ns      +1,638.5 ps   +20,251.7 ps
 ============  ==========  =========  ============  ============
 
 Outside shift the scan ports keep a nominal budget of 5% of the period, and
@@ -616,26 +624,31 @@ in shift 4.5 ns. The minimum budget of every port is 0 ps.
 
 The known limits of the delivered block are listed below.
 
-- The block is not signed off. Both levels gave SIGNOFF PASS in the
-  closure run (top r14, engine r21), and every target of the
-  specification is met on the project's own measures, but the sign-off
-  mutant check puts no mutant in the BIST controller; the project's own
-  mutant check of the controller stands in (28 of its 30 mutants caught).
-  Some mutants of the RTL survive the testbenches and are listed as misses
-  in the testbench notes.
+- The skew between the port registers on the two sides of the engine
+  boundary exceeds the 85 ps allowance of the Rimu-BPD Specification,
+  section 9.3, in run r15: 93.4 ps at SS from an engine's ``cand_data``
+  register to the selector, 58.9 ps at FF. Those paths still meet setup
+  and hold in flat timing (func setup +18.9 ps, hold +10.0 ps), but the
+  engine's port budgets assume the allowance.
+- Some mutants of the RTL survive the testbenches and are listed as misses
+  in the testbench notes (top 2, 90 and 102 of the draw of run r15, engine
+  4, 9 and 96 of run r22, and 16 and 29 of the BIST controller's own
+  check).
 - The SRAM macros have typical-only timing models, derated by 10%, so every
   timing figure of a path through a macro is an estimate. The macros have
   no layout in the kit and stay empty cells in the GDS. Their power for the
   drop analysis is the specification's estimate.
-- The drc check runs the deck on a sample of windows: in the closure run
+- The drc check runs the deck on a sample of windows: in runs r15 and r22
   512 of the top's 2,556 and 52 of the engine's 256. The other windows
   were not checked.
 - The Liberty models hold func mode only, carry no derate on their
   clock-to-output arcs, and leave out the bounds between clocks
   (section 1.3).
-- Serial scan mode was not simulated through the chains. The scan check ran
-  the 24 chains in parallel with SERIAL clear, and the testbench checks only
-  that ``SCAN_SETUP`` captures SERIAL.
+- Serial scan mode was simulated without delays, for 2,809 shift cycles
+  after SERIAL was set (each join carried at least 256 bits), not through
+  the whole serial length of 61,235. The simulation shows the joins into
+  ``ring_clk`` segments, and the joins within ``clk`` are judged by static
+  timing in shift alone.
 - The FIFO latch array of each engine (9,180 latches) is on no chain and
   under no BIST. It is tested through scan capture (specification 10.3),
   and a gate-level capture simulation shows a stuck latch bit at a scan
