@@ -11,70 +11,80 @@ picks the syndrome-consistent candidate of least weight and streams it east as
 top logic, with 64 SRAM macros, a configuration ring, an IEEE 1149.1 TAP,
 March memory BIST and full scan.
 
-![Routed top level](runs/rimu_bpd_r14_route.png)
+![Routed top level](runs/rimu_bpd_r15_route.png)
 
-The routed top level (run r14): eight engine partitions in two rows facing
+The routed top level (run r15): eight engine partitions in two rows facing
 the central spine, syndromes entering on the west edge, corrections leaving
 on the east edge, and ring, TAP and scan pins on the south edge.
 
 ## Status
 
-This is **release 1.0** of Rimu-BPD, at the commit that adds this
-sentence. Its layout is that of the closure run: one `make signoff` in a
-fresh clone of commit e2ded4e (top run r14 with engine run r21,
-`runs/rimu_bpd_r14_signoff.rst`), where both levels gave SIGNOFF PASS
-(`rimu_engine: 28 passed`, `rimu_bpd: 29 passed`) with the outline goals
-of the locked limits met. In the same clone `make handoff` then wrote the
-hand-off views, reports and manifest, and `signoff run --release` of each
-level gave SIGNOFF PASS at the release bars (`rimu_bpd: 30 passed`;
-`rimu_engine: 29 passed`), as `runs/rimu_bpd_release_1_0.rst` records. The
-commits after e2ded4e change no input of those builds: they hold the run
-records, the documents and the top's drop map setting. Every figure below
-comes from those runs.
+This is release 1.0 of Rimu-BPD with the repairs of its BIST start and
+result handshake across a core reset, of `ENABLE_REFUSED` during a BIST
+run, of `ITIME` after an overrun, and of the serial-scan chain joins, laid
+out again as top run r15 and engine run r22. One `make signoff` in a fresh
+clone of commit 96de72e (`runs/rimu_bpd_r15_signoff.rst`) gave SIGNOFF PASS
+at both levels (`rimu_engine: 28 passed`, `rimu_bpd: 29 passed`) with the
+outline goals of the locked limits met. The own checks beside it gave
+`checks: 49 passed, 1 failed`: the port-register skew across the engine
+boundary read 93.4 ps against the allowance of 85 ps, so the target ended
+`not signed off: checks` and the block is **not signed off** on that
+target (open list below). The sign-off mutant check now judges the BIST controller
+`rimu_mbist` as every other module (`runs/rimu_bpd_mutants_mbist.rst`),
+and no tool row stands in `signoff/pending`. The serial scan simulation,
+added after that clone, ran on the same layout from commit e9cb907 and
+passed (section 3 of the run record). The commits after 96de72e change no
+input of the layouts or of the sign-off runs: they hold that check, the
+run records and the documents. Every figure below comes from those runs.
 
-One item stays open, outside the sign-off command's verdict: its mutant
-check puts no mutant in the BIST controller `rimu_mbist`, which the
-project lists in `signoff/pending` as a tool row, with its own mutant
-check of the controller standing in. The project's `make signoff` counts
-that row as a miss and ends "not signed off", so the block is **not signed
-off on every item** until the command judges the controller's mutants.
-Figures that rest on the fake SRAM models (every path through a macro, and
-the macros' power) are estimates.
+The release runs of release 1.0 (`signoff run --release` of both levels,
+`runs/rimu_bpd_release_1_0.rst`) were made on its own layout, top run r14
+and engine run r21, and were not repeated on this one. Figures that rest on
+the fake SRAM models (every path through a macro, and the macros' power)
+are estimates.
 
-The RTL was frozen at commit 5cba30f. Two failing tests of the testbenches
-have since changed it, each named in its commit: the configuration master
-no longer answers a READ cut by a core reset with 0xDEADDEAD as data
-(commit 3b0690c, run `read_cut`), and an engine's stream word 0 is kept in
-a register of its own (commit 817fef9, run `streams`). The closure run was
-built from that RTL.
+The RTL was frozen at commit 5cba30f. Failing tests have since changed it,
+each named in its commit: the configuration master no longer answers a
+READ cut by a core reset with 0xDEADDEAD as data (commit 3b0690c, run
+`read_cut`), an engine's stream word 0 is kept in a register of its own
+(commit 817fef9, run `streams`), the BIST controller refuses a start
+request left high through a core reset and keeps the last result behind
+its cleared DONE (commit 25f1eb5, runs `framing`, `reset_all` and
+`mbist`), the top registers set no `ENABLE_REFUSED` during a BIST run
+(commit 9e6c6e5, the `mbist` runs), and `ITIME` reads 0xFFFFF after every
+overrun (commit 66941b5, engine run `overrun`). Commit 408deed writes the
+controller's fail bits as constant slices, the same logic, so that the
+sign-off mutant check can simulate it. Runs r15 and r22 were built from
+that RTL.
 
 The targets of the specification are given against the measured figures in
 the following table. "Own check" names a check of `make checks` in the
-closure run.
+clone of run r15.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine: sign-off slack 0 ps (the FIFO latches borrow), +31.1 ps at the flops in the hand-off report; top +50.9 ps (sign-off) | engine r21, top r14 |
-| Hold, with 8 ps uncertainty, also at FF | met | engine +11.9 ps, top +10.9 ps (sign-off) | engine r21, top r14 |
-| Flat timing across the hierarchy | met | every mode; func setup +31.1 ps, hold +11.1 ps | own check flat_timing, r21 and r14 |
-| Port-register skew across the engine boundary | within the allowance of the engine's port budgets, 85 ps (specification 9.3) | 53.4 ps at SS and 33.4 ps at FF, with the common-path credit, worst of both directions | own check port_skew, r21 and r14 |
-| Port budgets: syndrome in 410 ps, corrections out 365 ps, engine ports 415 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the slack of both levels | engine r21, top r14 |
-| SLVT share | at most 32% | engine 6.5%, top 5.3% | own check slvt, r21 and r14 |
-| Outline | engine at most 24,000 um2, top at most 247,500 um2 | engine 23,975.5 um2 (frozen since r16), top 247,160.7 um2 | goals of both sign-off runs, r21 and r14 |
-| Engine utilization, aspect | 46%, at most 1.5 | 48.62% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r21, own check utilization |
-| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels, r14 |
-| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers; drc and lvs pass at both levels | engine r21, top r14 |
-| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.39 mV); top 1.63% (11.39 mV) | engine r21, top r14 |
-| Power at TT on the workload | no figure specified | engine 77.77 mW; top 628.4 mW | engine r21, top r14 |
-| Window interval | one window every 2,200 cycles | 2,200 | bench, workload (top r14 run) |
-| Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench (top r14 run) |
-| Iteration time | at most 160 cycles, 12 iterations | 160 at most | bench (top r14 run) |
-| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists, all 64 macros passing; the planted fault reported at `u_engine_5 u_msg_1` alone | bench mbist, own check mbist_gates, r21 and r14 |
-| Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,551 to 2,553 flops; shift and capture pass through all 24 at gate level | own checks chains and scan, r14 |
-| Scan wire | under 4% of routed signal wire | whole block 3.870% (the top's own wire 10.78%, floor about 5%, specification 10.2); engine 3.47% | own check scan_wire, r21 and r14 |
-| Size | about 26,000 cells an engine, 14,000 top | engine 57,014 placed cells and top 14,384 by the sign-off count; 360 and 357 spare cells (specification 1.1 and 8.4) | engine r21, top r14 |
-| Mutants (85% of 30, 70% of 20 control) | met, BIST controller open | engine 28 of 30, 19 of 20; top 27 of 30, 18 of 20, none in the BIST controller; its 30 listed mutants 28 caught (own check) | engine r21, top r14 runs, own check mbist_mutants |
-| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r21, top r14 runs |
+| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine: sign-off slack 0 ps (the FIFO latches borrow), +19.9 ps at the flops in the hand-off report; top +26.5 ps (sign-off) | engine r22, top r15 |
+| Hold, with 8 ps uncertainty, also at FF | met | engine +7.5 ps, top +11.8 ps (sign-off) | engine r22, top r15 |
+| Flat timing across the hierarchy | met | every mode; func setup +18.9 ps, hold +10.0 ps | own check flat_timing, r22 and r15 |
+| Port-register skew across the engine boundary | within the allowance of the engine's port budgets, 85 ps (specification 9.3) | **not met**: 93.4 ps at SS (engine to top) and 58.9 ps at FF, with the common-path credit, worst of both directions | own check port_skew, r22 and r15 |
+| Port budgets: syndrome in 410 ps, corrections out 365 ps, engine ports 415 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the slack of both levels | engine r22, top r15 |
+| SLVT share | at most 32% | engine 6.5%, top 10.8% | own check slvt, r22 and r15 |
+| Outline | engine at most 24,000 um2, top at most 247,500 um2 | engine 23,975.5 um2 (frozen since r16), top 247,160.7 um2 | goals of both sign-off runs, r22 and r15 |
+| Engine utilization, aspect | 46%, at most 1.5 | 48.31% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r22, own check utilization |
+| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels, r15 |
+| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers; drc and lvs pass at both levels | engine r22, top r15 |
+| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.39 mV); top 1.62% (11.3 mV) | engine r22, top r15 |
+| Power at TT on the workload | no figure specified | engine 77.35 mW; top 625.2 mW | engine r22, top r15 |
+| Window interval | one window every 2,200 cycles | 2,200 | bench, workload (top r15 run) |
+| Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench (top r15 run) |
+| Iteration time | at most 160 cycles, 12 iterations | 160 at most | bench (top r15 run) |
+| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists, all 64 macros passing; the planted fault reported at `u_engine_5 u_msg_1` alone | bench mbist, own check mbist_gates, r22 and r15 |
+| Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,551 to 2,552 flops; shift and capture pass through all 24 at gate level, and the serial chain of 61,235 flops through its 23 joins | own checks chains, scan and scan_serial, r15 |
+| Lockup latches | wherever a chain crosses a clock domain or a partition | at each engine chain's entry, between the clocks of a top segment, and at each of the 23 serial-mode joins | floorplan check serial_joins, r15 |
+| Scan wire | under 4% of routed signal wire | whole block 3.930% (the top's own wire 10.80%, floor about 5%, specification 10.2); engine 3.53% | own check scan_wire, r22 and r15 |
+| Size | about 26,000 cells an engine, 14,000 top | engine 56,161 placed cells and top 13,816 by the flow's count; 360 and 357 spare cells (specification 1.1 and 8.4) | engine r22, top r15 |
+| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the BIST controller included; the controller's own 30 listed mutants 28 caught (own check) | engine r22, top r15 runs, own check mbist_mutants |
+| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r22, top r15 runs |
 
 ## Closed and open
 
@@ -92,25 +102,31 @@ Closed:
   both passing the sign-off command's bench, coverage and mutant bars on
   the current RTL. Every interface rule that their notes listed as read
   from the RTL now has a directed run; two of them found the RTL faults
-  fixed above.
-- Closure run: both levels SIGNOFF PASS in `make signoff` of e2ded4e, with
-  figures recorded in `runs/signoff.csv`.
+  fixed above. Each repair of release 1.0 has a directed check that fails
+  on the RTL before it (the testbench notes, sections 4.3 to 4.5 of the
+  engine's).
+- Run r15 (engine r22): both levels SIGNOFF PASS in `make signoff` of
+  96de72e, with figures recorded in `runs/signoff.csv`.
 - Release 1.0: hand-off views of both levels with their manifest, reports
   of every mode, test summaries, drop maps of each rail at each level, and
-  `signoff run --release` of both levels passing
+  `signoff run --release` of both levels passing on its layout, r14 and r21
   (`runs/rimu_bpd_release_1_0.rst`).
-- Scan wire: the whole block reads 3.870% in the closure run. Each top
+- The BIST controller in the sign-off mutant check: its three mutants of
+  the r15 draw were caught (`runs/rimu_bpd_mutants_mbist.rst`).
+- Serial scan: a lockup latch at each of the 23 joins, which the
+  floorplan check requires (`floorplan.rimu_bpd.serial_joins`), and a
+  serial shift simulation with `ring_clk` behind `clk`
+  (`make check-scan-serial`); both fail on release 1.0's layout and on
+  their planted faults.
+- Scan wire: the whole block reads 3.930% in run r15. Each top
   chain starts at the return of the chain before, with its serial-mode mux
   there and both ports straight below it, and chain paths drop every long
   edge (`runs/rimu_bpd_r10_scan_layout.rst`). The check judges the whole
   block, as section 10.2 states, with the top's own share beside it.
-- Port-register skew: measured as static timing charges it, with the
-  common-path credit, per corner and per direction; a buffer at each
-  engine's `clk` pin brings the mean arrivals of the port registers within
-  2.6 ps at SS (`runs/rimu_bpd_r9_clock_balance.rst`). Since the skew stays
-  over 30 ps, the allowance and the engine's port budgets were re-derived
-  (85 ps and 415 ps, specification 9.3); the check fails on a planted
-  skew.
+- Port-register skew measure: static timing's skew, with the common-path
+  credit, per corner and per direction (`runs/rimu_bpd_r9_clock_balance.rst`);
+  the allowance and the engine's port budgets are derived in specification
+  9.3 (85 ps and 415 ps), and the check fails on a planted skew.
 - Outline goals of the locked limits, with the engine's outline frozen at
   that of r16.
 - Spare cells at both levels (specification 8.4, `runs/rimu_engine_r17_spares.rst`).
@@ -130,33 +146,43 @@ Closed:
   lane was the top's source sign-off with its mutants.
 
 Open (each miss also stands in `signoff/pending` with its figure and
-reason: the tool row, and the project's own `miss.*` rows, which the
-sign-off command does not read):
+reason, as a project `miss.*` row, which the sign-off command does not
+read):
 
-- The sign-off mutant check puts no mutant in `rimu_mbist` (version 1.6d,
-  seen again in the closure run), although its own unmutated runs pass; the
-  item stands in `signoff/pending` as a tool row, and `make
-  check-mbist-mutants` stands in (28 of 30 caught). While it stands, `make
-  signoff` ends "not signed off".
+- Port-register skew in run r15: 93.4 ps at SS from `u_engine_1` to the
+  selector, over the 85 ps allowance (r14 read 53.4 ps). The mean clock
+  arrival of the engines' port registers now lies 37.4 ps after the top's
+  at SS, where the buffer at each engine's `clk` pin, sized in run r9 to
+  delay the engines by about 13 ps, brought them within 2.6 ps. The engine
+  pins arrive 5 to 8 ps later than in r14 and the top's port registers
+  earlier; the buffers were not re-derived for this layout. The own check
+  `checks.port_skew` fails, so `make signoff` ends "not signed off". The
+  sign-off command's own port-skew items, taken within each level, pass.
+
 - Surviving mutants without a catching test: engine 4 and 96 (equivalence
   undecided), engine 9 (not equivalent inside the engine, not shown at
-  the ports); top 2, 90 and 101 (not proved); top 29, new in the closure
-  run's draw (engine 5's hazard record of column 18, not analysed beyond
-  the RTL); BIST controller 16 and 29. Top mutant 16 is proved equal to the
-  RTL (`make equiv-mutants`). Each stands as a listed miss in its testbench
-  notes.
+  the ports) in run r22; top 2, 90 and 102 (not proved) in run r15; the
+  BIST controller's own listed mutants 16 and 29. Top mutant 17 is proved
+  equal to the RTL (`make equiv-mutants`). Mutant 29 of run r14's draw
+  (engine 5's hazard record of column 18) is not in the new draw and has
+  no directed case. Each stands as a listed miss in its testbench notes.
 - The engine's spare cells take 0.41% of its logic area, not a few per
   cent, because the utilization target (46% with 3 points for repair)
   leaves no more room in the frozen outline; the top's take 1.86%.
 - The drc check runs the deck on a sample of windows, as the command's
-  note gives: 512 of the top's 2,556 and 52 of the engine's 256 in the
-  closure run. The other windows were not checked.
+  note gives: 512 of the top's 2,556 and 52 of the engine's 256 in runs
+  r15 and r22. The other windows were not checked.
+- The serial scan simulation has no delays and shifts 2,809 cycles after
+  SERIAL is set, not the whole serial length; the joins within `clk` are
+  judged by static timing in shift alone.
+- `signoff run --release` was not repeated on the layout of r15 and r22.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
-- CI's margin: `.ci/run` now passes within the 20-minute aim by only about
-  half a minute (closed list above), since the top's source sign-off with its mutants
-  alone takes 1,162 s on 10 cores; on a slower or busier machine it will
-  exceed the aim.
+- CI's margin: `.ci/run` passed within the 20-minute aim by only about
+  half a minute on 3e60d78 (closed list above), since the top's source
+  sign-off with its mutants alone took 1,162 s on 10 cores. The current
+  benches add a few seconds a mutant, and the time was not measured again;
+  on a slower or busier machine it will exceed the aim.
 
 ## Use
 
@@ -217,10 +243,12 @@ Run it in a fresh clone for a sign-off of record. In a working tree the
 content keys rebuild only the stages whose inputs changed. `SIGNOFF_JOBS`
 (4 by default) sets the cores of each sign-off run, and the stages keep the
 thread counts of their flow files. `make -n signoff` lists the commands
-that would run; it also writes the content keys. The closure run, from a
-fresh clone of e2ded4e with `SIGNOFF_JOBS=8` on 15 cores, took 17 min to
-build both levels, 2 min for the hand-off views and reports, 44 min for the
-engine's run, 102 min for the top's and 109 min for the own checks (beside the release runs).
+that would run; it also writes the content keys. Run r15, from a fresh
+clone of 96de72e with `SIGNOFF_JOBS=8` on 15 cores and `build/` linked to
+a cache that already held both levels built from the same inputs (13 min
+for the engine and 8 min for the top when they were built), took 2 min
+for the hand-off views and reports, 22 min for the engine's run, 57 min
+for the top's, and 81 min for the own checks beside it.
 
 ### Other targets
 
