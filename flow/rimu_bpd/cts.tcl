@@ -26,18 +26,6 @@ clock_tree_synthesis \
 # --------------------------------------------------------------------------
 #  Engine clock pins
 # --------------------------------------------------------------------------
-# The builder lines each engine pin up with the model's insertion delay,
-# whose latest registers are the FIFO latches behind the slot clock gates.
-# The engine's port registers sit earlier in its tree, 13 ps before the
-# top's port registers at SS in run r8, so one buffer at each pin delays
-# them by about that much. It is kept from repair, which would undo it.
-set engine_clock_buffer BUFx6f_ASAP7_75t_SL
-foreach inst [flow::macros $engine_master] {
-    set name [$inst getName]
-    set buffer [insert_buffer -buffer_cell $engine_clock_buffer -load_pins [get_pins $name/clk] \
-                    -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay]
-    set_dont_touch $buffer
-}
 flow::report_macro_clocks [list $engine_master {clk}]
 flow::hold_spares
 
