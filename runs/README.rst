@@ -86,6 +86,8 @@ top r14  817fef9    make signoff of e2ded4e, engine   sign-off     +50.9    0.0 
                     r21 (closure)
 top r15  408deed    make signoff of 96de72e, engine   sign-off     +26.5    0.0       +11.8   0         0      2,197.0 / 244,887.4
                     r22, serial-join latches
+top r16  408deed    r15 from the tree, no engine clk  sign-off     +26.1    0.0       +12.0   0         0      2,202.5 / 244,887.4
+                    pin buffers (dbbcb45)
 =======  =========  ================================  ===========  =======  ========  ======  ========  =====  ==================
 
 2. Records
@@ -162,6 +164,9 @@ top r15  ``rimu_bpd_r15_signoff``          repairs of release 1.0: make signoff 
                                            a fresh clone of 96de72e, engine r22 and
                                            top r15 SIGNOFF PASS; serial-join
                                            latches and their checks; drop maps
+top r16  ``rimu_bpd_r16_port_skew``         engine clk pins without delay buffers:
+                                           port skew 83.0 ps; top SIGNOFF PASS and
+                                           every top own check passed
 --       ``rimu_bpd_mutants_mbist``        the BIST controller in the sign-off
                                            mutant check: fail bits written as
                                            constant slices, its mutants caught

@@ -5,19 +5,19 @@ rimu_bpd,bench_mbist_cycles,2727
 rimu_bpd,bench_window_interval_cycles,2200
 rimu_bpd,bench_workload_from_ns,67700
 rimu_bpd,bench_workload_to_ns,73766
-rimu_bpd,cell_area_um2,2197.02
+rimu_bpd,cell_area_um2,2202.48
 rimu_bpd,core_area_um2,244887
 rimu_bpd,die_area_um2,247161
 rimu_bpd,excepted_endpoints,3964
 rimu_bpd,exceptions,16
-rimu_bpd,hold_slack_ns,0.011825
+rimu_bpd,hold_slack_ns,0.012016
 rimu_bpd,max_delays_ns,0.909
 rimu_bpd,period_ns,0.909
-rimu_bpd,power_mw,625.156
-rimu_bpd,setup_slack_ns,0.026538
+rimu_bpd,power_mw,625.125
+rimu_bpd,setup_slack_ns,0.026148
 rimu_bpd,synth_cells,9788
 rimu_bpd,timed_endpoints,30130
-rimu_bpd,wire_length_um,171118
+rimu_bpd,wire_length_um,170880
 rimu_engine,bench_cycles,9264
 rimu_engine,bench_workload_from_ns,334.9
 rimu_engine,bench_workload_to_ns,8374.7
