@@ -18,8 +18,9 @@ Rimu-BPD Interface Specification. The design, floorplan and budgets are given
 in the Rimu-BPD Specification.
 
 These notes describe release 1.0 with its repairs. Its figures come from
-the layouts of top run r15 and engine run r22, judged by ``make signoff`` in
-a fresh clone of commit 96de72e, unless another run is named. What that run
+the layouts of top run r16 and engine run r22, judged by the sign-off runs
+and own checks of runs r15 and r16 (commits 96de72e and dbbcb45), unless
+another run is named. What that run
 left open is given in section 11.
 
 
@@ -88,8 +89,8 @@ hold arcs already include the block's 5% derates. The chip therefore applies
 the 5% cell derates of the block's SDC to the model. Timed that way, the
 model of ``rimu_bpd`` agreed with flat timing of both netlists, with the
 parasitics of every engine copy, at every port path within its own clock,
-to 1.7 ps at SS and 0.8 ps at FF (check ``checks.handoff_model`` on the
-views of run r15, section 1.5). In a trial session on the views of run r14 without the
+to 1.7 ps at SS and 1.3 ps at FF (check ``checks.handoff_model`` on the
+views of run r16, section 1.5). In a trial session on the views of run r14 without the
 derates, the clock-to-output arcs read about 5% short of flat timing.
 
 The models leave out the exceptions between clocks. A path from a port into
@@ -143,7 +144,7 @@ Check                        Test
 2. Pins and placement
 =====================
 
-The block is a 2:1 rectangle of 703.080 x 351.540 um (top run r15). Its
+The block is a 2:1 rectangle of 703.080 x 351.540 um (top run r16). Its
 signal pins are 24 nm wide and 84 nm deep, on M4 on the west and east edges
 and on M5 on the south edge. No pin is on the north edge. The syndrome pins
 stand on the west edge and the correction pins on the east edge, both level
@@ -190,15 +191,15 @@ derates, in func mode. At ``clk`` the engines' registers count through
 their models' clock tree delays, and the latest arrival is at an engine.
 The earliest is at the lockup latches of the serial-mode joins, which take
 the ``clk`` net at each engine's pin (section 8.4). The figures come from
-the timing reports of section 10 on the layouts of top run r15 and engine
+the timing reports of section 10 on the layouts of top run r16 and engine
 run r22.
 
 ==========  ===================  ===================
 Clock pin   SS (ps)              FF (ps)
 ==========  ===================  ===================
-clk         363.5 to 493.7       245.8 to 326.7
-ring_clk    131.3 to 157.6       89.6 to 106.3
-tck         149.9 to 179.0       100.3 to 118.2
+clk         364.8 to 485.7       247.0 to 322.4
+ring_clk    131.1 to 157.7       89.4 to 106.2
+tck         149.8 to 178.9       100.2 to 118.0
 ==========  ===================  ===================
 
 Inside an engine the tree takes 188.7 to 252.8 ps at SS and 119.3 to
@@ -337,8 +338,8 @@ on the M9 straps of its rail under it. The straps are 4 um wide, and those of
 each rail stand 10 um apart, between those of the other. M8 and M9
 carry power only. The supply is 0.63 V at the SS corner.
 
-The block took 625.2 mW at TT on the sustained workload, the eight engines
-77.35 mW each (top run r15, engine run r22). At 0.70 V that is 0.89 A, or
+The block took 625.1 mW at TT on the sustained workload, the eight engines
+77.35 mW each (top run r16, engine run r22). At 0.70 V that is 0.89 A, or
 18.2 mA for each ``VDD`` bump on average. The SRAM share of the power is an
 estimate.
 
@@ -356,15 +357,16 @@ measured drops are given in the following table, at the workload's power.
 Level                        Share       Measured
 ===========================  ==========  ================================
 Engine, inside               0.4%        0.34% (2.39 mV), run r22
-Top, bumps to engine pins    2.0%        1.62% (11.3 mV), run r15
+Top, bumps to engine pins    2.0%        1.62% (11.3 mV), run r16
 Total                        2.4%        1.96%
 ===========================  ==========  ================================
 
 ``make ir-map-engine`` and ``make ir-map-top IR_STAGE=6_final
 IR_ENGINE_MW=77.35`` draw the drop of each rail in the open tool, the top
-with each engine at its sign-off power. On the layouts of runs r22 and r15
+with each engine at its sign-off power. On the layouts of runs r22 and r16
 they read 0.34% inside the engine and 1.56% on ``VDD`` and 1.62% on
-``VSS`` at the top; the maps stand in the run record of r15.
+``VSS`` at the top; the maps stand in the run records of r22 (in that of
+r15) and r16.
 
 
 7. TAP
@@ -433,7 +435,7 @@ applied as follows:
 so both at-speed pulses see ``scan_en`` low. ``scan_en`` is timed in shift
 with the 4.5 ns scan budget, which is why the tester leaves a shift period
 around each change of it. The scan shift and capture check of the project
-ran this procedure on the final netlists of run r15 in the simulator
+ran this procedure on the final netlists of run r16 in the simulator
 without timing. Every chain shifted out after exactly its length, and every engine
 flop captured on both pulses.
 
@@ -442,7 +444,7 @@ flop captured on both pulses.
 
 Each copy has 24 chains from ``scan_in[k]`` to ``scan_out[k]``. Chain
 3e + j runs through a segment of top flops and then through chain j of
-engine ``u_engine_e``. The chains of run r15, as the scan check traced
+engine ``u_engine_e``. The chains of run r16, as the scan check traced
 them (``build/checks/rimu_bpd_chains.txt``), are given in the following
 table. The shift length is the flop count, since the lockup latches add no
 cycle. A chain with an odd number of inversions between its pins gives out
@@ -495,7 +497,7 @@ through the TAP before the test, and ``trst_n`` must then stay high and
 Each of the 23 joins passes a lockup latch on the serial input of the
 chain's serial-mode mux, clocked by the ``clk`` of the engine whose chain
 ends there and open while it is low, so the serial chain holds 50 lockup
-latches in all. The scan check traced the serial chain of run r15 through
+latches in all. The scan check traced the serial chain of run r16 through
 every engine chain in order (``build/checks/rimu_bpd_serial_chains.txt``).
 
 
@@ -519,7 +521,7 @@ TAP while the block is idle, as follows:
    cleared ``CONFIGURED`` and ``ENABLE`` and overwritten the memories.
 
 March C- took 2,727 clk cycles at gate level on the final netlists of run
-r15, within the specification's 6,000, and passed on all 64 macros. A run
+r16, within the specification's 6,000, and passed on all 64 macros. A run
 with a fault planted in ``u_msg_1`` of ``u_engine_5`` reported that macro
 alone.
 
@@ -571,16 +573,16 @@ session, on its extracted layout. The reports stand in
 worst path of each port group with its budget), ``MODE_CORNER_clocks.rpt``
 (insertion and skew at the registers) and ``MODE_CORNER_summary.txt``, and
 ``summary.txt`` joins the summaries. The worst slacks of the layouts of top
-run r15 and engine run r22 are given in the following table. Setup is taken
+run r16 and engine run r22 are given in the following table. Setup is taken
 at the flops, macros and outputs, since the engine's FIFO latches borrow.
 
 ===========  =======  ===========  ==========  ===========  ==========
 Level        Mode     Setup SS     Hold SS     Setup FF     Hold FF
 ===========  =======  ===========  ==========  ===========  ==========
-rimu_bpd     func     +18.9 ps     +35.6 ps    +209.6 ps    +12.2 ps
-rimu_bpd     shift    +150.5 ps    +35.6 ps    +293.6 ps    +12.2 ps
-rimu_bpd     capture  +18.9 ps     +35.6 ps    +209.6 ps    +12.2 ps
-rimu_bpd     mbist    +18.9 ps     +35.6 ps    +209.6 ps    +12.2 ps
+rimu_bpd     func     +19.2 ps     +29.3 ps    +205.9 ps    +12.2 ps
+rimu_bpd     shift    +170.2 ps    +29.3 ps    +287.8 ps    +12.2 ps
+rimu_bpd     capture  +19.2 ps     +29.3 ps    +205.9 ps    +12.2 ps
+rimu_bpd     mbist    +19.2 ps     +29.3 ps    +205.9 ps    +12.2 ps
 rimu_engine  func     +19.9 ps     +24.9 ps    +253.0 ps    +9.3 ps
 rimu_engine  shift    +1,829.4 ps  +24.9 ps    +2,568.3 ps  +9.3 ps
 rimu_engine  capture  +19.9 ps     +24.9 ps    +253.0 ps    +9.3 ps
@@ -593,8 +595,8 @@ path needs, and the report gives the time left to the start point in its
 borrowing section (151.6 ps at SS in shift).
 
 These reports extract the layouts with the flow's own extraction. The
-sign-off command extracts again and read +26.5 ps of setup and +11.8 ps of
-hold at the top in run r15.
+sign-off command extracts again and read +26.1 ps of setup and +12.0 ps of
+hold at the top in run r16.
 
 10.2 Port budgets
 -----------------
@@ -606,13 +608,13 @@ the slack left inside it.
 ============  ==========  =========  ============  ============
 Ports         Clock       Budget     Setup slack   Hold slack
 ============  ==========  =========  ============  ============
-syn_* in      clk         410 ps     +81.2 ps      +61.2 ps
-syn_ready     clk         410 ps     +141.9 ps     +241.7 ps
-corr_*        clk         365 ps     +143.6 ps     +151.4 ps
-ring_in_*     ring_clk    4.5 ns     +4,652.2 ps   +135.8 ps
-ring_out_*    ring_clk    4.5 ns     +4,996.0 ps   +252.9 ps
-tms, tdi      tck         18 ns      +21,541.2 ps  +133.9 ps
-tdo           tck         18 ns      +1,638.5 ps   +20,251.7 ps
+syn_* in      clk         410 ps     +102.2 ps     +69.8 ps
+syn_ready     clk         410 ps     +192.2 ps     +196.7 ps
+corr_*        clk         365 ps     +122.2 ps     +164.4 ps
+ring_in_*     ring_clk    4.5 ns     +4,673.9 ps   +117.6 ps
+ring_out_*    ring_clk    4.5 ns     +5,014.3 ps   +262.2 ps
+tms, tdi      tck         18 ns      +21,539.6 ps  +133.1 ps
+tdo           tck         18 ns      +1,639.1 ps   +20,251.2 ps
 ============  ==========  =========  ============  ============
 
 Outside shift the scan ports keep a nominal budget of 5% of the period, and
@@ -624,21 +626,15 @@ in shift 4.5 ns. The minimum budget of every port is 0 ps.
 
 The known limits of the delivered block are listed below.
 
-- The skew between the port registers on the two sides of the engine
-  boundary exceeds the 85 ps allowance of the Rimu-BPD Specification,
-  section 9.3, in run r15: 93.4 ps at SS from an engine's ``cand_data``
-  register to the selector, 58.9 ps at FF. Those paths still meet setup
-  and hold in flat timing (func setup +18.9 ps, hold +10.0 ps), but the
-  engine's port budgets assume the allowance.
 - Some mutants of the RTL survive the testbenches and are listed as misses
-  in the testbench notes (top 2, 90 and 102 of the draw of run r15, engine
+  in the testbench notes (top 2, 90 and 102 of the draw of run r16, engine
   4, 9 and 96 of run r22, and 16 and 29 of the BIST controller's own
   check).
 - The SRAM macros have typical-only timing models, derated by 10%, so every
   timing figure of a path through a macro is an estimate. The macros have
   no layout in the kit and stay empty cells in the GDS. Their power for the
   drop analysis is the specification's estimate.
-- The drc check runs the deck on a sample of windows: in runs r15 and r22
+- The drc check runs the deck on a sample of windows: in runs r16 and r22
   512 of the top's 2,556 and 52 of the engine's 256. The other windows
   were not checked.
 - The Liberty models hold func mode only, carry no derate on their
