@@ -11,9 +11,9 @@ picks the syndrome-consistent candidate of least weight and streams it east as
 top logic, with 64 SRAM macros, a configuration ring, an IEEE 1149.1 TAP,
 March memory BIST and full scan.
 
-![Routed top level](runs/rimu_bpd_r15_route.png)
+![Routed top level](runs/rimu_bpd_r16_route.png)
 
-The routed top level (run r15): eight engine partitions in two rows facing
+The routed top level (run r16): eight engine partitions in two rows facing
 the central spine, syndromes entering on the west edge, corrections leaving
 on the east edge, and ring, TAP and scan pins on the south edge.
 
@@ -22,20 +22,25 @@ on the east edge, and ring, TAP and scan pins on the south edge.
 This is release 1.0 of Rimu-BPD with the repairs of its BIST start and
 result handshake across a core reset, of `ENABLE_REFUSED` during a BIST
 run, of `ITIME` after an overrun, and of the serial-scan chain joins, laid
-out again as top run r15 and engine run r22. One `make signoff` in a fresh
-clone of commit 96de72e (`runs/rimu_bpd_r15_signoff.rst`) gave SIGNOFF PASS
-at both levels (`rimu_engine: 28 passed`, `rimu_bpd: 29 passed`) with the
-outline goals of the locked limits met. The own checks beside it gave
-`checks: 49 passed, 1 failed`: the port-register skew across the engine
-boundary read 93.4 ps against the allowance of 85 ps, so the target ended
-`not signed off: checks` and the block is **not signed off** on that
-target (open list below). The sign-off mutant check now judges the BIST controller
+out again as top run r16 and engine run r22. The repairs were first laid
+out as top run r15 by one `make signoff` in a fresh clone of commit 96de72e
+(`runs/rimu_bpd_r15_signoff.rst`): both levels gave SIGNOFF PASS
+(`rimu_engine: 28 passed`, `rimu_bpd: 29 passed`), and the own checks gave
+49 passed and 1 failed, the port-register skew across the engine boundary
+reading 93.4 ps against its allowance of 85 ps. Commit dbbcb45 took the
+delay buffer off each engine's `clk` pin, and top run r16
+(`runs/rimu_bpd_r16_port_skew.rst`) is r15 from the clock tree on. In a
+fresh clone of dbbcb45, against engine r22 and its run, the top's whole
+sign-off run gave SIGNOFF PASS (`rimu_bpd: 29 passed`), and every own check that reads the top's
+layout passed, the port-register skew at 83.0 ps. The engine's run and the
+engine-only and RTL checks are those of r15, whose inputs did not change.
+Every target of the specification is met on these runs. `make signoff` of
+dbbcb45 was not run as one target, and the listed mutant misses and the
+items of the open list below stand. The sign-off mutant check judges the BIST controller
 `rimu_mbist` as every other module (`runs/rimu_bpd_mutants_mbist.rst`),
-and no tool row stands in `signoff/pending`. The serial scan simulation,
-added after that clone, ran on the same layout from commit e9cb907 and
-passed (section 3 of the run record). The commits after 96de72e change no
-input of the layouts or of the sign-off runs: they hold that check, the
-run records and the documents. Every figure below comes from those runs.
+and no tool row stands in `signoff/pending`. The commits after dbbcb45
+change no input of the layouts or of the sign-off runs: they hold the run
+records and the documents. Every figure below comes from those runs.
 
 The release runs of release 1.0 (`signoff run --release` of both levels,
 `runs/rimu_bpd_release_1_0.rst`) were made on its own layout, top run r14
@@ -54,37 +59,37 @@ its cleared DONE (commit 25f1eb5, runs `framing`, `reset_all` and
 (commit 9e6c6e5, the `mbist` runs), and `ITIME` reads 0xFFFFF after every
 overrun (commit 66941b5, engine run `overrun`). Commit 408deed writes the
 controller's fail bits as constant slices, the same logic, so that the
-sign-off mutant check can simulate it. Runs r15 and r22 were built from
+sign-off mutant check can simulate it. Runs r15, r16 and r22 were built from
 that RTL.
 
 The targets of the specification are given against the measured figures in
 the following table. "Own check" names a check of `make checks` in the
-clone of run r15.
+clone of run r16, or of run r15 for the engine and the RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine: sign-off slack 0 ps (the FIFO latches borrow), +19.9 ps at the flops in the hand-off report; top +26.5 ps (sign-off) | engine r22, top r15 |
-| Hold, with 8 ps uncertainty, also at FF | met | engine +7.5 ps, top +11.8 ps (sign-off) | engine r22, top r15 |
-| Flat timing across the hierarchy | met | every mode; func setup +18.9 ps, hold +10.0 ps | own check flat_timing, r22 and r15 |
-| Port-register skew across the engine boundary | within the allowance of the engine's port budgets, 85 ps (specification 9.3) | **not met**: 93.4 ps at SS (engine to top) and 58.9 ps at FF, with the common-path credit, worst of both directions | own check port_skew, r22 and r15 |
-| Port budgets: syndrome in 410 ps, corrections out 365 ps, engine ports 415 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the slack of both levels | engine r22, top r15 |
-| SLVT share | at most 32% | engine 6.5%, top 10.8% | own check slvt, r22 and r15 |
-| Outline | engine at most 24,000 um2, top at most 247,500 um2 | engine 23,975.5 um2 (frozen since r16), top 247,160.7 um2 | goals of both sign-off runs, r22 and r15 |
+| Core clock at SS, 0.63 V, 100 C | 1.1 GHz (909 ps) | engine: sign-off slack 0 ps (the FIFO latches borrow), +19.9 ps at the flops in the hand-off report; top +26.1 ps (sign-off) | engine r22, top r16 |
+| Hold, with 8 ps uncertainty, also at FF | met | engine +7.5 ps, top +12.0 ps (sign-off) | engine r22, top r16 |
+| Flat timing across the hierarchy | met | every mode; func setup +19.2 ps, hold +10.0 ps | own check flat_timing, r22 and r16 |
+| Port-register skew across the engine boundary | within the allowance of the engine's port budgets, 85 ps (specification 9.3) | 83.0 ps at SS (engine to top) and 53.3 ps at FF, with the common-path credit, worst of both directions | own check port_skew, r22 and r16 |
+| Port budgets: syndrome in 410 ps, corrections out 365 ps, engine ports 415 ps, ring and scan 4.5 ns, TAP 18 ns | met | in the SDC of both levels; met in the slack of both levels | engine r22, top r16 |
+| SLVT share | at most 32% | engine 6.5%, top 9.7% | own check slvt, r22 and r16 |
+| Outline | engine at most 24,000 um2, top at most 247,500 um2 | engine 23,975.5 um2 (frozen since r16), top 247,160.7 um2 | goals of both sign-off runs, r22 and r16 |
 | Engine utilization, aspect | 46%, at most 1.5 | 48.31% (46% at floorplan, grown by repair), 156.06 x 153.63 um die | engine r22, own check utilization |
-| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels, r15 |
-| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers; drc and lvs pass at both levels | engine r22, top r15 |
-| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.39 mV); top 1.62% (11.3 mV) | engine r22, top r15 |
-| Power at TT on the workload | no figure specified | engine 77.35 mW; top 625.2 mW | engine r22, top r15 |
-| Window interval | one window every 2,200 cycles | 2,200 | bench, workload (top r15 run) |
-| Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench (top r15 run) |
-| Iteration time | at most 160 cycles, 12 iterations | 160 at most | bench (top r15 run) |
-| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists, all 64 macros passing; the planted fault reported at `u_engine_5 u_msg_1` alone | bench mbist, own check mbist_gates, r22 and r15 |
-| Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,551 to 2,552 flops; shift and capture pass through all 24 at gate level, and the serial chain of 61,235 flops through its 23 joins | own checks chains, scan and scan_serial, r15 |
-| Lockup latches | wherever a chain crosses a clock domain or a partition | at each engine chain's entry, between the clocks of a top segment, and at each of the 23 serial-mode joins | floorplan check serial_joins, r15 |
-| Scan wire | under 4% of routed signal wire | whole block 3.930% (the top's own wire 10.80%, floor about 5%, specification 10.2); engine 3.53% | own check scan_wire, r22 and r15 |
-| Size | about 26,000 cells an engine, 14,000 top | engine 56,161 placed cells and top 13,816 by the flow's count; 360 and 357 spare cells (specification 1.1 and 8.4) | engine r22, top r15 |
-| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the BIST controller included; the controller's own 30 listed mutants 28 caught (own check) | engine r22, top r15 runs, own check mbist_mutants |
-| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r22, top r15 runs |
+| Top channels | at most 12 um | widest 11.988 um (spine) | own check channels, r16 |
+| Layers | engine M1-M6, top to M7, M8-M9 power | as specified; 0 overflow and 0 router markers; drc and lvs pass at both levels | engine r22, top r16 |
+| Static IR drop | 3% at 1.25x workload power, shared 0.4% engine and 2.0% top | engine 0.34% (2.39 mV); top 1.62% (11.3 mV) | engine r22, top r16 |
+| Power at TT on the workload | no figure specified | engine 77.35 mW; top 625.1 mW | engine r22, top r16 |
+| Window interval | one window every 2,200 cycles | 2,200 | bench, workload (top r16 run) |
+| Decode latency | at most 2,300 cycles | 2,246, the same for every window | bench (top r16 run) |
+| Iteration time | at most 160 cycles, 12 iterations | 160 at most | bench (top r16 run) |
+| March C- | within 6,000 core cycles | 2,727 at RTL and on the final netlists, all 64 macros passing; the planted fault reported at `u_engine_5 u_msg_1` alone | bench mbist, own check mbist_gates, r22 and r16 |
+| Scan chains | at most 26, none over 2,800, within 10% | 24 chains of 2,551 to 2,552 flops; shift and capture pass through all 24 at gate level, and the serial chain of 61,235 flops through its 23 joins | own checks chains, scan and scan_serial, r16 |
+| Lockup latches | wherever a chain crosses a clock domain or a partition | at each engine chain's entry, between the clocks of a top segment, and at each of the 23 serial-mode joins | floorplan check serial_joins, r15 (same placement in r16) |
+| Scan wire | under 4% of routed signal wire | whole block 3.929% (the top's own wire 10.81%, floor about 5%, specification 10.2); engine 3.53% | own check scan_wire, r22 and r16 |
+| Size | about 26,000 cells an engine, 14,000 top | engine 56,161 placed cells and top 13,948 by the flow's count; 360 and 357 spare cells (specification 1.1 and 8.4) | engine r22, top r16 |
+| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the BIST controller included; the controller's own 30 listed mutants 28 caught (own check) | engine r22, top r16 runs, own check mbist_mutants |
+| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r22, top r16 runs |
 
 ## Closed and open
 
@@ -105,20 +110,21 @@ Closed:
   fixed above. Each repair of release 1.0 has a directed check that fails
   on the RTL before it (the testbench notes, sections 4.3 to 4.5 of the
   engine's).
-- Run r15 (engine r22): both levels SIGNOFF PASS in `make signoff` of
-  96de72e, with figures recorded in `runs/signoff.csv`.
+- Runs r15 and r16 (engine r22): both levels SIGNOFF PASS, r15 in `make
+  signoff` of 96de72e and r16's top in its whole run on dbbcb45, with
+  figures recorded in `runs/signoff.csv`; every own check passes on r16.
 - Release 1.0: hand-off views of both levels with their manifest, reports
   of every mode, test summaries, drop maps of each rail at each level, and
   `signoff run --release` of both levels passing on its layout, r14 and r21
   (`runs/rimu_bpd_release_1_0.rst`).
 - The BIST controller in the sign-off mutant check: its three mutants of
-  the r15 draw were caught (`runs/rimu_bpd_mutants_mbist.rst`).
+  the r15 and r16 draw (the same) were caught (`runs/rimu_bpd_mutants_mbist.rst`).
 - Serial scan: a lockup latch at each of the 23 joins, which the
   floorplan check requires (`floorplan.rimu_bpd.serial_joins`), and a
   serial shift simulation with `ring_clk` behind `clk`
   (`make check-scan-serial`); both fail on release 1.0's layout and on
   their planted faults.
-- Scan wire: the whole block reads 3.930% in run r15. Each top
+- Scan wire: the whole block reads 3.929% in run r16. Each top
   chain starts at the return of the chain before, with its serial-mode mux
   there and both ports straight below it, and chain paths drop every long
   edge (`runs/rimu_bpd_r10_scan_layout.rst`). The check judges the whole
@@ -149,19 +155,10 @@ Open (each miss also stands in `signoff/pending` with its figure and
 reason, as a project `miss.*` row, which the sign-off command does not
 read):
 
-- Port-register skew in run r15: 93.4 ps at SS from `u_engine_1` to the
-  selector, over the 85 ps allowance (r14 read 53.4 ps). The mean clock
-  arrival of the engines' port registers now lies 37.4 ps after the top's
-  at SS, where the buffer at each engine's `clk` pin, sized in run r9 to
-  delay the engines by about 13 ps, brought them within 2.6 ps. The engine
-  pins arrive 5 to 8 ps later than in r14 and the top's port registers
-  earlier; the buffers were not re-derived for this layout. The own check
-  `checks.port_skew` fails, so `make signoff` ends "not signed off". The
-  sign-off command's own port-skew items, taken within each level, pass.
-
 - Surviving mutants without a catching test: engine 4 and 96 (equivalence
   undecided), engine 9 (not equivalent inside the engine, not shown at
-  the ports) in run r22; top 2, 90 and 102 (not proved) in run r15; the
+  the ports) in run r22; top 2, 90 and 102 (not proved) in runs r15 and
+  r16; the
   BIST controller's own listed mutants 16 and 29. Top mutant 17 is proved
   equal to the RTL (`make equiv-mutants`). Mutant 29 of run r14's draw
   (engine 5's hazard record of column 18) is not in the new draw and has
@@ -171,11 +168,13 @@ read):
   leaves no more room in the frozen outline; the top's take 1.86%.
 - The drc check runs the deck on a sample of windows, as the command's
   note gives: 512 of the top's 2,556 and 52 of the engine's 256 in runs
-  r15 and r22. The other windows were not checked.
+  r16 and r22. The other windows were not checked.
 - The serial scan simulation has no delays and shifts 2,809 cycles after
   SERIAL is set, not the whole serial length; the joins within `clk` are
   judged by static timing in shift alone.
-- `signoff run --release` was not repeated on the layout of r15 and r22.
+- `signoff run --release` was not repeated on the layout of r16 and r22,
+  and the top of r16 was judged by its whole sign-off run and the own
+  checks that read it, not by one `make signoff`.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
 - CI's margin: `.ci/run` passed within the 20-minute aim by only about
