@@ -146,10 +146,9 @@ Closed:
 - Every layout, view and picture stage is keyed on the content of its
   inputs.
 - The project's own checks, each seen to fail on its planted bad input.
-- CI: `.ci/run` passed 17 of 17 steps on commit 3e60d78 in a fresh clone
-  with an empty home folder on 15 otherwise idle cores, in 1,162 s
-  (1,168 s with the package step), within the 20-minute aim; the longest
-  lane was the top's source sign-off with its mutants.
+- CI: `.ci/run` passed 18 of 18 steps on commit be285ca in a fresh clone
+  with an empty home folder on 15 otherwise idle cores, in 704 s (709 s
+  with the package step), within the 20-minute aim.
 
 Open (each miss also stands in `signoff/pending` with its figure and
 reason, as a project `miss.*` row, which the sign-off command does not
@@ -158,8 +157,7 @@ read):
 - Surviving mutants without a catching test: engine 4 and 96 (equivalence
   undecided), engine 9 (not equivalent inside the engine, not shown at
   the ports) in run r22; top 2, 90 and 102 (not proved) in runs r15 and
-  r16; the
-  BIST controller's own listed mutants 16 and 29. Top mutant 17 is proved
+  r16; the BIST controller's own listed mutants 16 and 29. Top mutant 17 is proved
   equal to the RTL (`make equiv-mutants`). Mutant 29 of run r14's draw
   (engine 5's hazard record of column 18) is not in the new draw and has
   no directed case. Each stands as a listed miss in its testbench notes.
@@ -177,11 +175,6 @@ read):
   checks that read it, not by one `make signoff`.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
-- CI's margin: `.ci/run` passed within the 20-minute aim by only about
-  half a minute on 3e60d78 (closed list above), since the top's source
-  sign-off with its mutants alone took 1,162 s on 10 cores. The current
-  benches add a few seconds a mutant, and the time was not measured again;
-  on a slower or busier machine it will exceed the aim.
 
 ## Use
 
