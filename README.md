@@ -150,9 +150,9 @@ Closed:
   with an empty home folder on 15 otherwise idle cores, in 704 s (709 s
   with the package step), within the 20-minute aim.
 
-Open (each miss also stands in `signoff/pending` with its figure and
-reason, as a project `miss.*` row, which the sign-off command does not
-read):
+Open (each miss, and the serial simulation's length and the r16 sign-off
+steps below, also stands in `signoff/pending` with its figure and reason,
+as a project `miss.*` row, which the sign-off command does not read):
 
 - Surviving mutants without a catching test: engine 4 and 96 (equivalence
   undecided), engine 9 (not equivalent inside the engine, not shown at
