@@ -265,13 +265,15 @@ wrong length is discarded and flagged in ``STATUS.FRAME_ERR``.
 ---------------------------------------
 
 Each decoded window gives 32 correction words on 32 consecutive ``clk``
-cycles with ``corr_valid`` high. ``corr_last`` is high on word 31,
-``DECODE_LATENCY`` (2,246) cycles after the edge that took the window's
-last syndrome word, and ``corr_ok`` is constant over the 32 words. The
-latency does not depend on the data or on gaps between windows, so the
-Pauli-frame logic can sample on a fixed cycle counted from the syndrome
-transfer, and ``corr_valid`` marks the same cycles. There is no
-back-pressure, and the frame logic must take every word on ``clk``.
+cycles with ``corr_valid`` high. ``corr_last`` is high on word 31. With E
+the edge that took the window's last syndrome word, ``corr_last`` rises
+after edge E + 2,246 (``DECODE_LATENCY``), so the frame logic samples it
+high at edge E + 2,247 and word 0 at edge E + 2,216. ``corr_ok`` is constant
+over the 32 words. The latency does not depend on the data or on gaps
+between windows, so the Pauli-frame logic can sample on a fixed cycle
+counted from the syndrome transfer, and ``corr_valid`` marks the same
+cycles. There is no back-pressure, and the frame logic must take every word
+on ``clk``.
 
 The two copies have the same ``DECODE_LATENCY``. Windows of both error types
 taken on the same edge therefore give their corrections on the same cycles,
@@ -315,12 +317,20 @@ A configuration is written while the block is idle, in this order:
 2. For each engine, ``CODE``, ``NORM`` and the 256 words of its schedule
    macro, which also clears words left by a BIST run.
 3. ``CONTROL`` with ``CONFIGURED`` set, then with ``ENABLE`` set as well.
+4. The aggregator sends one word with ``syn_last`` high, which ends the
+   discarding that follows every core reset, power-up included, and sets
+   ``FRAME_ERR`` (Interface Specification, section 3.1). Without it the
+   first window is lost. ``CONTROL`` written with ``CLEAR``, ``CONFIGURED``
+   and ``ENABLE`` set then clears ``FRAME_ERR``.
 
-That is 1 + 8 x 258 = 2,065 writes before ``CONTROL``. A frame takes 8
-``ring_clk`` cycles and at least one idle cycle, so a configuration takes at
-least 186 us, more when frames are refused. Writes that are equal for every
-engine can go once to the broadcast addresses. A memory BIST run clears
-``CONFIGURED`` and ``ENABLE``, so the whole sequence follows every BIST run.
+That is 1 + 8 x 258 = 2,065 writes before ``CONTROL``. Sent with at least 8
+idle ``ring_clk`` cycles after each frame, one every 16 cycles, no write is
+refused for a busy handshake (Interface Specification, section 4.2), and the
+2,065 writes take 330 us. A write that starts fewer than 5 idle cycles after
+a taken engine write is always refused, so they take at least 268 us. Writes
+that are equal for every engine can go once to the broadcast addresses. A
+memory BIST run clears ``CONFIGURED`` and ``ENABLE``, so the whole sequence
+follows every BIST run.
 
 
 6. Power
@@ -492,7 +502,8 @@ For a tester with one scan channel, ``SCAN_SETUP.SERIAL`` joins the 24
 chains into one of 61,235 flops, from ``scan_in[0]`` to ``scan_out[23]``,
 which gives out the complement of the bits shifted in. SERIAL is loaded
 through the TAP before the test, and ``trst_n`` must then stay high and
-``tck`` low while the chains shift, because a TAP reset clears it.
+``tck`` low while the chains shift, because ``trst_n`` clears it.
+Test-Logic-Reset entered by TMS keeps it.
 
 Each of the 23 joins passes a lockup latch on the serial input of the
 chain's serial-mode mux, clocked by the ``clk`` of the engine whose chain
@@ -532,8 +543,9 @@ A program is up to 8 elements of 12 bits, element 0 in bits 11:0, and bit 96
 set to make it valid. An element holds ``[0]`` used, ``[1]`` descending,
 ``[3:2]`` the number of operations less one, and operations 0 to 3 in
 ``[5:4]`` to ``[11:10]``, each ``[0]`` write (1) or read (0) and ``[1]``
-the data value. Element addresses run over 0 to 255, and each macro ignores
-addresses beyond its depth. The default program is March C-, that is
+the data value. An element with ``[0]`` clear is skipped. Element addresses
+run over 0 to 255, and each macro ignores addresses beyond its depth. The
+default program is March C-, that is
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). A loaded
 program may take up to 8,192 cycles.
 
@@ -543,8 +555,10 @@ program may take up to 8,192 cycles.
 ``STATUS`` holds the fail bit of engine e and macro k at bit 8e + k, DONE at
 bit 64, BUSY at 65, REFUSED at 66 and the run's clk cycles in bits 95:80.
 The fail bits and the count read as zero until DONE. The macros of an
-engine are numbered as given in the following table. The same bits stand in
-bits 15:8 of each engine's ``ESTATUS``, which the ring reads.
+engine are numbered as given in the following table, and the lanes and
+bits that each holds are given in the Rimu-BPD Specification, section 4.2.
+The same bits stand in bits 15:8 of each engine's ``ESTATUS``, which the
+ring reads.
 
 ======  =============  ======================
 k       Instance       Macro

@@ -309,10 +309,11 @@ Framing. The word with ``syn_last`` high must be word ``LENGTH - 1``. A
 window whose ``syn_last`` comes early (on word ``k < LENGTH - 1``) or late
 (not on word ``LENGTH - 1``) is discarded, and ``STATUS.FRAME_ERR`` is set.
 After a late window, words are discarded up to and including the next word
-with ``syn_last`` high. A window cut by a core reset is discarded in the same
-way: after reset, words are discarded up to and including the first word
-with ``syn_last`` high, and ``FRAME_ERR`` is set if any word was discarded
-this way. No slot starts for a discarded window.
+with ``syn_last`` high. After every core reset, power-up included, words are
+discarded up to and including the first word with ``syn_last`` high, and
+``FRAME_ERR`` is set, so the first window sent after a reset is lost unless
+a single word with ``syn_last`` high comes first. No slot starts for a
+discarded window.
 
 3.2 Correction stream
 ---------------------
@@ -327,8 +328,11 @@ syndrome. There is no back-pressure: the receiver samples the words on the
 cycles on which ``corr_valid`` is high.
 
 The latency from the clock edge that takes a window's last syndrome word to
-the cycle in which ``corr_last`` is high is fixed (``DECODE_LATENCY``, at
-most 2,300 cycles) for every window, whatever the gaps between windows.
+the edge that raises ``corr_last`` is fixed (``DECODE_LATENCY``, at most
+2,300 cycles) for every window, whatever the gaps between windows. With E
+the edge that takes the last word, ``corr_last`` rises after edge
+E + 2,246 and is sampled high at edge E + 2,247, and word 0 is sampled at
+edge E + 2,216.
 
 Selection. An engine's candidate is consistent when its residual set
 syndrome is zero and it did not overrun. An engine whose decode overran, or
@@ -377,7 +381,8 @@ FETCH      3      data bytes replaced by the read buffer; status DATA (0x04)
                   EMPTY (0x10) when no read was taken since reset
 =========  =====  ===========================================================
 
-Other command codes are forwarded untouched with status 0x80 (unknown).
+For other command codes the addressed node writes status 0x80 (unknown) and
+changes nothing else but the hop count.
 
 4.2 Refusal and outcome
 -----------------------
@@ -385,10 +390,29 @@ Other command codes are forwarded untouched with status 0x80 (unknown).
 A WRITE or READ frame is REFUSED, and not handed to the core, when the core
 is in reset (as seen through the node's synchronizer) or the handshake to
 the core is busy with an earlier request. A TAKEN request is carried out in
-the clk domain. An engine-memory or engine-register access, or a write to a
-top register that is only writable in idle, made while the block is not idle
-is not carried out: ``STATUS.CFG_REFUSED`` is set, and a refused read
-returns 0xDEADDEAD.
+the clk domain. An access to any engine-local address, used or not, or a
+write to a top register that is only writable in idle, made while the block
+is not idle is not carried out: ``STATUS.CFG_REFUSED`` is set, and a refused
+read returns 0xDEADDEAD.
+
+The handshake of a request taken on a frame's status byte stays busy until
+the core's acknowledge has risen and fallen again as seen through the node's
+synchronizer (section 4.3). Each two-flop synchronizer passes a change at
+the second or third edge of its clock after the change, and the constraints
+bound each crossing path to 909 ps. Once its synchronizer has passed the
+request, the core raises the acknowledge within 2 clk cycles for a request
+that reaches no engine (a top register, a broadcast read, an unmapped
+address or a refused access), within 18 for an engine access, and within 19
+when one of the BIST run's own reads comes first; it drops the acknowledge
+one clk cycle after it has seen the request fall. At the frequencies of
+section 1 the handshake has therefore ended by the ninth ring_clk edge after
+the taken frame's last byte, so a WRITE or READ frame that starts at least 8
+idle ring_clk cycles after a taken frame (one frame every 16 ring_clk
+cycles) is never refused for a busy handshake. A WRITE or READ frame that
+starts fewer than 5 idle cycles after a taken engine access made while the
+block is idle is always refused. A FETCH frame to the node sent before the
+handshake has ended holds the end of the handshake for up to 5 ring_clk
+cycles.
 
 4.3 Handshake to the core
 -------------------------
@@ -420,19 +444,22 @@ Address             Target
 ==================  ==================================================
 0x0000-0x00FF       top registers (section 5.2)
 0x1000 + 0x200 x e  engine e (e = 0 to 7), engine-local address 0x000-0x1FF
-0x3000-0x31FF       all engines (write only; a read returns 0xDEADDEAD)
+0x3000-0x31FF       all engines (write only; a read returns 0xDEADDEAD
+                    and sets no status bit)
 ==================  ==================================================
 
 Within an engine, local addresses 0x000 to 0x0FF are the words of the
 schedule macro (0 to 127 the edge schedule, 128 to 255 the syndrome
 transform) and 0x100 to 0x1FF the engine registers (section 5.3). Unused
-addresses read as zero and ignore writes.
+engine-local addresses read as zero and ignore writes while the block is
+idle, and are refused like the others while it is not (section 4.2).
 
 In every register, bits outside the fields are ignored on write and read as
 zero, and the write-only fields (CLEAR and ECLEAR) read as zero. A schedule
 word keeps all 32 bits as written, including those that section 6 gives as
 zero. Unused top addresses and addresses outside the ranges of the table
-read as zero, ignore writes and set no status bit.
+read as zero, ignore writes and set no status bit. A write to ID, STATUS or
+WINDOWS is ignored and sets no status bit.
 
 5.2 Top registers
 -----------------
@@ -452,12 +479,19 @@ Address  Name        Rw    Fields
 0x04     WINDOWS     r     windows decoded since reset (32-bit, wraps)
 =======  ==========  ====  =====================================================
 
-Setting ENABLE while CONFIGURED is clear is refused: ENABLE stays clear and
-``ENABLE_REFUSED`` is set. CONFIGURED is taken as it stood before the write,
-so ENABLE must be set by a later write than the one that sets CONFIGURED.
-While a BIST runs, both bits are held clear and a write to them is ignored
-without a flag, while CLEAR still acts. Clearing ENABLE takes effect at the next slot
-boundary after the window in flight has sent its last correction word. The
+A write with ENABLE set while CONFIGURED is clear clears ENABLE and sets
+``ENABLE_REFUSED``, which stays set when the same write has CLEAR.
+CONFIGURED is taken as it stood before the write, so ENABLE must be set by a
+later write than the one that sets CONFIGURED. While a BIST runs, both bits
+are held clear and a write to them is ignored without a flag, while CLEAR
+still acts. Clearing ENABLE takes effect at the next slot boundary after the
+window in flight has sent its last correction word. ENABLE reads as the
+last write left it, also before its clearing has taken effect, and
+``STATUS.IDLE`` shows when the clearing has taken effect. A window that is
+partly received when the clearing takes effect is discarded, and once ENABLE
+is set again the words that follow are discarded up to and including the
+next word with ``syn_last`` high, with ``FRAME_ERR`` set, as after a late
+window (section 3.1). ENABLE is therefore cleared between windows. The
 block is idle when ENABLE is clear and its clearing has taken effect, no
 window is in the buffer or in flight, and no BIST is running. Writing
 LENGTH outside 1 to 16 leaves it unchanged and sets ``CFG_REFUSED``.
@@ -484,7 +518,8 @@ Local    Name        Rw    Fields
 =======  ==========  ====  =====================================================
 
 BIST_FAIL bit order: bits 8 to 11 the posterior macros 0 to 3, bits 12 to 14
-the message macros 0 to 2, bit 15 the schedule macro.
+the message macros 0 to 2, bit 15 the schedule macro. The lanes and bits that
+each macro holds are given in the Rimu-BPD Specification, section 4.2.
 
 NCOLS and NENTRIES keep every bit written to them, also a value outside
 their ranges. Writes to ESTATUS and ITIME are ignored.
@@ -566,7 +601,9 @@ STATUS       0x4     96       [63:0] fail bit of engine e, macro k at bit
 SCAN_SETUP   0x5     1        [0] SERIAL: chain k > 0 is fed from chain k - 1's
                               output instead of scan_in[k], so that the 24
                               chains form one chain from scan_in[0] to
-                              scan_out[23]; captures SERIAL
+                              scan_out[23]; captures SERIAL. ``trst_n``
+                              clears SERIAL; Test-Logic-Reset entered by
+                              TMS keeps it.
 BYPASS       0xF     1        bypass; every other code also selects BYPASS
 ===========  ======  =======  =================================================
 
@@ -610,12 +647,14 @@ has ended by the update of the DR scan whose capture showed the answer.
 
 A program is up to 8 elements of 12 bits, element 0 in bits 11:0, followed
 by a 1-bit VALID flag (bit 96) that must be set for the program to be used.
-An element is ``[0]`` used, ``[1]`` descending, ``[3:2]`` number of
-operations minus one, and operations 0 to 3 in bits ``[5:4]``, ``[7:6]``,
-``[9:8]``, ``[11:10]``, each ``[0]`` write (1) or read (0) and ``[1]`` the
-data value. Element addresses run over 0 to 255; a collar ignores addresses
-beyond its own depth. The default program is March C-:
-up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
+With VALID clear, a START with USE_PROGRAM runs March C-. An element is
+``[0]`` used, ``[1]`` descending, ``[3:2]`` number of operations minus one,
+and operations 0 to 3 in bits ``[5:4]``, ``[7:6]``, ``[9:8]``, ``[11:10]``,
+each ``[0]`` write (1) or read (0) and ``[1]`` the data value. An element
+with ``[0]`` clear is skipped, and a valid program with no element used ends
+with DONE and no fail. Element addresses run over 0 to 255; a collar ignores
+addresses beyond its own depth. The default program is March C-: up(w0);
+up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0).
 
 During every March write, the two-port collars also read the address that
 was completed just before in the same element and compare it with that

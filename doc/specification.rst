@@ -272,10 +272,20 @@ Macro                   Count  Use
 ======================  =====  ================================================
 fakeregfile_64x64       4      Posteriors, 32 lanes of 8 bits across the four.
 (two-port)                     Words 0 to 31 and 32 to 63 are two banks of 32
-                               block columns, chosen by window parity.
+                               block columns, chosen by window parity. Lane i
+                               of word c is variable 32c + i. Macro k
+                               (``u_post_k``) holds lanes 8k to 8k + 7, lane
+                               8k + j in bits 8j to 8j + 7.
 fakeregfile_128x64      3      Check-to-variable messages, one word for each
 (two-port)                     schedule entry, 32 lanes of 6 bits across the
-                               three.
+                               three. Lane i (check 32r + i of the entry's
+                               row r) is bits 6i to 6i + 5 of a 192-bit word
+                               whose bits 64k to 64k + 63 macro k
+                               (``u_msg_k``) holds: macro 0 lanes 0 to 9 and
+                               bits 0 to 3 of lane 10, macro 1 bits 4 and 5
+                               of lane 10, lanes 11 to 20 and bits 0 and 1 of
+                               lane 21, macro 2 bits 2 to 5 of lane 21 and
+                               lanes 22 to 31.
 fakeram7_256x32         1      Words 0 to 127 the edge schedule, words 128 to
 (single-port)                  255 the syndrome transform.
 ======================  =====  ================================================
@@ -459,10 +469,12 @@ SLOT_DELAY        5        From the edge that takes a window's last word to the
                            edge at which ``slot_start`` is high at the engine
                            ports (one input register and four spine stages).
 DECODE_LATENCY    2,246    From the edge that takes a window's last word to the
-                           cycle in which ``corr_last`` is high: 1 input, 4
-                           spine, 2,194 engine, 4 selector, 3 start, 4 engine
-                           stream, 4 candidate bus and 1 output register
-                           stages, and 31 further words.
+                           edge that raises ``corr_last``: 1 input, 4 spine,
+                           2,194 engine, 4 selector, 3 start, 4 engine stream,
+                           4 candidate bus and 1 output register stages, and
+                           31 further words. With E the edge that takes the
+                           last word, ``corr_last`` is sampled high at edge
+                           E + 2,247 and word 0 at edge E + 2,216.
 RELEASE_DELAY     7        From the first clk edge with ``rst_n`` high to the
                            first edge at which ``syn_ready`` can be high (two
                            synchronizer and four spine stages, and the ready
