@@ -684,11 +684,14 @@ the handshake of the BIST start and status, and the reset synchronizers, and
 each path between clocks is bounded to one ``clk`` period. ``clk`` enters at
 the centre of the south edge, and its tree at the top balances the engine
 pins against the insertion delay inside each engine. The tree builder takes
-the largest insertion delay of the engine's model (222 ps at SS), which the
-FIFO latches behind the slot clock gates set, whereas the engine's port
-registers sit about 200 ps into its tree. A buffer at each engine's ``clk``
-pin (BUFx6f, SLVT) makes up the difference, so that the port registers of
-both levels have the same mean clock arrival at SS.
+the largest insertion delay of the engine's model (231 ps for a rising clock
+at SS in engine run r22), which the FIFO latches behind the slot clock gates
+set, whereas the engine's port registers sit about 212 ps into its tree.
+The engine pins take the tree's clock with no delay buffer, and the skew
+left between the port registers of the two levels stays within the
+allowance of section 9.3: in top run r16 the engines' port registers are
+clocked 26.1 ps after the top's on average at SS, and the worst boundary
+path has 83.0 ps of skew.
 
 9.2 Modes
 ---------
