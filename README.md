@@ -146,9 +146,9 @@ Closed:
 - Every layout, view and picture stage is keyed on the content of its
   inputs.
 - The project's own checks, each seen to fail on its planted bad input.
-- CI: `.ci/run` passed 18 of 18 steps on commit 940595f in a fresh clone
+- CI: `.ci/run` passed 18 of 18 steps on commit af64eeb in a fresh clone
   with an empty home folder and no other environment than `PATH`, on 15
-  otherwise idle cores, in 794 s (798 s with the package step), within the
+  otherwise idle cores, in 746 s (749 s with the package step), within the
   20-minute aim.
 
 Open (each miss, and the serial simulation's length and the r16 sign-off
