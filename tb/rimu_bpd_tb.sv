@@ -1672,6 +1672,39 @@ module rimu_bpd_tb;
       fail("result sweep: the offsets did not reach from DONE still seen to DONE cleared");
   endtask
 
+  // A core reset that cuts a BIST run in its reads. The run of up(r1) over
+  // the zeros that the runs before left fails every read, and rst_n falls
+  // 40 clk cycles after the scan that sets START, early in its walk, with
+  // reads at low addresses on their way to every collar. After the reset
+  // every engine's ESTATUS, its BIST_FAIL bits included, must read zero
+  // (interface specification, section 2.3), as must both TAP registers,
+  // since the run never reached DONE (section 7.1).
+  task automatic bist_cut_by_reset();
+    localparam int CUT_CYCLES = 40;
+
+    logic [3:0]  control;
+    logic [31:0] value;
+
+    bist_start(1'b1, control);
+    ready_forbidden = 1'b1;
+    u_corrections.quiet = 1'b1;
+    forget_memories();
+    if (control[3] || !control[0])
+      fail($sformatf("MBIST_CTRL %04b after a START in idle", control));
+    if ($realtime > start_scan_end + (CUT_CYCLES - 2) * clk_period_ns)
+      fail("BIST run cut by rst_n: the START's scans took too long for the cut");
+    #(start_scan_end + CUT_CYCLES * clk_period_ns - $realtime);
+    drop_core_reset();
+    hold_reset(63, 4, 0);
+    release_core_reset();
+    for (int e = 0; e < 8; e++) begin
+      u_ring.read(engine_address(e, LOCAL_ESTATUS), value);
+      if (value !== 32'h0)
+        fail($sformatf("engine %0d: ESTATUS %08h after rst_n cut a failing BIST run, expected 0", e, value));
+    end
+    check_result_cleared();
+  endtask
+
   // A failing program, March C- after it, a passing program other than
   // March C-, and ENABLE refused until CONFIGURED is set. With a fault
   // plusarg only that macro fails, and a program that writes and reads ones
@@ -1693,6 +1726,7 @@ module rimu_bpd_tb;
       load_program(march_bits);
       bist_run(1'b1, 64'hFFFF_FFFF_FFFF_FFFF, march_operations(march_bits), cycles_taken);
       result_reset_sweep();
+      bist_cut_by_reset();
     end
 
     bist_run(1'b0, fault_bits, MARCH_C_OPS, cycles_taken);

@@ -1114,7 +1114,8 @@ module rimu_engine_tb;
   // BIST inputs, fail bit timing and bist_clear at their limits. The
   // schedule words that BIST overwrites are not decoded again.
   task automatic rules_bist();
-    longint at;
+    longint     at;
+    logic [8:0] addrs [$];
 
     section("BIST operations with bist_mode low");
     at = u_stimulus.pulse_free(cycle + 2);
@@ -1190,6 +1191,21 @@ module rimu_engine_tb;
     estatus_copy = 32'h0000_7F00;
     read_at(at + 12, LOCAL_ESTATUS);
     wait_for(at + 19);
+
+    // A failing read in the last cycle whose inputs are taken, after a
+    // passing read of the same zeros. After the reset every fail bit reads
+    // as zero, the cut read's included (interface specification, section
+    // 2.3).
+    section("failing BIST read in cycle R - 1");
+    at = cycle + 2;
+    u_stimulus.add_bist(at, '{mode: 1'b0, clear: 1'b1, default: '0});
+    bist_at(at + 1, 1'b1, 1'b0, 5, 0, 1'b0, 1'b0);
+    bist_at(at + 4, 1'b0, 1'b1, 0, 5, 1'b0, 1'b0);
+    bist_at(at + 8, 1'b0, 1'b1, 0, 5, 1'b0, 1'b1);
+    reset_engine(at + 9, RESET_CYCLES);
+    wait_for(cycle + 2);
+    addrs = '{LOCAL_ESTATUS};
+    read_list(addrs);
   endtask
 
   task automatic test_rules();
