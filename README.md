@@ -39,7 +39,13 @@ dbbcb45 was not run as one target, and the listed mutant misses and the
 items of the open list below stand. The sign-off mutant check judges the BIST controller
 `rimu_mbist` as every other module (`runs/rimu_bpd_mutants_mbist.rst`),
 and no tool row stands in `signoff/pending`. The commits after dbbcb45
-change no input of the layouts or of the sign-off runs: they hold the run
+change no input of the layouts. Commit c8eb90b adds a check to each
+testbench: a core reset that cuts a BIST read must leave every fail bit at
+zero (`tb/README.rst`, section 4.2, and `tb/engine/README.rst`, section
+4.3). The sign-off runs of r15, r16 and r22 ran the benches before it. CI
+on commit c8eb90b ran the current benches with the sign-off command's
+bench, mutant and coverage checks, and gave the mutant and coverage figures
+of those runs, with the same survivors. The other commits hold the run
 records and the documents. Every figure below comes from those runs.
 
 The release runs of release 1.0 (`signoff run --release` of both levels,
@@ -88,8 +94,8 @@ clone of run r16, or of run r15 for the engine and the RTL.
 | Lockup latches | wherever a chain crosses a clock domain or a partition | at each engine chain's entry, between the clocks of a top segment, and at each of the 23 serial-mode joins | floorplan check serial_joins, r15 (same placement in r16) |
 | Scan wire | under 4% of routed signal wire | whole block 3.929% (the top's own wire 10.81%, floor about 5%, specification 10.2); engine 3.53% | own check scan_wire, r22 and r16 |
 | Size | about 26,000 cells an engine, 14,000 top | engine 56,161 placed cells and top 13,948 by the flow's count; 360 and 357 spare cells (specification 1.1 and 8.4) | engine r22, top r16 |
-| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the BIST controller included; the controller's own 30 listed mutants 28 caught (own check) | engine r22, top r16 runs, own check mbist_mutants |
-| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r22, top r16 runs |
+| Mutants (85% of 30, 70% of 20 control) | met | engine 28 of 30, 19 of 20; top 28 of 30, 18 of 20, the BIST controller included; the controller's own 30 listed mutants 28 caught (own check) | engine r22, top r16 runs, own check mbist_mutants; the same in CI on c8eb90b |
+| Coverage | 90% of lines and branches | engine 100% and 100%; top 99.5% and 99.4% | engine r22, top r16 runs; the same in CI on c8eb90b |
 
 ## Closed and open
 
@@ -146,9 +152,9 @@ Closed:
 - Every layout, view and picture stage is keyed on the content of its
   inputs.
 - The project's own checks, each seen to fail on its planted bad input.
-- CI: `.ci/run` passed 18 of 18 steps on commit af64eeb in a fresh clone
+- CI: `.ci/run` passed 18 of 18 steps on commit c8eb90b in a fresh clone
   with an empty home folder and no other environment than `PATH`, on 15
-  otherwise idle cores, in 746 s (749 s with the package step), within the
+  otherwise idle cores, in 857 s (862 s with the package step), within the
   20-minute aim.
 
 Open (each miss, and the serial simulation's length and the r16 sign-off
@@ -173,7 +179,8 @@ as a project `miss.*` row, which the sign-off command does not read):
   judged by static timing in shift alone.
 - `signoff run --release` was not repeated on the layout of r16 and r22,
   and the top of r16 was judged by its whole sign-off run and the own
-  checks that read it, not by one `make signoff`.
+  checks that read it, not by one `make signoff`. The sign-off command's
+  gate-level runs of the benches' checks of commit c8eb90b were not made.
 - No production pattern set has been generated for the FIFO array; its
   reach is given from the netlist structure.
 
